@@ -1,0 +1,24 @@
+// Overwriting behavioural model of the kit's fakeram_32x46 pins.
+module fakeram_32x46 (
+  output reg [45:0] rd_out,
+  input      [4:0] addr_in,
+  input               we_in,
+  input      [45:0] wd_in,
+  input               clk,
+  input               ce_in
+);
+
+  reg [45:0] mem [0:31];
+
+  // The kit's model ORs a write into the old word; a refilled line needs the new word alone.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {46{1'bx}};
+    end
+  end
+
+endmodule
