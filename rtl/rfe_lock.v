@@ -1,0 +1,151 @@
+// Line locks holding a reference count and a refill flag for each of the 512 cache lines.
+module rfe_lock (
+  input             clk,                // lookup clock, gated
+  input             rst,
+
+  // flags of the quad in the pending-miss stage
+  input      [31:0] lookup_word_onehot,
+  output     [15:0] lookup_zero,        // bank b, way k at 4b+k
+  output     [15:0] lookup_refill,
+
+  // counts taken by that quad
+  input      [3:0]  take_valid,
+  input      [7:0]  take_way,
+  input      [3:0]  refill_set_valid,
+  input      [7:0]  refill_set_way,
+
+  // pending-miss entry freed
+  input             refill_clear_valid,
+  input      [8:0]  refill_clear_line,
+
+  // counts given back
+  input      [4:0]  ret_valid,
+  input      [44:0] ret_line,
+  input      [4:0]  giveback_valid,
+  input      [44:0] giveback_line,
+
+  output reg        lock_active,
+  output reg        lock_wake
+);
+
+  // COLUMN ROUTING
+  // The five lines of one footprint tile row lie in five different set
+  // columns (set bits 2:0), so each column takes at most one of them.
+  wire [7:0]  ret_column_valid;
+  wire [47:0] ret_column_rest;      // {set[6:3], way} per column
+  wire [7:0]  giveback_column_valid;
+  wire [47:0] giveback_column_rest;
+
+  genvar s;
+  genvar k;
+  generate
+    for (s = 0; s < 8; s = s + 1) begin : column
+      wire [4:0] ret_here;
+      wire [4:0] giveback_here;
+      wire [5:0] ret_rest [0:4];
+      wire [5:0] giveback_rest [0:4];
+
+      localparam [2:0] COLUMN = s;
+
+      for (k = 0; k < 5; k = k + 1) begin : port
+        assign ret_here[k]      = ret_valid[k] & (ret_line[9 * k + 2 +: 3] == COLUMN);
+        assign giveback_here[k] = giveback_valid[k] & (giveback_line[9 * k + 2 +: 3] == COLUMN);
+        assign ret_rest[k]      = {6{ret_here[k]}} & {ret_line[9 * k + 5 +: 4], ret_line[9 * k +: 2]};
+        assign giveback_rest[k] = {6{giveback_here[k]}} & {giveback_line[9 * k + 5 +: 4], giveback_line[9 * k +: 2]};
+      end
+
+      assign ret_column_valid[s]          = |ret_here;
+      assign giveback_column_valid[s]     = |giveback_here;
+      assign ret_column_rest[6 * s +: 6]  = ret_rest[0] | ret_rest[1] | ret_rest[2] | ret_rest[3] | ret_rest[4];
+      assign giveback_column_rest[6 * s +: 6] = giveback_rest[0] | giveback_rest[1] | giveback_rest[2]
+                                                | giveback_rest[3] | giveback_rest[4];
+    end
+  endgenerate
+
+  // TAKE DECODE
+  wire [15:0] take_onehot;
+  wire [15:0] refill_set_onehot;
+
+  genvar b;
+  generate
+    for (b = 0; b < 4; b = b + 1) begin : bank
+      for (k = 0; k < 4; k = k + 1) begin : way
+        assign take_onehot[4 * b + k]       = take_valid[b] & (take_way[2 * b +: 2] == k);
+        assign refill_set_onehot[4 * b + k] = refill_set_valid[b] & (refill_set_way[2 * b +: 2] == k);
+      end
+    end
+  endgenerate
+
+  // LINES
+  // Line number {set, way} with set = {word[4:2], bank[1], word[1:0], bank[0]}.
+  wire [511:0] zero;
+  wire [511:0] refill;
+
+  genvar line;
+  genvar w;
+  generate
+    for (line = 0; line < 512; line = line + 1) begin : entry
+      localparam WAY    = line % 4;
+      localparam COLUMN = (line / 4) % 8;
+      localparam [8:0] ADDRESS = line;
+      localparam BANK   = ((line / 32) % 2) * 2 + (line / 4) % 2;
+      localparam WORD   = (line / 64) * 4 + (line / 8) % 4;
+
+      reg  [4:0] count_q;
+      reg        refill_q;
+      reg        zero_q;
+
+      wire take      = lookup_word_onehot[WORD] & take_onehot[4 * BANK + WAY];
+      wire fill_set  = lookup_word_onehot[WORD] & refill_set_onehot[4 * BANK + WAY];
+      wire fill_end  = refill_clear_valid & (refill_clear_line == ADDRESS);
+      wire ret_hit   = ret_column_valid[COLUMN] & (ret_column_rest[6 * COLUMN +: 6] == {ADDRESS[8:5], ADDRESS[1:0]});
+      wire back_hit  = giveback_column_valid[COLUMN] & (giveback_column_rest[6 * COLUMN +: 6] == {ADDRESS[8:5], ADDRESS[1:0]});
+      wire [1:0] drop = {1'b0, ret_hit} + {1'b0, back_hit};
+      wire refill_next = (refill_q & ~fill_end) | fill_set;
+
+      always @(posedge clk) begin
+        if (rst) begin
+          count_q  <= 5'd0;
+          refill_q <= 1'b0;
+          zero_q   <= 1'b1;
+        end else begin
+          count_q  <= count_q + {4'd0, take} - {3'd0, drop};
+          refill_q <= refill_next;
+          zero_q   <= ~take & ~refill_next & (count_q == {3'd0, drop});
+        end
+      end
+
+      assign zero[line]   = zero_q;
+      assign refill[line] = refill_q;
+    end
+  endgenerate
+
+  // LOOKUP FLAGS
+  generate
+    for (b = 0; b < 4; b = b + 1) begin : flags
+      for (k = 0; k < 4; k = k + 1) begin : way
+        wire [31:0] zero_column;
+        wire [31:0] refill_column;
+        for (w = 0; w < 32; w = w + 1) begin : word
+          localparam LINE = (w / 4) * 64 + (b / 2) * 32 + (w % 4) * 8 + (b % 2) * 4 + k;
+          assign zero_column[w]   = zero[LINE];
+          assign refill_column[w] = refill[LINE];
+        end
+        assign lookup_zero[4 * b + k]   = |(zero_column & lookup_word_onehot);
+        assign lookup_refill[4 * b + k] = |(refill_column & lookup_word_onehot);
+      end
+    end
+  endgenerate
+
+  // ACTIVITY
+  always @(posedge clk) begin
+    if (rst) begin
+      lock_active <= 1'b0;
+      lock_wake   <= 1'b0;
+    end else begin
+      lock_active <= ~&zero;
+      lock_wake   <= |ret_valid | |giveback_valid;
+    end
+  end
+
+endmodule

@@ -1,0 +1,619 @@
+// Pending-miss table with the one-cycle match, merge and allocate stage of the quad lookups.
+module rfe_pmt #(
+  parameter PMT_DEPTH = 32
+) (
+  input             clk,                // lookup clock, gated
+  input             rst,
+
+  // compare stage of the tag unit
+  input             c_valid,
+  input      [3:0]  c_entry,
+  input      [1:0]  c_ref,
+  input      [8:0]  c_qx,
+  input      [8:0]  c_qy,
+  input      [3:0]  c_mask,
+  input             c_first,
+  input             c_last,
+  input      [1:0]  c_qi,
+  input      [1:0]  c_qj,
+  input             c_x_odd,
+  input             c_y_odd,
+  input      [15:0] c_tag_match,
+  input      [15:0] c_tag_error,
+  input      [15:0] c_invalid,
+  output     [3:0]  age_query_entry,
+  input      [15:0] age_query_older,
+
+  // reorder window state
+  input      [15:0] parked,
+
+  // line locks
+  output     [31:0] lookup_word_onehot,
+  input      [15:0] lookup_zero,
+  input      [15:0] lookup_refill,
+  output     [3:0]  take_valid,
+  output     [7:0]  take_way,
+  output     [3:0]  refill_set_valid,
+  output     [7:0]  refill_set_way,
+  output            refill_clear_valid,
+  output     [8:0]  refill_clear_line,
+
+  // lookup results to the reorder window
+  output            result_valid,
+  output     [3:0]  result_entry,
+  output            result_park,
+  output            result_first,
+  output            result_last,
+  output            result_complete,
+  output            result_error,
+  output     [3:0]  result_tile_valid,
+  output     [19:0] result_tile_index,
+  output     [7:0]  result_tile_way,
+  output     [15:0] wait_none,          // no pending-miss entry holds the candidate's waiter bit
+  output     [15:0] fill_error_mask,
+  output reg        pmt_wake,
+  output reg        abort_valid,
+  output reg [3:0]  abort_entry,
+
+  // AXI read requests
+  output            ar_req_valid,
+  input             ar_req_ready,
+  output     [5:0]  ar_req_entry,
+  output     [1:0]  ar_req_ref,
+  output     [9:0]  ar_req_tx,
+  output     [9:0]  ar_req_ty,
+
+  // fill path
+  input      [5:0]  fill_lookup_entry,
+  output            fill_lookup_live,
+  output     [2:0]  fill_lookup_tx,
+  output     [3:0]  fill_lookup_ty,
+  output     [1:0]  fill_lookup_way,
+  input             fill_done_valid,
+  input      [5:0]  fill_done_entry,
+  input             fill_done_error,
+
+  // tag writes
+  output            write_valid,
+  output     [5:0]  write_entry,
+  output     [1:0]  write_bank,
+  output     [4:0]  write_word,
+  output     [1:0]  write_way,
+  output     [14:0] write_key,
+  output            write_error,
+  input             write_take,
+  input             write_done_valid,
+  input      [5:0]  write_done_entry,
+
+  // counter events
+  output reg [2:0]  ev_hits,
+  output reg [2:0]  ev_misses,
+  output reg [2:0]  ev_merges,
+  output reg        ev_park,
+
+  output            pmt_active,
+  output            pmt_empty
+);
+
+  localparam DEPTH = PMT_DEPTH;
+  localparam SUB   = PMT_DEPTH / 4;      // entries a bank
+
+  genvar b;
+  genvar k;
+
+  // RESERVATION OF A LOCKED WAY
+  reg         reserve_valid_q;
+  reg  [3:0]  reserve_holder_q;
+  reg  [1:0]  reserve_bank_q;
+  reg  [4:0]  reserve_word_q;
+  reg  [1:0]  reserve_way_q;
+
+  // COMPARE STAGE PRECOMPUTE
+  wire [4:0]  c_word   = {c_qy[2:0], c_qx[1:0]};
+  wire        c_holder = reserve_valid_q & (reserve_holder_q == c_entry);
+  wire [15:0] c_reserved;
+  wire [19:0] c_tile;
+
+  generate
+    for (b = 0; b < 4; b = b + 1) begin : precompute
+      wire       here   = reserve_valid_q & ~c_holder & (reserve_bank_q == b) & (reserve_word_q == c_word);
+      localparam [1:0] BANK = b;
+      wire [2:0] across = {c_qi, BANK[0]} - {2'b00, c_x_odd};
+      wire [2:0] down   = {c_qj, BANK[1]} - {2'b00, c_y_odd};
+
+      assign c_reserved[4 * b +: 4] = here ? (4'b0001 << reserve_way_q) : 4'b0000;
+      assign c_tile[5 * b +: 5]     = {down, 2'b00} + {2'b00, down} + {2'b00, across};
+    end
+  endgenerate
+
+  assign age_query_entry = c_entry;
+
+  // PMT STAGE REGISTERS
+  reg         p_valid;
+  reg  [3:0]  p_entry;
+  reg  [15:0] p_entry_onehot;
+  reg  [19:0] p_key;                // {ref, qy, qx}
+  reg  [4:0]  p_word;
+  reg  [31:0] p_word_onehot;
+  reg  [3:0]  p_mask;
+  reg         p_first;
+  reg         p_last;
+  reg  [19:0] p_tile;
+  reg  [15:0] p_tag_match;
+  reg  [15:0] p_tag_error;
+  reg  [15:0] p_invalid;
+  reg  [15:0] p_older;
+  reg  [15:0] p_reserved;
+
+  always @(posedge clk) begin
+    if (rst)
+      p_valid <= 1'b0;
+    else
+      p_valid <= c_valid;
+    if (c_valid) begin
+      p_entry         <= c_entry;
+      p_entry_onehot  <= 16'd1 << c_entry;
+      p_key           <= {c_ref, c_qy, c_qx};
+      p_word          <= c_word;
+      p_word_onehot   <= 32'd1 << c_word;
+      p_mask          <= c_mask;
+      p_first         <= c_first;
+      p_last          <= c_last;
+      p_tile          <= c_tile;
+      p_tag_match     <= c_tag_match;
+      p_tag_error     <= c_tag_error;
+      p_invalid       <= c_invalid;
+      p_older         <= age_query_older;
+      p_reserved      <= c_reserved;
+    end
+  end
+
+  assign lookup_word_onehot = p_word_onehot;
+
+  // ENTRY STATE VECTORS
+  wire [DEPTH-1:0]      fetching;
+  wire [DEPTH-1:0]      written;
+  wire [DEPTH-1:0]      ar_pending;
+  wire [DEPTH-1:0]      write_pending;
+  wire [DEPTH-1:0]      entry_error;
+  wire [2*DEPTH-1:0]    entry_way;
+  wire [20*DEPTH-1:0]   entry_key;
+  wire [16*DEPTH-1:0]   entry_waiters;
+  wire [6*DEPTH-1:0]    entry_index;
+  wire [2*DEPTH-1:0]    entry_bank;
+  wire [3*DEPTH-1:0]    entry_tx;       // tile column within the sets
+  wire [4*DEPTH-1:0]    entry_ty;
+  wire [DEPTH-1:0]      ar_pick;
+  wire [DEPTH-1:0]      write_pick;
+  wire                  ar_load;
+  wire                  write_load;
+
+  // QUAD CANDIDATE STATE
+  wire parked_here  = |(parked & p_entry_onehot);
+  wire older_parked = |(parked & p_older);
+  wire drop         = parked_here & ~p_first;
+  wire live_quad    = p_valid & ~drop;
+
+  wire [3:0] fail;
+  wire       park = live_quad & |fail;
+  wire       go   = live_quad & ~|fail;
+
+  // BANK OUTCOMES
+  wire [3:0] hit_tag;
+  wire [3:0] hit_error;
+  wire [3:0] found;
+  wire [3:0] merge;
+  wire [3:0] allocate;
+  wire [3:0] missing;
+  wire [3:0] victim_any;
+  wire [7:0] victim_way;
+  wire [7:0] match_way;
+  wire [3:0] match_error;
+  wire [7:0] chosen_way;
+
+  generate
+    for (b = 0; b < 4; b = b + 1) begin : bank
+      wire [SUB-1:0] live;
+      wire [SUB-1:0] match;
+      wire [SUB-1:0] merge_hit;
+      wire [SUB-1:0] found_hit;
+      wire [SUB-1:0] way_low;
+      wire [SUB-1:0] way_high;
+      wire [SUB-1:0] error_hit;
+      wire [SUB-1:0] free = ~live;
+      wire [SUB-1:0] free_pick = free & (~free + {{(SUB-1){1'b0}}, 1'b1});
+      wire           free_any = |free;
+
+      // victim: unlocked, not reserved, invalid ways first, rotating start
+      reg  [1:0] pointer_q;
+      wire [3:0] allowed   = lookup_zero[4 * b +: 4] & ~p_reserved[4 * b +: 4];
+      wire [3:0] preferred = allowed & p_invalid[4 * b +: 4];
+      wire [3:0] pool      = |preferred ? preferred : allowed;
+      wire [3:0] rotated   = (pointer_q == 2'd0) ? pool : ((pointer_q == 2'd1) ? {pool[0], pool[3:1]}
+                             : ((pointer_q == 2'd2) ? {pool[1:0], pool[3:2]} : {pool[2:0], pool[3]}));
+      wire [1:0] offset    = rotated[0] ? 2'd0 : (rotated[1] ? 2'd1 : (rotated[2] ? 2'd2 : 2'd3));
+      wire [1:0] victim    = offset + pointer_q;
+
+      wire [3:0] usable    = p_tag_match[4 * b +: 4] & ~lookup_refill[4 * b +: 4];
+      wire [1:0] tag_way   = {usable[3] | usable[2], usable[3] | usable[1]};
+      wire       tag_ok    = |usable;
+      wire       blocked   = |(usable & p_reserved[4 * b +: 4]);
+      wire       present   = p_mask[b];
+      wire       matched   = |match;
+      wire       room      = free_any & |allowed & ~older_parked;
+
+      assign victim_any[b]          = |allowed;
+      assign victim_way[2 * b +: 2] = victim;
+      assign match_way[2 * b +: 2]  = {|way_high, |way_low};
+      assign match_error[b]         = |error_hit;
+      assign merge[b]               = present & |merge_hit;
+      assign found[b]               = present & |found_hit;
+      assign hit_tag[b]             = present & ~matched & tag_ok & ~blocked;
+      assign hit_error[b]           = |(usable & p_tag_error[4 * b +: 4]);
+      assign missing[b]             = present & ~matched & ~tag_ok;
+      assign allocate[b]            = missing[b] & room;
+      assign fail[b]                = (present & ~matched & blocked) | (missing[b] & ~room);
+      assign chosen_way[2 * b +: 2] = allocate[b] ? victim : (matched ? match_way[2 * b +: 2] : tag_way);
+
+      always @(posedge clk) begin
+        if (rst)
+          pointer_q <= 2'd0;
+        else if (go & allocate[b])
+          pointer_q <= victim + 2'd1;
+      end
+
+      for (k = 0; k < SUB; k = k + 1) begin : slot
+        localparam E = b * SUB + k;
+        localparam [5:0] INDEX = E;
+        localparam [1:0] BANK = b;
+
+        reg        fetching_q;
+        reg        written_q;
+        reg        ar_pending_q;
+        reg        write_pending_q;
+        reg        error_q;
+        reg [1:0]  way_q;
+        reg [19:0] key_q;
+        reg [15:0] waiters_q;
+
+        wire fill_now   = fill_done_valid & (fill_done_entry == INDEX) & fetching_q;
+        wire free_now   = write_done_valid & (write_done_entry == INDEX);
+        wire alloc_here = go & allocate[b] & free_pick[k];
+        wire merge_here = go & present & merge_hit[k];
+
+        assign live[k]      = fetching_q | written_q;
+        assign match[k]     = live[k] & (key_q == p_key);
+        assign merge_hit[k] = match[k] & fetching_q & ~fill_now;
+        assign found_hit[k] = match[k] & (written_q | fill_now);
+        assign way_low[k]   = match[k] & way_q[0];
+        assign way_high[k]  = match[k] & way_q[1];
+        assign error_hit[k] = found_hit[k] & (error_q | (fill_now & fill_done_error));
+
+        always @(posedge clk) begin
+          if (rst) begin
+            fetching_q      <= 1'b0;
+            written_q       <= 1'b0;
+            ar_pending_q    <= 1'b0;
+            write_pending_q <= 1'b0;
+            waiters_q       <= 16'd0;
+          end else begin
+            if (alloc_here) begin
+              fetching_q   <= 1'b1;
+              ar_pending_q <= 1'b1;
+            end
+            if (ar_load & ar_pick[E])
+              ar_pending_q <= 1'b0;
+            if (fill_now) begin
+              fetching_q      <= 1'b0;
+              written_q       <= 1'b1;
+              write_pending_q <= 1'b1;
+            end
+            if (write_load & write_pick[E])
+              write_pending_q <= 1'b0;
+            if (free_now)
+              written_q <= 1'b0;
+
+            if (alloc_here)
+              waiters_q <= p_entry_onehot;
+            else if (fill_now)
+              waiters_q <= 16'd0;
+            else if (park)
+              waiters_q <= waiters_q & ~p_entry_onehot;
+            else if (merge_here)
+              waiters_q <= waiters_q | p_entry_onehot;
+          end
+        end
+
+        always @(posedge clk) begin
+          if (alloc_here) begin
+            key_q   <= p_key;
+            way_q   <= victim;
+            error_q <= 1'b0;
+          end else if (fill_now) begin
+            error_q <= fill_done_error;
+          end
+        end
+
+        assign fetching[E]                = fetching_q;
+        assign written[E]                 = written_q;
+        assign ar_pending[E]              = ar_pending_q;
+        assign write_pending[E]           = write_pending_q;
+        assign entry_error[E]             = error_q;
+        assign entry_way[2 * E +: 2]      = way_q;
+        assign entry_key[20 * E +: 20]    = key_q;
+        assign entry_waiters[16 * E +: 16] = waiters_q;
+        assign entry_index[6 * E +: 6]    = INDEX;
+        assign entry_bank[2 * E +: 2]     = BANK;
+        assign entry_tx[3 * E +: 3]       = {key_q[1:0], BANK[0]};
+        assign entry_ty[4 * E +: 4]       = {key_q[11:9], BANK[1]};
+      end
+    end
+  endgenerate
+
+  // LOCK UPDATES
+  assign take_valid        = {4{go}} & (hit_tag | found | merge | allocate);
+  assign take_way          = chosen_way;
+  assign refill_set_valid  = {4{go}} & allocate;
+  assign refill_set_way    = victim_way;
+
+  // RESULTS
+  wire quad_waits = |(merge | allocate);
+
+  assign result_valid      = live_quad;
+  assign result_entry      = p_entry;
+  assign result_park       = park;
+  assign result_first      = p_first;
+  assign result_last       = p_last;
+  assign result_complete   = go & p_last & ~quad_waits & |(wait_none & p_entry_onehot);
+  assign result_error      = |((hit_tag & hit_error) | (found & match_error));
+  assign result_tile_valid = {4{go}} & p_mask;
+  assign result_tile_index = p_tile;
+  assign result_tile_way   = chosen_way;
+
+  // RESERVATION UPDATE
+  // The oldest candidate parked on a fully locked set reserves its lowest way
+  // with no refill in flight; nobody else takes a count or a victim there.
+  wire [3:0] locked_open;
+  wire [7:0] open_way;
+
+  generate
+    for (b = 0; b < 4; b = b + 1) begin : reserve
+      wire [3:0] open = ~lookup_refill[4 * b +: 4];
+
+      assign locked_open[b]       = missing[b] & ~victim_any[b] & |open;
+      assign open_way[2 * b +: 2] = open[0] ? 2'd0 : (open[1] ? 2'd1 : (open[2] ? 2'd2 : 2'd3));
+    end
+  endgenerate
+
+  wire [1:0] reserve_bank   = locked_open[0] ? 2'd0 : (locked_open[1] ? 2'd1 : (locked_open[2] ? 2'd2 : 2'd3));
+  wire       holder_here    = reserve_valid_q & (reserve_holder_q == p_entry);
+  wire       holder_older   = reserve_valid_q & p_older[reserve_holder_q];
+  wire       reserve_take   = park & ~older_parked & |locked_open & ~holder_older;
+  wire       reserve_clear  = go & holder_here & p_last;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reserve_valid_q <= 1'b0;
+    end else if (reserve_take) begin
+      reserve_valid_q  <= 1'b1;
+      reserve_holder_q <= p_entry;
+      reserve_bank_q   <= reserve_bank;
+      reserve_word_q   <= p_word;
+      reserve_way_q    <= open_way[2 * reserve_bank +: 2];
+    end else if (reserve_clear) begin
+      reserve_valid_q <= 1'b0;
+    end
+  end
+
+  // WAITERS
+  genvar c;
+  generate
+    for (c = 0; c < 16; c = c + 1) begin : waiter
+      wire [DEPTH-1:0] column;
+      for (k = 0; k < DEPTH; k = k + 1) begin : entry
+        assign column[k] = entry_waiters[16 * k + c];
+      end
+      assign wait_none[c] = ~|column;
+    end
+  endgenerate
+
+  reg [15:0] fill_waiters;
+  integer i;
+
+  always @* begin
+    fill_waiters = 16'd0;
+    for (i = 0; i < DEPTH; i = i + 1) begin
+      if (fill_done_entry == entry_index[6 * i +: 6])
+        fill_waiters = fill_waiters | entry_waiters[16 * i +: 16];
+    end
+  end
+
+  assign fill_error_mask = {16{fill_done_valid & fill_done_error}} & fill_waiters;
+
+  // LOWEST PENDING REQUESTS
+  assign ar_pick    = ar_pending & (~ar_pending + {{(DEPTH-1){1'b0}}, 1'b1});
+  assign write_pick = write_pending & (~write_pending + {{(DEPTH-1){1'b0}}, 1'b1});
+
+  reg  [5:0]  ar_index;
+  reg  [19:0] ar_key;
+  reg  [1:0]  ar_bank;
+  reg  [5:0]  write_index;
+  reg  [19:0] write_key_full;
+  reg  [1:0]  write_bank_pick;
+  reg  [1:0]  write_way_pick;
+  reg         write_error_pick;
+
+  always @* begin
+    ar_index         = 6'd0;
+    ar_key           = 20'd0;
+    ar_bank          = 2'd0;
+    write_index      = 6'd0;
+    write_key_full   = 20'd0;
+    write_bank_pick  = 2'd0;
+    write_way_pick   = 2'd0;
+    write_error_pick = 1'b0;
+    for (i = 0; i < DEPTH; i = i + 1) begin
+      if (ar_pick[i]) begin
+        ar_index = ar_index | entry_index[6 * i +: 6];
+        ar_key   = ar_key | entry_key[20 * i +: 20];
+        ar_bank  = ar_bank | entry_bank[2 * i +: 2];
+      end
+      if (write_pick[i]) begin
+        write_index      = write_index | entry_index[6 * i +: 6];
+        write_key_full   = write_key_full | entry_key[20 * i +: 20];
+        write_bank_pick  = write_bank_pick | entry_bank[2 * i +: 2];
+        write_way_pick   = write_way_pick | entry_way[2 * i +: 2];
+        write_error_pick = write_error_pick | entry_error[i];
+      end
+    end
+  end
+
+  // AR OFFER
+  reg        ar_valid_q;
+  reg [5:0]  ar_entry_q;
+  reg [1:0]  ar_ref_q;
+  reg [9:0]  ar_tx_q;
+  reg [9:0]  ar_ty_q;
+
+  assign ar_load = ~ar_valid_q | ar_req_ready;
+
+  always @(posedge clk) begin
+    if (rst)
+      ar_valid_q <= 1'b0;
+    else if (ar_load)
+      ar_valid_q <= |ar_pending;
+    if (ar_load) begin
+      ar_entry_q <= ar_index;
+      ar_ref_q   <= ar_key[19:18];
+      ar_tx_q    <= {ar_key[8:0], ar_bank[0]};
+      ar_ty_q    <= {ar_key[17:9], ar_bank[1]};
+    end
+  end
+
+  assign ar_req_valid = ar_valid_q;
+  assign ar_req_entry = ar_entry_q;
+  assign ar_req_ref   = ar_ref_q;
+  assign ar_req_tx    = ar_tx_q;
+  assign ar_req_ty    = ar_ty_q;
+
+  // TAG WRITE OFFER
+  reg        write_valid_q;
+  reg [5:0]  write_entry_q;
+  reg [1:0]  write_bank_q;
+  reg [4:0]  write_word_q;
+  reg [1:0]  write_way_q;
+  reg [14:0] write_key_q;
+  reg        write_error_q;
+
+  assign write_load = ~write_valid_q | write_take;
+
+  always @(posedge clk) begin
+    if (rst)
+      write_valid_q <= 1'b0;
+    else if (write_load)
+      write_valid_q <= |write_pending;
+    if (write_load) begin
+      write_entry_q <= write_index;
+      write_bank_q  <= write_bank_pick;
+      write_word_q  <= {write_key_full[11:9], write_key_full[1:0]};
+      write_way_q   <= write_way_pick;
+      write_key_q   <= {write_key_full[19:18], write_key_full[17:12], write_key_full[8:2]};
+      write_error_q <= write_error_pick;
+    end
+  end
+
+  assign write_valid = write_valid_q;
+  assign write_entry = write_entry_q;
+  assign write_bank  = write_bank_q;
+  assign write_word  = write_word_q;
+  assign write_way   = write_way_q;
+  assign write_key   = write_key_q;
+  assign write_error = write_error_q;
+
+  // ENTRY LOOKUP PORTS
+  reg       lookup_live;
+  reg [2:0] lookup_tx;
+  reg [3:0] lookup_ty;
+  reg [1:0] lookup_way;
+  reg [2:0] clear_tx;
+  reg [3:0] clear_ty;
+  reg [1:0] clear_way;
+
+  always @* begin
+    lookup_live = 1'b0;
+    lookup_tx   = 3'd0;
+    lookup_ty   = 4'd0;
+    lookup_way  = 2'd0;
+    clear_tx    = 3'd0;
+    clear_ty    = 4'd0;
+    clear_way   = 2'd0;
+    for (i = 0; i < DEPTH; i = i + 1) begin
+      if (fill_lookup_entry == entry_index[6 * i +: 6]) begin
+        lookup_live = fetching[i];
+        lookup_tx   = entry_tx[3 * i +: 3];
+        lookup_ty   = entry_ty[4 * i +: 4];
+        lookup_way  = entry_way[2 * i +: 2];
+      end
+      if (write_done_entry == entry_index[6 * i +: 6]) begin
+        clear_tx  = entry_tx[3 * i +: 3];
+        clear_ty  = entry_ty[4 * i +: 4];
+        clear_way = entry_way[2 * i +: 2];
+      end
+    end
+  end
+
+  assign fill_lookup_live   = lookup_live;
+  assign fill_lookup_tx     = lookup_tx;
+  assign fill_lookup_ty     = lookup_ty;
+  assign fill_lookup_way    = lookup_way;
+
+  // The entry frees one edge after its tag write, so a quad compared before
+  // the write still finds it at the pending-miss stage.
+  assign refill_clear_valid = write_done_valid;
+  assign refill_clear_line  = {clear_ty, clear_tx, clear_way};
+
+  // ABORT, WAKE AND EVENTS
+  reg [3:0] hit_event_q;
+  reg [3:0] miss_event_q;
+  reg [3:0] merge_event_q;
+  reg       park_event_q;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      abort_valid   <= 1'b0;
+      pmt_wake      <= 1'b0;
+      hit_event_q   <= 4'd0;
+      miss_event_q  <= 4'd0;
+      merge_event_q <= 4'd0;
+      park_event_q  <= 1'b0;
+      ev_hits       <= 3'd0;
+      ev_misses     <= 3'd0;
+      ev_merges     <= 3'd0;
+      ev_park       <= 1'b0;
+    end else begin
+      abort_valid   <= park;
+      pmt_wake      <= write_done_valid | reserve_clear | (go & p_first & parked_here);
+      hit_event_q   <= {4{go}} & (hit_tag | found);
+      miss_event_q  <= {4{go}} & allocate;
+      merge_event_q <= {4{go}} & merge;
+      park_event_q  <= park;
+      ev_hits       <= {2'd0, hit_event_q[0]} + {2'd0, hit_event_q[1]} + {2'd0, hit_event_q[2]} + {2'd0, hit_event_q[3]};
+      ev_misses     <= {2'd0, miss_event_q[0]} + {2'd0, miss_event_q[1]} + {2'd0, miss_event_q[2]} + {2'd0, miss_event_q[3]};
+      ev_merges     <= {2'd0, merge_event_q[0]} + {2'd0, merge_event_q[1]} + {2'd0, merge_event_q[2]} + {2'd0, merge_event_q[3]};
+      ev_park       <= park_event_q;
+    end
+  end
+
+  always @(posedge clk) begin
+    abort_entry <= p_entry;
+  end
+
+  // ACTIVITY
+  wire entries_live = |(fetching | written);
+
+  assign pmt_empty  = ~entries_live;
+  assign pmt_active = p_valid | entries_live | ar_valid_q | write_valid_q | abort_valid | pmt_wake
+                      | |hit_event_q | |miss_event_q | |merge_event_q | park_event_q
+                      | |ev_hits | |ev_misses | |ev_merges | ev_park;
+
+endmodule

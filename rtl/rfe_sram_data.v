@@ -1,0 +1,20 @@
+// One 256x64 data SRAM, holding one tile row per word.
+module rfe_sram_data (
+  input         clk,
+  input         chip_enable,
+  input         write_enable,
+  input  [7:0]  address,
+  input  [63:0] write_data,
+  output [63:0] read_data
+);
+
+  fakeram_256x64 memory (
+    .rd_out  (read_data),
+    .addr_in (address),
+    .we_in   (write_enable),
+    .wd_in   (write_data),
+    .clk     (clk),
+    .ce_in   (chip_enable)
+  );
+
+endmodule
