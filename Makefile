@@ -22,7 +22,7 @@ bench:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_function
 
--include model/murphi/model.mk
+include model/murphi/model.mk
 -include flow/flow.mk
 
 .PHONY: all
