@@ -20,25 +20,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0416, "target_ns": 1.0416},
-    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0416,
+      "target_ns": 1.0416
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "edisto_rfe_tb",
-    "files": ["tb/fakeram_256x64.v", "tb/fakeram_32x46.v", "model/rfe_model.sv", "tb/edisto_rfe_tb.sv"],
+    "files": [
+      "tb/fakeram_256x64.v",
+      "tb/fakeram_32x46.v",
+      "model/rfe_model.sv",
+      "tb/rfe_axi_slave.sv",
+      "tb/rfe_reg_host.sv",
+      "tb/edisto_rfe_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=merges",
+      "+test=cold_then_hits",
+      "+test=pmt_full",
+      "+test=clamp",
+      "+test=axi_errors",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=drain_writes",
+      "+test=backpressure",
+      "+test=mixed +seed=2",
+      "+test=mixed +seed=3"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/rfe_model.sv",
-  "macros": ["fakeram_256x64", "fakeram_32x46"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/edisto_rfe_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/edisto_rfe_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,159 @@
+module rfe_reg_host (
+  input  logic        reg_clk,
+  input  logic        reg_rst_n,
+  input  logic        core_rst_n,
+  output logic        reg_req,
+  output logic        reg_we,
+  output logic [7:0]  reg_addr,
+  output logic [31:0] reg_wdata,
+  input  logic        reg_ack,
+  input  logic [31:0] reg_rdata
+);
+
+  import rfe_model::*;
+
+  real         skew_ns = 1.0;
+  int          timeout_cycles = 4000;
+  logic [63:0] seed = 64'h0F1E_2D3C_4B5A_6978;
+
+  int     errors = 0;
+  bit     busy = 0;
+  longint accesses = 0;
+  longint cycle = 0;
+
+  // PORT HISTORY FOR THE HANDSHAKE CHECKS
+  bit ack_before = 0;
+  bit req_before = 0;
+  int core_reset_edges = 0;
+  int quiet_edges = 100;
+  int port_reset_edges = 0;
+  bit power_on = 1;
+
+  task automatic report(string text);
+    errors++;
+    $display("ERROR t=%0.1f ns reg: %s", $realtime, text);
+  endtask
+
+  initial begin
+    reg_req = 0;
+    reg_we = 0;
+    reg_addr = '0;
+    reg_wdata = '0;
+  end
+
+  // A port reset lowers the request at once, as the host's own reset would
+  always @(negedge reg_rst_n)
+    reg_req = 0;
+
+  // Address and data toggle between accesses, so the port must sample them only under a request
+  always @(posedge reg_clk) begin
+    if (!busy) begin
+      #(skew_ns);
+      if (!busy) begin
+        reg_we = next_random(seed) % 2 == 1;
+        reg_addr = 8'(next_random(seed));
+        reg_wdata = next_random(seed);
+      end
+    end
+  end
+
+  // 4-PHASE HANDSHAKE
+  // acknowledged: reg_ack was seen high; completed: the whole handshake ended without a port reset
+  task automatic access(input bit write, input logic [7:0] address, input logic [31:0] value,
+                        output logic [31:0] data, output bit acknowledged, output bit completed);
+    int waited = 0;
+    data = '0;
+    acknowledged = 0;
+    completed = 0;
+    while (busy)
+      @(posedge reg_clk);
+    busy = 1;
+    @(posedge reg_clk);
+    #(skew_ns);
+    if (!reg_rst_n) begin
+      busy = 0;
+      return;
+    end
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = value;
+    reg_req = 1;
+    forever begin
+      @(posedge reg_clk);
+      if (!reg_rst_n) begin
+        busy = 0;
+        return;
+      end
+      if (reg_ack) begin
+        data = reg_rdata;
+        acknowledged = 1;
+        break;
+      end
+      waited++;
+      if (waited > timeout_cycles) begin
+        report($sformatf("no reg_ack within %0d reg_clk cycles (%s %h)", timeout_cycles, write ? "write" : "read", address));
+        reg_req = 0;
+        busy = 0;
+        return;
+      end
+    end
+    #(skew_ns);
+    reg_req = 0;
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (!reg_rst_n) begin
+        busy = 0;
+        return;
+      end
+      if (!reg_ack)
+        break;
+      waited++;
+      if (waited > timeout_cycles) begin
+        report("reg_ack did not fall after reg_req fell");
+        busy = 0;
+        return;
+      end
+    end
+    accesses++;
+    completed = 1;
+    busy = 0;
+  endtask
+
+  // PORT CHECKS
+  always @(posedge reg_clk)
+    check_port();
+
+  task automatic check_port();
+    cycle++;
+    core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
+    port_reset_edges = reg_rst_n ? 0 : port_reset_edges + 1;
+    if (!reg_rst_n || core_reset_edges > 0)
+      quiet_edges = 0;
+    else
+      quiet_edges++;
+    if (reg_rst_n)
+      power_on = 0;
+    // At power-on the reset has no falling edge, so the port settles only at the first clock edges
+    if (power_on && port_reset_edges < 3) begin
+      ack_before = 0;
+      req_before = 0;
+      return;
+    end
+    if (!reg_ack && reg_rdata != 32'd0)
+      report($sformatf("reg_rdata %h while reg_ack is low (reg_rst_n %b, reg_req %b, reg_ack before %b)", reg_rdata, reg_rst_n,
+                       req_before, ack_before));
+    if (!reg_rst_n && reg_ack)
+      report("reg_ack high during the port reset");
+    // The core reset reaches reg_ack through a synchronized copy
+    if (core_reset_edges > 2 && reg_ack)
+      report("reg_ack high during the core reset");
+    if (reg_ack && !ack_before && !req_before)
+      report("reg_ack rose without a request");
+    if (!reg_ack && ack_before && req_before && quiet_edges > 4)
+      report("reg_ack fell while reg_req was still high");
+    ack_before = reg_ack;
+    req_before = reg_req;
+  endtask
+
+endmodule
