@@ -1,6 +1,7 @@
 // Top level of the reference fetch engine.
 module edisto_rfe #(
-  parameter PMT_DEPTH = 32
+  // Nine entries a bank, because a 5x5 footprint always has nine tiles in one bank.
+  parameter PMT_DEPTH = 36              // 24 to 48, a multiple of 4
 ) (
   input          core_clk,
   input          reg_clk,
@@ -52,6 +53,7 @@ module edisto_rfe #(
   // resets and clocks
   wire core_rst_sync_n;
   wire reg_rst_sync_n;
+  wire core_rst_reg_sync_n;             // core reset on reg_clk
   reg  [3:0] core_reset_stretch;
   wire core_rst;
   wire reg_rst;
@@ -241,6 +243,14 @@ module edisto_rfe #(
     .rst_n(reg_rst_sync_n)
   );
 
+  // The core reset also enters the reg_clk domain through its own synchronizer, so reg_ack falls
+  // as soon as core_rst_n asserts and stays low until that release has reached the port.
+  rfe_reset_sync u_core_reset_reg_sync (
+    .clk(reg_clk),
+    .async_rst_n(core_rst_n),
+    .rst_n(core_rst_reg_sync_n)
+  );
+
   // The core logic reset is held four edges past the synchronizer. The unit gates are forced open
   // from the moment the synchronizer asserts, so every unit flop sees at least four reset edges.
   always @(posedge core_clk) begin
@@ -284,11 +294,11 @@ module edisto_rfe #(
   );
 
   // PORT READY AND ACK
-  // Each passes one AND gate with the reset as it asserts, so no transfer is taken in the edge
-  // where a reset arrives.
+  // Each passes one AND gate with the resets as they assert, so no transfer is taken in the edge
+  // where a reset arrives. reg_ack takes both the port reset and the core reset.
   assign cand_ready = cand_ready_q & core_rst_sync_n;
   assign axi_rready = axi_rready_q & core_rst_sync_n;
-  assign reg_ack = reg_ack_q & reg_rst_sync_n;
+  assign reg_ack = reg_ack_q & reg_rst_sync_n & core_rst_reg_sync_n;
 
   assign scan_out = 17'd0;
 
@@ -296,6 +306,7 @@ module edisto_rfe #(
   rfe_reg_bridge u_reg_bridge (
     .reg_clk(reg_clk),
     .reg_rst(reg_rst),
+    .core_rst_reg_sync_n(core_rst_reg_sync_n),
     .reg_req(reg_req),
     .reg_we(reg_we),
     .reg_addr(reg_addr[7:2]),

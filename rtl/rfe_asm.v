@@ -117,9 +117,9 @@ module rfe_asm (
   reg          watch_last_q;        // last row in the port register
   reg          watch_refill_q;      // port register had a row to load
 
-  reg  [7:0]   release_used;
-  reg  [15:0]  read_candidate;
-  reg  [7:0]   read_address [0:7];
+  wire [7:0]   release_used;
+  wire [15:0]  read_candidate;
+  wire [63:0]  read_address;        // per tile column
 
   wire         release_take;
   wire         from_current;
@@ -139,6 +139,8 @@ module rfe_asm (
   wire [15:0]  read;
   wire [15:0]  grant;
   wire [9:0]   retire_row_ways;
+  wire [44:0]  retire_line;
+  wire [511:0] ring_select;
   wire [511:0] shift_stage [0:6];
   wire         fifo_empty;
   wire         offer_valid;
@@ -150,7 +152,6 @@ module rfe_asm (
   wire         output_load;
   wire         output_fill;
 
-  integer      t;
   integer      s;
   genvar       g;
 
@@ -189,10 +190,13 @@ module rfe_asm (
   assign release_take = rel_valid & !next_valid_q;
 
   // Footprint columns: four from the tile of x0, five when x0 is not tile aligned
-  always @* begin
-    for (t = 0; t < 8; t = t + 1)
-      release_used[t] = ((t[2:0] - rel_x0[5:3]) < 3'd4) | (((t[2:0] - rel_x0[5:3]) == 3'd4) & (rel_x0[2:0] != 3'd0));
-  end
+  generate
+    for (g = 0; g < 8; g = g + 1) begin : release_column
+      localparam [2:0] COLUMN = g;
+      wire [2:0] offset = COLUMN - rel_x0[5:3];
+      assign release_used[g] = (offset < 3'd4) | ((offset == 3'd4) & (rel_x0[2:0] != 3'd0));
+    end
+  endgenerate
 
   // The release is held on the free-running clock, so a pending release opens the gate one edge ahead of row 0.
   always @(posedge free_clk) begin
@@ -246,16 +250,22 @@ module rfe_asm (
   assign issue = source_valid & credit;
 
   // SRAM ACCESS
-  always @* begin
-    for (t = 0; t < 8; t = t + 1)
-      read_address[t] = {source_y[6:3], tile_way(source_row_ways, t[2:0] - source_x0[5:3]), source_y[2:1]};
-  end
+  // The functions are called from continuous assignments only, because a function's variables
+  // are static and a call from two always blocks would give them two drivers.
+  generate
+    for (g = 0; g < 8; g = g + 1) begin : read_column
+      localparam [2:0] COLUMN = g;
+      assign read_address[8*g +: 8] = {source_y[6:3], tile_way(source_row_ways, COLUMN - source_x0[5:3]), source_y[2:1]};
+    end
+  endgenerate
 
   // A row that waits for a credit keeps its SRAMs from the fill path.
-  always @* begin
-    for (s = 0; s < 16; s = s + 1)
-      read_candidate[s] = source_valid & source_used[s/2] & (source_y[0] == s[0]);
-  end
+  generate
+    for (g = 0; g < 16; g = g + 1) begin : read_sram
+      localparam integer PARITY = g % 2;
+      assign read_candidate[g] = source_valid & source_used[g/2] & (source_y[0] == PARITY[0]);
+    end
+  endgenerate
 
   assign read = read_candidate & {16{credit}};
   assign grant = fill_wr_req & ~read_candidate & {16{busy_q}};
@@ -274,7 +284,7 @@ module rfe_asm (
   always @(posedge clk) begin
     for (s = 0; s < 16; s = s + 1) begin
       if (read[s])
-        address_q[s] <= read_address[s/2];
+        address_q[s] <= read_address[8*(s/2) +: 8];
       else if (grant[s])
         address_q[s] <= fill_wr_addr[8*s +: 8];
       if (grant[s])
@@ -351,10 +361,15 @@ module rfe_asm (
   end
 
   // Parity select, registered next to the SRAM read data
+  generate
+    for (g = 0; g < 8; g = g + 1) begin : parity_select
+      assign ring_select[64*g +: 64] = b_parity_q ? sram_read_data[128*g + 64 +: 64] : sram_read_data[128*g +: 64];
+    end
+  endgenerate
+
   always @(posedge clk) begin
     if (b_valid_q) begin
-      for (t = 0; t < 8; t = t + 1)
-        ring_q[64*t +: 64] <= b_parity_q ? sram_read_data[128*t + 64 +: 64] : sram_read_data[128*t +: 64];
+      ring_q <= ring_select;
       p_x0_q <= b_x0_q;
       p_tag_q <= b_tag_q;
     end
@@ -380,6 +395,13 @@ module rfe_asm (
   // The window of the row in the SRAM input flops is still the current one for one more cycle.
   assign retire_row_ways = row_ways_of(current_ways_q, a_tile_row_q);
 
+  generate
+    for (g = 0; g < 5; g = g + 1) begin : retire_column
+      localparam [2:0] OFFSET = g;
+      assign retire_line[9*g +: 9] = {a_ty_q, current_x0_q[5:3] + OFFSET, tile_way(retire_row_ways, OFFSET)};
+    end
+  endgenerate
+
   always @(posedge clk) begin
     if (rst) begin
       ret_valid_q <= 5'd0;
@@ -391,10 +413,8 @@ module rfe_asm (
   end
 
   always @(posedge clk) begin
-    if (a_valid_q && a_tile_end_q) begin
-      for (t = 0; t < 5; t = t + 1)
-        ret_line_q[9*t +: 9] <= {a_ty_q, current_x0_q[5:3] + t[2:0], tile_way(retire_row_ways, t[2:0])};
-    end
+    if (a_valid_q && a_tile_end_q)
+      ret_line_q <= retire_line;
     if (a_valid_q && a_tag_q[13])
       done_entry_q <= current_entry_q;
   end

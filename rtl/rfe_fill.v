@@ -1,6 +1,6 @@
 // Fill path that queues R beats by tile column and writes them into the data SRAMs.
 module rfe_fill #(
-  parameter PMT_DEPTH = 32
+  parameter PMT_DEPTH = 36
 ) (
   input           clk,              // fill unit clock, gated
   input           free_clk,
@@ -46,12 +46,7 @@ module rfe_fill #(
   reg                 ready_q;
   reg                 busy_q;
 
-  // STAGING QUEUE
-  reg  [255:0]        stage_data_q [0:2];
-  reg  [2:0]          stage_column_q [0:2];
-  reg  [6:0]          stage_word_q [0:2];   // ty, way, beat half
-  reg  [5:0]          stage_entry_q [0:2];
-  reg  [2:0]          stage_error_q;
+  // STAGING QUEUE, three places in generate blocks
   reg  [1:0]          stage_write_q;
   reg  [1:0]          stage_read_q;
   reg  [1:0]          stage_count_q;
@@ -94,8 +89,13 @@ module rfe_fill #(
   wire                beat_known;
   wire                beat_seen;
   wire                beat_accept;
+  wire                head_second;
+  wire                head_third;
   wire [255:0]        stage_head_data;
   wire [2:0]          head_column;
+  wire [6:0]          head_word;
+  wire [5:0]          head_entry;
+  wire                head_error;
   wire [3:0]          push_slot;
   wire                stage_pop;
   wire [2:0]          stage_demand;
@@ -104,9 +104,6 @@ module rfe_fill #(
   wire [1:0]          stage_write_next;
   wire [1:0]          stage_read_next;
 
-  integer             e;
-  integer             q;
-  integer             s;
   genvar              g;
 
   // R CHANNEL PINS
@@ -154,7 +151,8 @@ module rfe_fill #(
   // BEAT CLASSIFICATION
   assign fill_lookup_entry = beat_id_q;
 
-  always @* begin
+  always @* begin : beat_decode
+    integer e;
     for (e = 0; e < PMT_DEPTH; e = e + 1)
       beat_select[e] = beat_id_q == e[5:0];
   end
@@ -171,12 +169,14 @@ module rfe_fill #(
   end
 
   // Arrival flags are cleared one edge after completion, when the entry has stopped fetching.
-  always @* begin
+  always @* begin : done_decode
+    integer e;
     for (e = 0; e < PMT_DEPTH; e = e + 1)
       done_select[e] = done_entry_q == e[5:0];
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : arrival_flags
+    integer e;
     if (rst) begin
       arrived_low_q <= {PMT_DEPTH{1'b0}};
       arrived_high_q <= {PMT_DEPTH{1'b0}};
@@ -198,16 +198,28 @@ module rfe_fill #(
   assign stage_write_next = (stage_write_q == 2'd2) ? 2'd0 : stage_write_q + 2'd1;
   assign stage_read_next = (stage_read_q == 2'd2) ? 2'd0 : stage_read_q + 2'd1;
 
-  // The free slot is written by every beat; only an accepted beat advances the pointer.
-  always @(posedge clk) begin
-    if (beat_valid_q) begin
-      stage_data_q[stage_write_q] <= beat_data_q;
-      stage_column_q[stage_write_q] <= fill_lookup_tx;
-      stage_word_q[stage_write_q] <= {fill_lookup_ty, fill_lookup_way, beat_last_q};
-      stage_entry_q[stage_write_q] <= beat_id_q;
-      stage_error_q[stage_write_q] <= beat_resp_q != 2'b00;
+  // The free place is written by every beat; only an accepted beat advances the pointer.
+  generate
+    for (g = 0; g < 3; g = g + 1) begin : stage_place
+      localparam [1:0] PLACE = g;
+
+      reg [255:0] data_q;
+      reg [2:0]   column_q;
+      reg [6:0]   word_q;           // ty, way, beat half
+      reg [5:0]   entry_q;
+      reg         error_q;
+
+      always @(posedge clk) begin
+        if (beat_valid_q && stage_write_q == PLACE) begin
+          data_q <= beat_data_q;
+          column_q <= fill_lookup_tx;
+          word_q <= {fill_lookup_ty, fill_lookup_way, beat_last_q};
+          entry_q <= beat_id_q;
+          error_q <= beat_resp_q != 2'b00;
+        end
+      end
     end
-  end
+  endgenerate
 
   always @(posedge clk) begin
     if (rst) begin
@@ -224,30 +236,41 @@ module rfe_fill #(
   end
 
   // Column space
-  always @* begin
+  always @* begin : space_decode
+    integer q;
     for (q = 0; q < 8; q = q + 1)
       column_space[q] = !slot_valid_q[2*q + column_write_q[q]];
   end
 
-  assign stage_head_data = stage_data_q[stage_read_q];
-  assign head_column = stage_column_q[stage_read_q];
+  // The places are separate registers read through a three-way select. As an array of three
+  // words the queue would become a memory whose read mux has a fourth, undriven word.
+  assign head_second = stage_read_q == 2'd1;
+  assign head_third = stage_read_q == 2'd2;
+  assign stage_head_data = head_third ? stage_place[2].data_q : (head_second ? stage_place[1].data_q : stage_place[0].data_q);
+  assign head_column = head_third ? stage_place[2].column_q : (head_second ? stage_place[1].column_q : stage_place[0].column_q);
+  assign head_word = head_third ? stage_place[2].word_q : (head_second ? stage_place[1].word_q : stage_place[0].word_q);
+  assign head_entry = head_third ? stage_place[2].entry_q : (head_second ? stage_place[1].entry_q : stage_place[0].entry_q);
+  assign head_error = head_third ? stage_place[2].error_q : (head_second ? stage_place[1].error_q : stage_place[0].error_q);
   assign push_slot = {head_column, column_write_q[head_column]};
   assign stage_pop = (stage_count_q != 2'd0) & column_space[head_column];
 
   // COLUMN QUEUES
-  always @(posedge clk) begin
+  always @(posedge clk) begin : slot_load
+    integer q;
     for (q = 0; q < 16; q = q + 1) begin
       if (stage_pop && push_slot == q[3:0]) begin
         slot_rows_q[2*q] <= {stage_head_data[191:128], stage_head_data[63:0]};
         slot_rows_q[2*q + 1] <= {stage_head_data[255:192], stage_head_data[127:64]};
-        slot_word_q[q] <= stage_word_q[stage_read_q];
-        slot_entry_q[q] <= stage_entry_q[stage_read_q];
-        slot_error_q[q] <= stage_error_q[stage_read_q];
+        slot_word_q[q] <= head_word;
+        slot_entry_q[q] <= head_entry;
+        slot_error_q[q] <= head_error;
       end
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : slot_control
+    integer q;
+    integer s;
     if (rst) begin
       slot_valid_q <= 16'd0;
       slot_done_q <= 32'd0;
@@ -308,7 +331,8 @@ module rfe_fill #(
   endgenerate
 
   // Lowest complete slot reports, one a cycle
-  always @* begin
+  always @* begin : report_priority
+    integer q;
     lower_complete = 1'b0;
     pick_entry = 6'd0;
     pick_error = 1'b0;
@@ -335,14 +359,16 @@ module rfe_fill #(
   end
 
   // The second half written completes the tile.
-  always @* begin
+  always @* begin : report_decode
+    integer e;
     for (e = 0; e < PMT_DEPTH; e = e + 1)
       report_select[e] = report_entry_q == e[5:0];
   end
 
   assign report_second = |(report_select & half_written_q);
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : half_flags
+    integer e;
     if (rst) begin
       half_written_q <= {PMT_DEPTH{1'b0}};
       half_error_q <= {PMT_DEPTH{1'b0}};

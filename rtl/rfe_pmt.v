@@ -1,6 +1,6 @@
 // Pending-miss table with the one-cycle match, merge and allocate stage of the quad lookups.
 module rfe_pmt #(
-  parameter PMT_DEPTH = 32
+  parameter PMT_DEPTH = 36              // 24 to 48, a multiple of 4
 ) (
   input             clk,                // lookup clock, gated
   input             rst,
@@ -263,8 +263,8 @@ module rfe_pmt #(
       end
 
       for (k = 0; k < SUB; k = k + 1) begin : slot
-        localparam E = b * SUB + k;
-        localparam [5:0] INDEX = E;
+        localparam integer E = b * SUB + k;
+        localparam [5:0] INDEX = E[5:0];
         localparam [1:0] BANK = b;
 
         reg        fetching_q;
@@ -418,9 +418,9 @@ module rfe_pmt #(
   endgenerate
 
   reg [15:0] fill_waiters;
-  integer i;
 
-  always @* begin
+  always @* begin : waiter_select
+    integer i;
     fill_waiters = 16'd0;
     for (i = 0; i < DEPTH; i = i + 1) begin
       if (fill_done_entry == entry_index[6 * i +: 6])
@@ -443,7 +443,8 @@ module rfe_pmt #(
   reg  [1:0]  write_way_pick;
   reg         write_error_pick;
 
-  always @* begin
+  always @* begin : request_select
+    integer i;
     ar_index         = 6'd0;
     ar_key           = 20'd0;
     ar_bank          = 2'd0;
@@ -539,7 +540,8 @@ module rfe_pmt #(
   reg [3:0] clear_ty;
   reg [1:0] clear_way;
 
-  always @* begin
+  always @* begin : entry_select
+    integer i;
     lookup_live = 1'b0;
     lookup_tx   = 3'd0;
     lookup_ty   = 4'd0;

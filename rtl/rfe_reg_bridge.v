@@ -3,11 +3,12 @@ module rfe_reg_bridge (
   // register port
   input         reg_clk,
   input         reg_rst,
+  input         core_rst_reg_sync_n,  // core reset on reg_clk, asserts at once
   input         reg_req,
   input         reg_we,
   input  [7:2]  reg_addr,
   input  [31:0] reg_wdata,
-  output        reg_ack_q,        // ANDed with the port reset at the pin
+  output        reg_ack_q,        // ANDed with both resets at the pin
   output [31:0] reg_rdata,
 
   // core side
@@ -57,8 +58,10 @@ module rfe_reg_bridge (
 
   // An ack counts only for a request still forwarded and not while the core is in reset. An access
   // that the core finishes in the edge where its reset starts is therefore not acknowledged, and a
-  // request still held is done again after the reset.
-  wire ack_next = ~reg_rst & ~core_reset_seen & core_ack_seen & (forward_q | ack_q);
+  // request still held is done again after the reset. The synchronized core reset clears the ack
+  // and read data flops at the first reg_clk edge of a core reset, because the pin gate only
+  // covers reg_ack.
+  wire ack_next = ~reg_rst & core_rst_reg_sync_n & ~core_reset_seen & core_ack_seen & (forward_q | ack_q);
 
   // pin registers
   always @(posedge reg_clk) begin

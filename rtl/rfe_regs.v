@@ -100,9 +100,13 @@ module rfe_regs (
   wire select_status = access_addr == ADDR_STATUS;
   wire select_geometry = access_addr == ADDR_GEOMETRY;
   wire select_base = (access_addr >= ADDR_BASE_FIRST) & (access_addr <= ADDR_BASE_LAST);
+  wire select_base_high = select_base & access_addr[2];
   wire invalidate = (access_addr == ADDR_CONTROL) & access_wdata[0];
 
-  wire drain_write = access_we & (invalidate | (select_geometry & geometry_ok) | select_base);
+  // A REF_BASE_LO write is only staged, so it is acknowledged at once. The REF_BASE_HI write
+  // drains and applies both halves together, so no candidate sees a base of two halves.
+  wire drain_write = access_we & (invalidate | (select_geometry & geometry_ok) | select_base_high);
+  wire stage_write = access_valid & access_we & select_base & ~access_addr[2];
   wire status_write = access_valid & access_we & select_status;
   wire geometry_refused = access_valid & access_we & select_geometry & ~geometry_ok;
 
@@ -147,19 +151,20 @@ module rfe_regs (
   generate
     for (k = 0; k < 4; k = k + 1) begin : reference
       reg [39:6] base_q;
+      reg [31:6] staged_low_q;       // REF_BASE_LO written, not yet in effect
 
       always @(posedge clk) begin
         if (rst)
-          base_q[31:6] <= 26'd0;
-        else if (apply & (access_addr == ADDR_BASE_FIRST + 2 * k))
-          base_q[31:6] <= access_wdata[31:6];
+          staged_low_q <= 26'd0;
+        else if (stage_write & (access_addr == ADDR_BASE_FIRST + 2 * k))
+          staged_low_q <= access_wdata[31:6];
       end
 
       always @(posedge clk) begin
         if (rst)
-          base_q[39:32] <= 8'd0;
+          base_q <= 34'd0;
         else if (apply & (access_addr == ADDR_BASE_FIRST + 2 * k + 1))
-          base_q[39:32] <= access_wdata[7:0];
+          base_q <= {access_wdata[7:0], staged_low_q};
       end
 
       assign ref_base[40*k+39:40*k] = {base_q, 6'd0};

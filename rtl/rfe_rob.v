@@ -65,7 +65,6 @@ module rfe_rob (
   genvar e;
   genvar t;
   genvar b;
-  integer i;
 
   // ENTRY VECTORS
   wire [15:0]  valid;
@@ -211,7 +210,8 @@ module rfe_rob (
       end
 
       // WAY MAP AND CONTEXT
-      always @(posedge clk) begin
+      always @(posedge clk) begin : way_map
+        integer i;
         if (alloc_here) begin
           id_q   <= rob_alloc_id;
           ref_q  <= rob_alloc_ref;
@@ -266,7 +266,8 @@ module rfe_rob (
   wire [15:0] free_pick    = free_entries & (~free_entries + 16'd1);
   reg  [3:0]  free_index;
 
-  always @* begin
+  always @* begin : free_select
+    integer i;
     free_index = 4'd0;
     for (i = 0; i < 16; i = i + 1) begin
       if (free_pick[i])
@@ -287,7 +288,8 @@ module rfe_rob (
   reg         release_error;
   reg  [49:0] release_ways;
 
-  always @* begin
+  always @* begin : release_select
+    integer i;
     release_index = 4'd0;
     release_id    = 8'd0;
     release_x0    = 13'd0;
@@ -341,7 +343,8 @@ module rfe_rob (
   reg  [12:0] retry_pick_x0;
   reg  [12:0] retry_pick_y0;
 
-  always @* begin
+  always @* begin : retry_select
+    integer i;
     retry_index    = 4'd0;
     retry_pick_ref = 2'd0;
     retry_pick_x0  = 13'd0;
@@ -373,7 +376,8 @@ module rfe_rob (
   wire [15:0] giveback_pick = giveback_pending & (~giveback_pending + 16'd1);
   reg  [3:0]  giveback_index;
 
-  always @* begin
+  always @* begin : giveback_select
+    integer i;
     giveback_index = 4'd0;
     for (i = 0; i < 16; i = i + 1) begin
       if (giveback_pick[i])

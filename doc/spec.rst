@@ -1,0 +1,1124 @@
+Edisto-RFE specification
+========================
+
+Edisto-RFE fetches reference pixels for the motion search of one encoder core. The motion search sends
+candidate motion vectors, and for each one the engine returns a 32x32 luma window of one of four reference
+frames, as 32 rows of 32 pixels at one row a cycle. A cache of 512 tiles of 8x8 pixels sits in front of
+memory, and missing tiles are read over an AXI4 read master. The chip has ten encoder cores with one engine
+each.
+
+We build the engine flat in ASAP7 as a single level. Its critical wires, the SRAM read data, cross the whole
+macro field, and a partition boundary would cut them. The production stepping reaches a higher clock than the
+first revision by timing ECO rounds on the first revision's routed database (see Revisions).
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - name
+   * - level and top module
+     - ``edisto_rfe``
+   * - core clock
+     - ``core_clk``, 960 MHz in the first revision and 1.0 GHz after the ECO
+   * - register clock
+     - ``reg_clk``, 100 MHz, asynchronous to ``core_clk``
+   * - resets
+     - ``core_rst_n`` and ``reg_rst_n``, active low, asserted asynchronously at the pin
+   * - modes
+     - ``func``, and ``shift`` for scan shift with both clocks at 100 MHz and ``scan_en`` high
+   * - sizing parameter
+     - ``PMT_DEPTH``, the number of pending-miss entries, legal from 24 to 48 in steps of 4, set to 36 (see
+       Sizes and margins, Pending-miss depth)
+   * - bench figures
+     - ``window_cycles`` (at most 32) and ``first_row_cycles`` (at most 20)
+
+Ports, registers and the formats of the candidate word, the window rows and the AXI beats are given in the
+Edisto-RFE interface.
+
+Candidates and windows
+----------------------
+
+A candidate carries its id, a reference index, a predictor kind, the position of a 16x16 block in block
+units and a whole-pixel motion vector. The window is centred on the block moved by the vector and is
+clamped so that all of it lies inside the frame::
+
+   x0 = min(max(16 * block_x + mv_x - 8, 0), frame_width  - 32)
+   y0 = min(max(16 * block_y + mv_y - 8, 0), frame_height - 32)
+
+We compute the sum in 16-bit signed arithmetic, which cannot wrap because its extremes are -8200 and 16359.
+The clamped origin fits in 13 bits (0 to 8160). The GEOMETRY register refuses frames narrower or lower than a
+window (Edisto-RFE interface, Registers), which keeps the upper bound of the clamp at or above 0.
+
+The footprint of a window is the set of tiles that it touches::
+
+   tx0 = x0 >> 3        tx1 = (x0 + 31) >> 3
+   ty0 = y0 >> 3        ty1 = (y0 + 31) >> 3
+
+It is 4 or 5 tiles each way and at most 25 tiles. Footprint tile (i, j) is tile (tx0 + i, ty0 + j).
+
+Tags are looked up a quad at a time. A quad is the 2x2 group of tiles with the same qx = tx >> 1 and
+qy = ty >> 1. A footprint spans at most 3x3 quads. Only quads that contain a footprint tile are looked up, row
+by row (qy outer, qx inner), each with a 4-bit mask of its footprint tiles in which bit b stands for bank b.
+A candidate therefore needs 4, 6 or 9 lookups.
+
+Cache organization
+------------------
+
+A tile is 8x8 pixels of 8 bits. It is stored in memory as 64 contiguous bytes, row by row. Tile coordinates
+are 10 bits each, enough for the 1024 tiles across the largest frame (an 8K frame is 960x540 tiles). The key
+of a tile is its reference index and its two coordinates.
+
+Tags
+~~~~
+
+The tag store has 128 sets of 4 ways, one way per cached tile.
+
+- The set index is {ty[3:0], tx[2:0]}. A footprint of at most five tiles each way therefore uses each
+  set at most once.
+- The bank is {ty[0], tx[0]}. One lookup therefore reads the four tiles of a quad from the four banks. The
+  word in the bank is {ty[3:1], tx[2:1]}, which equals {qy[2:0], qx[1:0]}, so all four banks read the same
+  word. Only the banks with footprint tiles in the quad are enabled.
+- Each bank is two ``fakeram_32x46`` macros. Macro k holds ways 2k and 2k+1, with the even way in word bits
+  [22:0] and the odd way in bits [45:23].
+
+.. list-table:: Way field
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - content
+   * - [14:0]
+     - key {ref[1:0], ty[9:4], tx[9:3]}, the tile key less the set bits
+   * - [15]
+     - valid
+   * - [16]
+     - error (an AXI read of this tile returned an error response)
+   * - [22:17]
+     - spare, written 0
+
+The macro has no write mask. A tag write is therefore a read-modify-write of the whole word, done by the
+tag unit (see Lookup, Tag writes).
+
+Data
+~~~~
+
+The data store is sixteen ``fakeram_256x64`` macros, 32 KB in all. Each word holds one 8-pixel row of a
+tile, with pixel p in bits [8p+7:8p]. A pixel row of tile (tx, ty) that sits in way w is stored at::
+
+   SRAM  s    = 2 * tx[2:0] + (pixel row & 1)
+   word       = {ty[3:0], w[1:0], (pixel row & 7) >> 1}
+
+Even pixel rows are in the even SRAMs and odd rows in the odd SRAMs. A window row touches at most five tile
+columns, which are distinct modulo 8, so it reads five SRAMs of one parity. Consecutive rows of a window
+alternate in parity, and inside one window each data SRAM is free at least on alternate cycles. Where
+two windows meet, the same parity can be read on two cycles running.
+
+Lines
+~~~~~
+
+A line is one way of one set, numbered {set[6:0], way[1:0]}. The 512 lines are the unit of locking.
+
+The byte address of a tile in memory and the order of its bytes in the AXI beats are given in the Edisto-RFE
+interface, AXI read master.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 62
+
+   * - unit
+     - module
+     - job
+   * - candidate unit
+     - ``rfe_cand``
+     - registers the candidate, computes and clamps the origin, allocates a reorder entry, issues the quad
+       lookups and their retries
+   * - tag unit
+     - ``rfe_tag``
+     - reads the four banks, holds the words read, compares four ways, writes tags, clears the tags
+   * - pending-miss table
+     - ``rfe_pmt``
+     - four groups of ``PMT_DEPTH``/4 entries, one for each tag bank, which match, merge and allocate in one
+       cycle, choose victims, offer AR requests and hold waiter masks
+   * - AXI read master
+     - ``rfe_axi``
+     - computes tile addresses and drives the AR channel
+   * - fill path
+     - ``rfe_fill``
+     - registers R beats, queues them by tile column, writes tile rows into the data SRAMs, reports
+       completions
+   * - reorder window
+     - ``rfe_rob``
+     - 16 entries with a way map each, parking and retry, releases entries in completion order
+   * - assembler
+     - ``rfe_asm``
+     - per row, five SRAM reads, parity select, 64-pixel rotate and the output queue with credits
+   * - line locks
+     - ``rfe_lock``
+     - a reference count of 5 bits and a refill flag for each of the 512 lines
+   * - registers
+     - ``rfe_regs``, ``rfe_reg_bridge``
+     - geometry, reference bases, invalidate, status and counters, and the crossing from ``reg_clk``
+
+SRAMs, clock gates and synchronizers are used only through the wrappers ``rfe_sram_data``,
+``rfe_sram_tag``, ``rfe_clock_gate``, ``rfe_sync`` and ``rfe_reset_sync``.
+
+A candidate moves through the engine as follows.
+
+- The candidate unit registers the word at the pin, computes the origin and the footprint, takes the lowest
+  free reorder entry and issues the candidate's quads, one a cycle and all in one run.
+- Each quad passes tag read, a register that holds the words read, compare and the PMT stage, one cycle
+  each. The PMT stage decides the outcome of each footprint tile of the quad and records it in the PMT, the
+  locks and the reorder entry.
+- Misses leave as AR requests. Their beats are written into the data SRAMs by the fill path, which then
+  reports the entry complete.
+- A reorder entry whose lookups are all done and whose misses have all completed is released to the
+  assembler. The assembler reads the window row by row and rotates each row into place.
+
+First-row latency
+~~~~~~~~~~~~~~~~~
+
+The latency is counted for a candidate whose tiles all hit, on an idle engine, from the edge where it is
+accepted (edge 0) to the edge where row 0 is first presented on the window port. The worst case has nine
+quads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - edge
+     - step
+   * - 0
+     - candidate taken into the pin register
+   * - 1
+     - origin, clamp and footprint, reorder entry allocated, window register loaded
+   * - 2 to 10
+     - tag SRAM read of quads 1 to 9
+   * - 3 to 11
+     - words read are held
+   * - 4 to 12
+     - compare
+   * - 5 to 13
+     - PMT stage, and the candidate is complete at the last quad
+   * - 14
+     - release register of the reorder window
+   * - 15
+     - the assembler takes the release
+   * - 16
+     - SRAM input flops of row 0
+   * - 17
+     - SRAM read
+   * - 18
+     - parity select
+   * - 19
+     - rotate
+   * - 20
+     - window port register, row 0 presented
+
+A candidate with four or six quads presents row 0 five or three edges sooner. The budget of 20 has no slack,
+so the unit clock gates are enabled one cycle before their unit's first busy edge (see Clocking).
+
+Throughput
+~~~~~~~~~~
+
+The assembler takes a release only when it can issue the window's row 0 in the cycle after the previous
+window's row 31. Released windows therefore leave back to back with no bubble, at one window per 32 cycles.
+A unit-level simulation of the assembler gave 774 cycles for 24 back-to-back windows, 768 for the rows and
+6 to start. A candidate needs at most nine lookup cycles, and lookup keeps well ahead of the assembler.
+
+Lookup
+------
+
+Outcomes
+~~~~~~~~
+
+The PMT stage gives each footprint tile of a quad the first of these outcomes that applies. A tile is
+matched only against the PMT group of its own bank, and the match compares the full tile key with every live
+entry of that group.
+
+1. The tile key matches a PMT entry that is fetching. The tile merges onto that entry. The candidate takes a
+   count on the entry's line and sets its waiter bit in the entry.
+2. The tile key matches a PMT entry that is written. The tile is a hit on that entry's way.
+3. A valid way of the set holds the key, and its line has no refill flag. If the way is reserved for another
+   candidate, the candidate parks (see Park and retry). Otherwise the tile is a hit on that way.
+4. Otherwise the tile is a miss. It allocates a free entry of its bank's group and a victim way of its set.
+   The candidate takes a count on the line and sets its waiter bit in the new entry. If the group has no
+   free entry, or the set has no way that can be a victim, the candidate parks instead.
+
+A hit also takes a count on its line. The PMT stage sees the allocations, victims and completions of its own
+cycle, and the next quad therefore acts on the current state. This match, merge and allocate loop, for up to
+four tiles, is the one-cycle loop of the design.
+
+A quad that cannot allocate for one of its tiles takes nothing for any of them, and its candidate parks.
+
+PMT entries
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 50
+
+   * - state
+     - entered
+     - held until
+   * - free
+     - after reset, or one edge after its tag write
+     - a miss allocates it
+   * - fetching
+     - allocation
+     - the fill path has written the tile's last row into the data SRAMs
+   * - written
+     - the completion is sent
+     - its tag write is done
+
+Entry e of group b has the global index b x ``PMT_DEPTH``/4 + e, which is its ARID. A live entry (fetching
+or written) holds the tile key, its set and way, the waiter mask of 16 bits, a pending-AR bit until its AR is
+taken, and an error bit. It also sets the refill flag of its line, which keeps the line from being a victim
+and from giving tag hits (outcome 3) until the entry is freed.
+
+The completion is sent once, in the cycle in which the fill path reports the tile complete. The entry becomes
+written in that cycle, and a quad in the PMT stage of the same cycle already sees it written. A reorder entry
+has misses outstanding while any PMT entry holds its waiter bit, and there is no separate count.
+
+Tag writes
+~~~~~~~~~~
+
+The tag write of a written entry sets its way to the new key, valid, with the error bit of the fetch. The tag
+unit takes one written entry at a time. It reads the word on the tag port, captures it and writes it back with
+the new way on the tag port, so a miss costs two tag-port cycles. Quad issue stalls for those two cycles and
+for the tag clear, and for nothing else.
+
+Until the tag write is done, outcome 1 or 2 catches all lookups of the new tile, and the refill flag keeps
+outcome 3 from giving the old tile of the way. The entry is freed one edge after the write.
+
+Tag words read for quads in flight are held in flops. Each tag write also updates a held word of the same
+bank and word, and a write in the edge that loads a held word is passed into it. A quad that reaches the PMT
+stage late, after a stall or behind a tag write, therefore does not compare against a stale word. The models
+show that with the present stage count the update is never needed (see Protocol models, finding F6). We keep
+it so that a stage can be added for timing.
+
+Locks and victims
+~~~~~~~~~~~~~~~~~
+
+Each line has a reference count of candidates, and a refill flag that a live PMT entry sets. A candidate
+holds one count on each line of its footprint that it hit, merged onto or allocated, until the assembler has
+read the last row of that tile for that window. The assembler returns the counts of one footprint tile row
+in the cycle after it reads the window's last pixel row inside that tile row. That is four lines, or five when
+x0 is not a multiple of 8.
+
+A way can be a victim only when its count is zero, its line has no refill flag and it is not reserved for
+another candidate. Among such ways an invalid way is taken first. Otherwise a pointer for each bank, which
+moves past each victim it gives, chooses in rotation.
+
+Hits and merges never stall.
+
+Park and retry
+~~~~~~~~~~~~~~
+
+A miss that finds no free entry in its group of the PMT, or no way of its set that can be a victim, parks
+its candidate. So does a tag hit on a way reserved for another candidate.
+
+- The parked candidate gives back all counts and waiter bits it has taken, one footprint tile row a cycle
+  over five cycles. Its quads still in the pipeline are dropped, and the issue of its remaining quads stops
+  one cycle later. It keeps its reorder entry. PMT entries it allocated stay live, complete with no waiter,
+  are written and freed, and leave their tiles in the cache.
+- While any candidate is parked, a younger candidate that misses parks as well. Its hits and merges go
+  ahead. A candidate counts as parked until the first quad of its retry reaches the PMT stage.
+- Only the oldest parked candidate is offered for a retry, from its first quad. It is offered once its
+  give-back is done and something has happened since it parked that can let it through: a PMT entry freed,
+  a count returned, the reservation cleared or a parked candidate resumed. When a retry and a new candidate
+  both wait, the candidate unit takes them in turn, so that neither can hold off the other.
+- A window's error flag is cleared when it parks and is set again by its retry.
+
+Younger hits could otherwise keep every way of a set locked while the oldest parked candidate waits for it.
+We therefore keep one reservation.
+
+- It is taken when a candidate parks while no older candidate is parked, on a set whose four ways all have
+  a nonzero count or a refill flag and at least one way has no refill flag. It reserves the lowest-numbered
+  such way.
+- An older candidate that parks on a locked set takes the reservation over.
+- While it stands, no other candidate can take the way as a victim, and another candidate's tag hit on it
+  parks that candidate, so the way's count can only fall.
+- It is cleared when its holder's last quad passes the PMT stage.
+- The reservation reaches the PMT stage one cycle after the park. This delays it and changes nothing else.
+
+All candidates older than the oldest parked one have finished their lookups, because lookups are issued in
+candidate order. While a candidate is parked, only the oldest parked candidate can allocate, so PMT entries
+and victims are allocated in candidate order.
+
+No cycle of waits and no starvation can form, for these reasons.
+
+- Parked candidates hold no counts and no waiter bits, so no one waits for a parked candidate.
+- The oldest parked candidate waits for one of two things. A PMT entry is freed once its AXI read returns
+  and its fill and tag write are done, which depends on no candidate. The count of the reserved line falls
+  to zero once its present holders finish. These are candidates that have finished their lookups. Such a
+  candidate completes when its own fetches return, and its window leaves through the assembler as the window
+  port accepts rows. No new holder can join the reserved line.
+- No other candidate can take the freed PMT entry or the reserved way, and the retry succeeds. Each parked
+  candidate in turn then becomes the oldest.
+
+The engine thus makes progress as long as the NoC returns all reads and the window port keeps accepting
+rows.
+
+Release order
+~~~~~~~~~~~~~
+
+A reorder entry is complete when all its lookups are done and no PMT entry holds its waiter bit. Complete
+entries are released in the order in which they completed. Entries completing in the same cycle go oldest
+first, age being the order of allocation. A miss does not hold back a later hit. The window's error flag is
+set by a hit on a way whose tag has the error bit, by a hit on a written entry with its error bit, or by an
+error completion of an entry that the window waits on. The reorder entry is freed when the assembler has read
+the window's last row from the SRAMs.
+
+Fill path and AXI
+-----------------
+
+AR channel
+~~~~~~~~~~
+
+The PMT keeps a pending-AR bit for each entry and offers one entry at a time to the AXI master. The master
+takes a request when its skid slot is empty and its own busy flag is set, so the first request after an idle
+spell waits one edge for the fill clock gate. The address is formed in a pipeline.
+
+1. Request register.
+2. Five partial products, ty[2k+1:2k] times (frame_width >> 3).
+3. Three pair sums.
+4. Two sums, with tx added.
+5. Tile index and the base of the reference.
+6. The 40-bit address, base + index x 64.
+7. AR port register, with a one-entry skid slot behind it.
+
+``axi_arvalid`` rises at the sixth edge after the request edge when the port is idle. The whole pipeline
+stalls while the skid slot is full. The AR constant fields are tied off and are not flops.
+
+R channel and fill
+~~~~~~~~~~~~~~~~~~
+
+R beats are registered at the pins. For the beat's ID the fill path asks the PMT whether the entry is fetching
+and where its tile goes (tile column, ty[3:0] and way). The half of the tile and the stray rule are given in
+the Edisto-RFE interface, AXI read master. The fill path keeps an arrival flag for each half of each entry and
+clears both one edge after the entry's completion.
+
+- An accepted beat enters a staging queue of three beats. ``axi_rready`` comes from a flop and is high only
+  while the queue has room for the beat in the pin register and the one that the ready may still take, so
+  an accepted beat always finds room.
+- From the head of the queue a beat moves into its tile column's queue, which has two beat slots. The 8
+  columns thus hold 16 beats, the halves of 8 tiles.
+- The two SRAMs of the column each write two rows of the beat, one a cycle (rows 0 and 2, or 4 and 6, into
+  the even SRAM and rows 1 and 3, or 5 and 7, into the odd one). A write goes ahead in any cycle in which the
+  assembler does not read that SRAM. A row that waits for a credit keeps its SRAMs from the fill path.
+- When both halves of a tile are written, the fill path reports the entry complete, with an error if either
+  beat had a nonzero RRESP. Completed slots report lowest first, at most one a cycle. From the second beat to
+  the completion takes about six edges.
+
+The assembler always has priority, and a window read never waits. No data SRAM is read on more than two
+cycles running, so each column queue moves at least once in any three cycles, even while windows stream.
+
+Error responses
+~~~~~~~~~~~~~~~
+
+An error response marks its tile in error (Edisto-RFE interface, AXI read master). The completion carries
+the error to all waiters, and the tag write sets the way's error bit, which later hits on the tile carry as
+well (see Release order for the window's flag).
+
+Assembler
+---------
+
+The assembler holds one release at a time in a release register on the free-running clock, and
+``rel_ready`` is high while that register is empty. Row 0 of a window issues straight from it, in the cycle
+after the previous window's row 31. Each row then passes these steps, one edge each.
+
+1. The SRAM input flops take the address {y[6:3], way, y[2:1]} for the four or five SRAMs of the row's
+   parity.
+2. The SRAMs read.
+3. Parity select. For each tile column modulo 8 the SRAM of the row's parity is chosen, and the 512 bits form
+   a ring of 64 pixels in which pixel x sits at x mod 64.
+4. Rotate. The ring turns right by x0 mod 64 pixels in six mux levels (1, 2, 4, 8, 16 and 32), and the low 32
+   pixels are kept.
+5. The window port register, passing the output queue when it is empty.
+
+The output queue has six places (the port register, its skid slot and a FIFO of four). A row issues only
+when the rows in flight and in the queue number five or fewer. After the window's last row has been read
+from the SRAMs, the assembler tells the reorder window to free the entry. WINDOWS counts a window one cycle
+after its last row leaves the port.
+
+Drain writes
+------------
+
+Register accesses are applied at once, except for three writes that change what a cached tile means. These
+are an invalidate (CONTROL bit 0 written 1), an accepted GEOMETRY write and any write of a REF_BASE_HI
+register. Each is done as a drain, even when it leaves the value as it was.
+
+1. ``cand_ready`` falls and no new candidate is accepted.
+2. The engine waits until no accepted candidate has lookups left to do or is parked, and the PMT is empty.
+   Parked candidates keep being retried meanwhile.
+3. The write is applied, once the engine is drained and no tag clear is running.
+4. All tag words are cleared, in the eight tag SRAMs, by the same sequence as after reset.
+5. The write is acknowledged on the register port once the tag clear has been seen running and then done.
+6. ``cand_ready`` may rise again.
+
+Windows that have finished their lookups keep streaming throughout. Their pixels are already in the data
+SRAMs and their ways are fixed. The reference counts are not cleared, so no line that such a window still
+reads can become a victim before the window has read it.
+
+The tag key holds the reference index and not the base, and the tile address depends on the geometry. A base
+or geometry write must therefore clear the tags, or tiles of the old frame would hit after it. A parked
+candidate was accepted against the old settings and is in neither the pipeline nor the PMT. Step 2 waits for
+it, or it would be looked up again against the new settings.
+
+A base is 40 bits and takes two register writes. REF_BASE_LO is therefore staged, and the REF_BASE_HI write
+applies both halves in one drain (Edisto-RFE interface, Registers). A candidate accepted between the two
+writes still fetches from the whole old base. Without the staging it would fetch from a base of which only
+one half is new.
+
+Reset
+-----
+
+Each reset enters a reset synchronizer in the domain that it resets, which asserts asynchronously and
+releases on the second clock edge. ``core_rst_n`` has two synchronizers, one on ``core_clk`` for the engine
+and one on ``reg_clk`` for ``reg_ack``. The core's synchronizer feeds a further four flops that stretch the
+release. They are set while the synchronized reset is low and then shift zeros in, so the core logic reset
+ends on the sixth ``core_clk`` edge after ``core_rst_n`` rises. Inside the units the logic reset is
+synchronous, because ASAP7 scan flops have no asynchronous reset.
+
+The reset synchronizers are the only flops with an asynchronous reset, and they are not scanned. They are
+written behaviourally and map to DFFASRHQNx1 in synthesis. We do not instantiate the kit's cell, because its
+simulation model loses a stage in Verilator with timing.
+
+``cand_ready``, ``axi_rready`` and ``reg_ack`` each pass one AND gate with the synchronized reset of the logic
+behind them, before the stretch. No port therefore accepts a transfer while that logic is in reset,
+including at the edge where the reset arrives. ``reg_ack`` is gated by both synchronizers of the
+``reg_clk`` domain, so it falls at once on either reset.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+``core_rst_n`` alone does the following.
+
+- It clears the whole engine (candidate unit, lookup, PMT, locks, reorder window, fill path, assembler and
+  output), the registers to their reset values, the staged base halves and the counters.
+- It forces all unit clock gates open from the moment the synchronizer asserts until the stretched reset
+  ends, so that each synchronously reset flop sees reset edges. Without this, a gate whose busy flag clears
+  first would close and leave the flops behind it in their old state, such as live PMT entries with no read
+  outstanding.
+- After the logic reset ends, the tag unit clears all 32 words of each tag SRAM before ``cand_ready`` rises.
+  The clear starts at the first edge after the reset and takes 32 cycles, and ``cand_ready`` rises at the
+  edge after the clear ends.
+- ``core_rst_n`` is also the ARESETn of the AXI port. The NoC bridge drops the outstanding reads with it, so
+  no ARID can alias across the reset.
+- ``reg_ack`` falls at once. The stretched core reset also crosses to ``reg_clk`` through a two-stage
+  synchronizer, and while the port side sees it no acknowledge is taken. An access that the core finishes in
+  the edge where its reset starts is not acknowledged. A request that is still high when the core leaves
+  reset is done then, again if the core had done it before, and acknowledged. The core's busy level has no
+  reset and keeps echoing a forwarded request through a core reset, so the port never takes the core for
+  idle while a request is on its way.
+
+Register reset alone
+~~~~~~~~~~~~~~~~~~~~
+
+``reg_rst_n`` alone clears only the register-port side, its request and acknowledge levels and ``reg_ack``.
+The crossing's address and data flops are not reset. The engine and the registers keep running.
+
+- An access whose request already reached the core is completed there, and a write is applied. It is not
+  acknowledged on the port.
+- The port forwards a new request only when the core side reports that it is idle, by a synchronized busy
+  level that covers the request seen, the access and its acknowledge. After ``reg_rst_n`` this holds back a
+  new request until the old access is over. Otherwise the new request could take the acknowledge of the old
+  access and be acknowledged without being done. The port loads the access fields only while the port and
+  the core are idle.
+- This relies on the core's busy level reaching the port within one ``reg_clk`` cycle of the core's last
+  step, which takes about three ``core_clk`` cycles. That holds in ``func`` (about 3.1 ns against 10 ns) but
+  not in ``shift``, where both clocks run at 100 MHz. Registers are not accessed in ``shift``.
+
+Clocking
+--------
+
+``core_clk`` runs everything except the register-port side of the bridge. Four unit clock gates sit near the
+root of its tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - gate
+     - logic behind it
+     - enable
+   * - lookup
+     - ``rfe_cand`` after its pin register, ``rfe_tag`` with the tag SRAMs, ``rfe_pmt``, ``rfe_lock``
+     - lookup busy, or reset
+   * - reorder
+     - ``rfe_rob``
+     - reorder busy, or reset
+   * - fill
+     - ``rfe_fill`` after its pin register, ``rfe_axi``
+     - fill busy or AXI busy, or reset
+   * - assembler
+     - ``rfe_asm`` with the data SRAMs and their input flops
+     - assembler busy, or reset
+
+The pin registers, the release register of the assembler, the reset synchronizers and the registers stay on
+the free-running clock. Each gate is an ``rfe_clock_gate`` (an ICG latch and AND, mapped to ICGx1), with
+``scan_en`` on its test enable. "Reset" in the table is the synchronized reset ORed with the stretched one.
+
+Each busy flag comes from flops on the free clock that the edge starting the unit's work sets, such as the
+valid flag of its pin register or release register. The gate is therefore open for the next edge, the first
+that needs the unit clock. The AXI master has its own busy flag because its address pipeline runs while the
+fill path is idle. The assembler's flag also covers pending fill writes, because the data SRAMs run on the
+assembler clock. An idle assembler therefore opens its gate on the first fill write request, which costs a
+fill write one edge.
+
+Leaf gates come from synthesis, on register enables of at least 8 flops. At the first synthesis there were
+154 of them besides the 4 unit gates. Gating at the root is needed because leaf gating alone does not meet
+the idle power limit.
+
+``reg_clk`` runs the register-port side. The registers themselves live in the core domain. An access crosses
+by a 4-phase request and acknowledge, with each level passing two flops, and the protocol holds the address,
+data and read data stable while they are sampled. The ``rfe_sync`` synchronizers have no reset.
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - signal
+     - direction
+     - scheme
+   * - request level
+     - reg to core
+     - synchronizer, two stages
+   * - acknowledge level
+     - core to reg
+     - synchronizer, two stages
+   * - core busy level
+     - core to reg
+     - synchronizer, two stages
+   * - stretched core reset
+     - core to reg
+     - synchronizer, two stages
+   * - write flag, address and write data
+     - reg to core
+     - held data, loaded only while the core is idle, qualified by the synchronized request
+   * - read data
+     - core to reg
+     - held data, stable from before the acknowledge rises until the next access, ANDed with the
+       synchronized acknowledge
+   * - ``core_rst_n``
+     - pin to core and to reg
+     - reset synchronizers, one in each domain
+   * - ``reg_rst_n``
+     - pin to reg
+     - reset synchronizer
+   * - ``scan_en``
+     - pin to both domains
+     - static in ``func``
+
+Paths from the held data to their capturing flops are bounded by a maximum delay of one period of the
+capturing clock, because the protocol holds the data for at least two.
+
+Scan
+----
+
+All flops except those of the reset synchronizers are swapped to scan flops (SDFHx1) by our odb script
+after floorplanning. At the first synthesis that was 18,904 flops. The flops are stitched by location into 16
+chains on ``core_clk`` (``scan_in[15:0]`` to ``scan_out[15:0]``) and one chain on ``reg_clk`` (``scan_in[16]``
+to ``scan_out[16]``). A ``core_clk`` chain therefore holds about 1,180 flops. No chain ends on the first stage
+of a synchronizer. The scan ports stand in the RTL from the start, unconnected, and are listed as inserted at
+layout. In ``shift`` both clocks run at 100 MHz, ``scan_en`` is high and opens all clock gates, and both
+resets are held high.
+
+Protocol models
+---------------
+
+We model-check the tag, PMT, lock and reorder protocol with Murphi (rumur 2025.02.02) in two models.
+``make model`` runs them outside CI. Each run is limited to 300 s, the checker's C is compiled with -O2
+-mcx16 and idle fields are left undefined.
+
+- The message model follows lookup, merge, allocate, AR, interleaved R beats, completion at the last beat,
+  tag write and free, release in completion order, the return of counts tile by tile, park, give-back,
+  retry, the reservation, and an invalidate as a drain and a tag clear. A message that a state does not
+  expect is an error.
+- The pipeline model follows issue and tag read, compare, the PMT stage, the held tag words and a
+  read-modify-write tag writer with one write a word in flight, cycle by cycle. It has all the tables (tags,
+  data, PMT entries, waiter masks, counts, reorder entries, parked flags, reservation) and only the stalls
+  and bypasses stated in this specification.
+
+Both models check the following.
+
+- Ownership. A victim has no holder when it is taken, a count equals its holders, a way has at most one live
+  entry and a tile at most one live entry.
+- Data. No fill overwrites a way that a window holds, and every tile a window reads carries the window's own
+  key, frame and both halves. A valid tag of a way that no entry refills names the tile in its data.
+- Order. No allocation while an older candidate is parked, only the oldest parked candidate is retried, and
+  only the head of completion order is released.
+- Deadlock and starvation. Every accepted candidate can always still be released, and a watch flags the
+  oldest parked candidate when it parks again on a set after every holder it first met has gone.
+
+Every pass run must also reach a list of covers, among them the cases of findings D2 to D5 of the
+Edisto-RFE design review, or it fails. Each fault run switches one fix off and passes only if the checker
+stops with the expected error.
+
+.. list-table:: Model runs
+   :header-rows: 1
+   :widths: 26 30 14 10 20
+
+   * - run
+     - size
+     - result
+     - states
+     - time
+   * - ``protocol_set``
+     - 3 reorder entries, 2 PMT entries, one set of 2 ways, 3 tiles, footprints of 1 tile
+     - pass
+     - 1,772,152
+     - 161 s
+   * - ``protocol_two_sets``
+     - 2 reorder entries, 2 PMT entries, two sets of 1 way with 2 tiles each, footprints of 1 or 2 tiles
+     - pass
+     - 1,236,948
+     - 117 s
+   * - ``pipeline``
+     - 3 reorder entries, 2 PMT entries, one tag word with the set's 2 ways, 3 tiles, one quad a candidate
+     - pass
+     - 451,874
+     - 75 s
+   * - ``pipeline_late_stage``
+     - as ``pipeline``, with one more stage before the PMT stage
+     - pass
+     - 687,644
+     - 113 s
+   * - ``protocol_no_reservation``
+     - ``protocol_two_sets``
+     - starved
+     - 103,429
+     - 3 s
+   * - ``protocol_no_drain_parked``
+     - ``protocol_set``
+     - wrong frame read
+     - 336,860
+     - 13 s
+   * - ``protocol_no_written_state``
+     - ``protocol_set``
+     - waiter bit left
+     - 13,400
+     - 1 s
+   * - ``protocol_no_give_back``
+     - ``protocol_two_sets``
+     - no release reachable
+     - 1,247,412
+     - 129 s
+   * - ``pipeline_no_held_words``
+     - ``pipeline_late_stage``
+     - tile in two ways
+     - 43,060
+     - 3 s
+   * - ``pipeline_no_rmw``
+     - ``pipeline``
+     - tag names other data
+     - 73,503
+     - 4 s
+   * - ``pipeline_no_bypass``
+     - ``pipeline``
+     - waiter bit left
+     - 2,135
+     - 0 s
+   * - ``pipeline_no_reservation``
+     - ``pipeline``
+     - starved
+     - 159,467
+     - 15 s
+   * - ``pipeline_no_drain_parked``
+     - ``pipeline``
+     - wrong frame read
+     - 158,141
+     - 10 s
+
+The pass runs use two threads and the fault runs one, so that the search stops at the shortest
+counterexample. A whole ``make model`` took 12 min 15 s on a loaded machine. Earlier runs of the same
+configurations took up to 207 s, so ``protocol_set`` has about a factor of two in hand against the limit.
+Our first attempt, 3 reorder entries on a set of 2 ways plus a second set with footprints of 2 tiles, ran
+past 25 million states and 5 minutes, and we cut it into ``protocol_set`` and ``protocol_two_sets``. Two
+sets are needed for give-back and for hold-and-wait across sets, and three reorder entries on a 2-way set
+for the starvation and drain cases.
+
+Findings
+~~~~~~~~
+
+- F1. With every fix on, the four pass runs find no error and reach every cover.
+- F2. Without the reservation, both models starve the oldest parked candidate. Younger candidates that hit
+  keep every way of its set held. The reservation removed it in every run.
+- F3. A drain that does not wait for parked candidates lets a candidate accepted for the old frame read a
+  tile of the new one, in both models. Waiting for no candidate to be parked, with retries going on during
+  the drain, removed it.
+- F4. A merge onto a written entry, or a merge in the cycle of the last beat when the PMT stage does not see
+  that cycle's completion, leaves a waiter bit that never fires. This is the deadlock of finding D3.
+- F5. Without the read-modify-write, a later tag write puts back the other way's old tag over a refilled
+  way, so a tag names a tile whose pixels are not in its way (finding D4).
+- F6. With the present stage count the held-word update is never needed. A quad reaches the PMT stage two
+  cycles after its read, and the entry is freed only after the tag writer's read and write cycles, so the
+  quad still finds the entry written. With one more stage the update is needed, and without it a tile ends
+  up valid in two ways (finding D2).
+- F7. If a parked candidate kept its counts, two candidates meeting two sets in opposite order would
+  deadlock. The give-back is needed, and keeping allocation in order is not enough.
+- F8. A victim keeps its old tag valid until the fill's tag write. Only the rule that a tag hit needs a line
+  with no refill flag keeps the old tile from hitting on a way under refill.
+- F9. The tag writer's two cycles are the only stall that the lookup pipeline needs. Hits, merges,
+  allocations and parks all resolve in the PMT stage in one cycle.
+
+The models forced these rules, all stated above: the reservation (F2), the drain waiting for parked
+candidates (F3), the written state with completion seen in its own cycle (F4), the read-modify-write (F5),
+the held words kept for timing freedom (F6), the give-back (F7) and the refill condition on tag hits (F8).
+
+Each counterexample but the last has a directed bench run.
+
+.. list-table:: Counterexamples
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - runs
+     - case
+     - bench run
+   * - ``protocol_no_reservation``, ``pipeline_no_reservation``
+     - a candidate parks on a full set, every holder leaves, and newcomers that hit take every way before
+       its retry, again and again
+     - ``test=pmt_full``
+   * - ``protocol_no_drain_parked``, ``pipeline_no_drain_parked``
+     - a candidate parks, the pipeline and PMT empty, an invalidate is applied, and the retry fetches the new
+       frame
+     - ``test=drain_writes``
+   * - ``protocol_no_written_state``, ``pipeline_no_bypass``
+     - three candidates on one tile, the last looked up in the cycle of the second beat or after it
+     - ``test=merges``
+   * - ``pipeline_no_rmw``
+     - two references of one block position allocate both ways of a word, and a third candidate evicts the
+       first way while the second fill is outstanding
+     - ``test=merges``, two allocations in one word without the eviction
+   * - ``pipeline_no_held_words``
+     - a quad read just before a tag writer's read reaches the PMT stage after the entry is freed
+     - ``test=merges``
+   * - ``protocol_no_give_back``
+     - two candidates cross two sets in opposite quad order, each parked with a way the other needs
+     - none directed, parks with counts given back occur in ``test=pmt_full`` and ``test=mixed``
+
+The models leave out the following.
+
+- The real set has 4 ways in two tag words, and the models have 2 ways. The pipeline model keeps them in
+  one word. Victim choice across two words, two writers on the two words of one set and a quad comparing two
+  held words are not checked.
+- The models have 1 or 2 tiles a candidate, 2 or 3 reorder entries and 2 PMT entries in one group, against
+  up to 25 tiles, 16 reorder entries and four groups in the RTL. Footprints meet a set once, as in the design.
+- The pipeline model has one quad a candidate, so give-back across quads and hold-and-wait across sets are
+  checked only in the message model.
+- A live entry holds a count in the models, where the RTL sets a refill flag. The models reserve the way with
+  the lowest count and drop the reservation when its holder allocates in the set, where the RTL reserves the
+  lowest way with no refill flag and clears it when the holder's last quad passes. A retried candidate counts
+  as parked until its last quad in the models and until its first quad in the RTL. Both orders are the same,
+  because the quads of one candidate issue in one run.
+- AR backpressure, error responses, stray beats, ARID reuse across a reset and the beat layout. Beats of one
+  entry come in order, and beats of two entries interleave.
+- Resets, the register port and its crossing, clock gating and scan.
+- The fill queues, SRAM conflicts with the assembler, row streaming, the output queue, throughput and
+  latency. The assembler reads a window's tiles one step each.
+- Base and geometry writes, which use the invalidate's drain. The frame generation is one bit and the tag
+  clear takes one step.
+- Liveness is "can always reach", not "always reaches" under every schedule. Starvation is therefore caught by
+  the watch, which is a safety check.
+
+Floorplan
+---------
+
+The logic sits in a central band between two rows of data SRAMs, and the read data of each SRAM faces the
+band. The outline is a rectangle of about 1.3:1 at 50% utilization (see Sizes and margins).
+
+- The data SRAMs form two rows of eight, along the north and the south edges. The even-row SRAMs are in the
+  north row and the odd-row SRAMs in the south row, with tile column 0 at the west. The two SRAMs of one tile
+  column stand at the same x, with their parity select in the band between them.
+- In each row the SRAMs stand in four face-to-face pairs (tile columns 0 and 1, 2 and 3, and so on). The pin
+  edges of a pair face a shared vertical channel that holds the SRAM input flops and their hold buffers.
+- The macro's pins are on its west edge in R0, and its read data pins take the lowest 18 um of that edge.
+  The orientations below turn each pin edge to its channel and each group of read data pins to the band.
+
+.. list-table:: SRAM orientation, west to east within a pair
+   :header-rows: 1
+   :widths: 22 18 18 42
+
+   * - row
+     - west SRAM
+     - east SRAM
+     - read data pins
+   * - north (even rows)
+     - MY
+     - R0
+     - at the south end of the pin edge
+   * - south (odd rows)
+     - R180
+     - MX
+     - at the north end of the pin edge
+
+- The four channels of a row share the width that its eight SRAMs leave, (core width - 8 x 16.72 um) / 4,
+  rounded down to the 48 nm grid. That is 32.1 um at the outline below. The floorplan script refuses a
+  channel that leaves less than 14 um of rows between the 2 um halos.
+- The band holds the logic. The 512 selected bits meet at the rotator in the middle of the band, and the
+  256-bit rows travel west to the output queue at the window pins.
+- The eight tag SRAMs stand at the west end of the band beside the candidate unit, in two columns of four
+  around their own channel, ways 0 and 1 on the west in MY and ways 2 and 3 on the east in R0, with bank 0 at
+  the north. The PMT and the AXI master are below the north pins, and the register bridge is near the south
+  pins.
+
+.. list-table:: Pin sides
+   :header-rows: 1
+   :widths: 15 50 35
+
+   * - edge
+     - ports
+     - pins
+   * - west
+     - candidate group north of the window group, each bus in bit order with its lowest bit to the north
+     - 340
+   * - north
+     - AXI4 read master
+     - 335
+   * - south
+     - register port, scan, clocks and resets
+     - 114
+   * - east
+     - none
+     - 0
+
+Signals route on M2 to M7, within the limit of M1 to M7, and M1 serves pin access inside the cells. The
+SRAMs block M1 to M4, so the AXI wires cross the north row on M5 to M7.
+
+Power grid and IR drop
+----------------------
+
+The block's supply pins are its M8 straps. The chip's M9 straps cross them at a 20 um pitch for each rail,
+and those crossings are the feed points given to sign-off. Over the SRAMs a macro grid on M5 takes the M4
+supply bars of the macro up to the core's M6.
+
+.. list-table:: Grid
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - layer
+     - width
+     - pitch of a pair
+     - use
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - rails along the cell rows
+   * - M5
+     - 0.12 um
+     - 5.4 um
+     - core straps
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - core straps
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - core straps
+   * - M8
+     - 1.6 um
+     - 10.8 um
+     - core straps and supply pins
+   * - M5 over SRAMs
+     - 0.12 um
+     - 2.16 um
+     - macro grid, 2 um halo
+
+The V6 and V7 cuts between M6, M7 and M8 are placed at an 80 nm pitch, because the grid generator otherwise
+packs them closer than the layout rules allow.
+
+The limit of 2% a rail is the block's own budget, from its M8 pins at the M9 crossings down to the cells. The
+chip's grid above the crossings is the chip's budget, because the two drops add. Power and drop are judged
+at the typical corner, where the limit is 14 mV of 0.7 V. The SRAMs draw 54.4 mW (sixteen data SRAMs at
+3.0 mW and eight tag SRAMs at 0.8 mW), an estimate, since the fakeram views carry no power.
+
+Standard-cell power at full load and idle (set at the first power run).
+
+Sizes and margins
+-----------------
+
+Outline
+~~~~~~~
+
+The outline is sized at 50% utilization, cells and macros over the core area, with a 1.3:1 rectangle::
+
+   core area = 2 * (cell area + scan swap + hold buffer area + macro area)
+   width     = sqrt(1.3 * core area)
+   height    = width / 1.3
+
+The figures come from the first synthesis, at ``PMT_DEPTH`` 32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - term
+     - figure
+   * - standard cells
+     - 94,055 cells, 12,732 um2
+   * - flops
+     - 18,908, of which 18,904 take the scan swap
+   * - scan swap
+     - 0.0729 um2 a flop, the area of SDFHx1 over DFFHQNx1, 1,378 um2
+   * - hold buffers (estimate, typical-only SRAM hold)
+     - five BUFx2 (0.0729 um2) on each of the 1,608 SRAM inputs, 586 um2
+   * - macro area (estimate, fakeram abstract)
+     - 11,781 um2 (16 of 16.72 x 42.0 um and 8 of 6.08 x 11.2 um)
+   * - total
+     - 26,477 um2
+   * - core
+     - 262.386 x 201.690 um, 4,859 sites by 747 rows, the 52,954 um2 asked for rounded to whole sites and
+       rows
+   * - die
+     - 264.546 x 203.85 um, 1.08 um outside the core on each side
+
+The SRAM inputs are 74 on each data SRAM and 53 on each tag SRAM, not counting the clock. The SRAM's 50 ps
+input hold time, which sets the hold buffers, comes from a typical-only view. After the scan swap, the
+floorplan report gave 49% utilization. The plan's estimate was about 226 x 174 um. The outline was not set
+again for ``PMT_DEPTH`` 36, whose four extra entries add about 200 flops to the table.
+
+Pending-miss depth
+~~~~~~~~~~~~~~~~~~
+
+The plan asked for the depth within 24 to 48 that brings the design nearest its estimate of about 50,000
+cells. The first synthesis, at 32, gave 94,055 cells, of which 18,908 were flops.
+
+.. list-table:: Flops at the first synthesis
+   :header-rows: 1
+   :widths: 40 60
+
+   * - unit
+     - flops
+   * - fill path
+     - 5,613
+   * - line locks
+     - 3,584
+   * - reorder window
+     - 2,452
+   * - assembler
+     - 2,403
+   * - pending-miss table
+     - 1,568
+   * - top level, with the SRAM input flops
+     - 989
+   * - candidate unit, tag unit, AXI master and registers
+     - 2,299
+
+Most of the excess over the estimate is storage that does not depend on the depth. The fill path's 16 beat
+slots hold 4,096 bits of data, and the locks keep a 5-bit count and a refill flag for each of 512 lines. The
+table itself takes about 49 flops an entry, so the whole legal range of 24 entries moves the design by about
+1,200 flops, or about 6,000 cells at its ratio of five cells a flop (estimate). No depth brings it near
+50,000, and the cell count cannot choose the depth.
+
+The bank split chooses it instead. The PMT is four groups of ``PMT_DEPTH``/4 entries, one for each tag bank,
+so that each tile is matched only in its bank's group. A 5x5 footprint whose first tile has an even tx and an
+even ty has 9 tiles in bank 0. With fewer than 9 entries a group, such a window parks on its own when all its
+tiles miss, although the table has free entries. At 32 every cold 5x5 window of that kind parks, as the
+testbench showed (Edisto-RFE design review, L1). We therefore set ``PMT_DEPTH`` to 36, the smallest legal
+depth with 9 entries a group. A cold candidate then never parks on its own, and two cold windows of one
+reference one tile apart (30 tiles) fit with no park.
+
+Tag port
+~~~~~~~~
+
+A window takes 32 cycles at the port. Its lookups take at most 9 tag-port cycles and each miss takes 2, so
+the tag port carries up to 11 misses in each window's slot (9 + 2 x 11 = 31 cycles).
+
+Throughput
+~~~~~~~~~~
+
+An 8K frame at 60 frames a second has 480 x 270 blocks of 16x16, 7,776,000 blocks a second. Four candidates a
+block at 32 cycles a window take 995,328,000 cycles a second. That is 99.5% of the cycles at 1.0 GHz, so a
+single bubble between windows is a throughput failure. At 960 MHz the same rate needs 103.7% of the cycles,
+which is why the production stepping needs the ECO. The first revision carries about 3.86 candidates a block
+at 8K60.
+
+Tables and counts
+~~~~~~~~~~~~~~~~~
+
+- A line has at most 16 candidate holders, one for each reorder entry, since a footprint uses a set at most
+  once. A 5-bit count therefore cannot overflow. The live PMT entry is a flag beside the count.
+- With 16 reorder entries, 15 later windows (480 cycles of output) can pass one candidate that waits on a
+  fetch before the output stalls.
+- At the tag port's full rate of 11 misses a window, spread over the banks as a 5x5 footprint spreads them
+  (at most 9 of 25 in one bank), the busiest group takes about 4 misses a window. Its 9 entries then cover a
+  NoC round trip of about 9 x 32 / (11 x 9 / 25) = 73 cycles, less a few cycles of fill and tag write
+  (estimate). A longer round trip at that rate parks candidates, and hits still go ahead.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The port budgets are the external share of the period. Minimum input and output delays are zero against the
+mean clock arrival. The SRAM views are typical only. The SRAMs therefore carry a 10% derate against 5% for
+the rest of the design, and the SRAM figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - item
+     - 960 MHz
+     - 1.0 GHz
+   * - ``core_clk`` period
+     - 1041.6 ps
+     - 1000 ps
+   * - setup uncertainty (3% of the period)
+     - 31.25 ps
+     - 30 ps
+   * - hold uncertainty
+     - 8 ps
+     - 8 ps
+   * - candidate and window ports outside (40%)
+     - 416.6 ps
+     - 400 ps
+   * - AXI ports outside (55%)
+     - 572.9 ps
+     - 550 ps
+   * - register port outside (45% of the 10 ns ``reg_clk`` period)
+     - 4.5 ns
+     - 4.5 ns
+   * - left inside for a candidate or window port path, such as ``win_ready`` to the load enables of the
+       output register
+     - 593.7 ps
+     - 570 ps
+   * - left inside for an AXI port path, such as ``axi_arready`` to the AR output register
+     - 437.5 ps
+     - 420 ps
+   * - SRAM clock to output, typical and derated (estimate)
+     - 218 ps, 240 ps
+     - 218 ps, 240 ps
+   * - SRAM read data to its first flop, before that flop's setup (estimate)
+     - 770 ps
+     - 730 ps
+
+The reset-to-port arcs of ``cand_ready``, ``axi_rready`` and ``reg_ack`` are bounded by a maximum delay of one
+period of their clock. The port's output delay is subtracted from it, which leaves 625 ps inside for
+``cand_ready``, 469 ps for ``axi_rready`` and 5.5 ns for ``reg_ack`` at 960 MHz. OpenSTA times through the set
+and clear arcs of the synchronizer flops only with ``sta_preset_clear_arcs_enabled`` set, so both constraint
+files set it.
+
+The targets are judged at the slow corner (SS, 0.63 V, 100 C) for setup and at the slow and fast corners for
+hold, with 5% OCV. At most 25% of cells may be SLVT, and idle standard-cell power may be at most 15% of full
+load.
+
+Revisions
+---------
+
+The netlist freezes at 960 MHz, and that revision goes to first samples. The 1.0 GHz stepping comes from
+timing ECO rounds on its routed database, the base database. Logic function, macros, pins, the power grid,
+the clock gates and the clock tree topology stay frozen. Cells may be resized, changed in threshold voltage
+or buffered, with at most 3% of the standard cells added or moved. Each round is a script on the base
+database, proved equal to the frozen netlist and signed off again against the same targets, and its WNS, TNS
+and cells touched are recorded. The base database closes with setup margin in the flow and little SLVT, to
+leave the ECO room for both.
+
+The 3% is taken of the frozen netlist's cell count. At the first synthesis's 94,055 cells it would be 2,821
+cells.
