@@ -4,6 +4,7 @@ package rfe_model;
 
   typedef struct packed {
     logic [3:0][39:0] base;
+    logic [3:0][31:0] staged;           // REF_BASE_LO written, waiting for its REF_BASE_HI
     logic [13:0]      width;
     logic [13:0]      height;
   } frame_t;
@@ -32,6 +33,10 @@ package rfe_model;
   } window_t;
 
   localparam logic [31:0] ID_VALUE = 32'h52464501;
+
+  // Pending-miss table: four sub-tables, one for each tag bank
+  localparam int PMT_DEPTH = 36;
+  localparam int PMT_BANK_ENTRIES = PMT_DEPTH / 4;
   localparam logic [1:0]  RESP_OKAY = 2'b00;
   localparam logic [1:0]  RESP_SLVERR = 2'b10;
   localparam logic [1:0]  RESP_DECERR = 2'b11;
@@ -56,6 +61,7 @@ package rfe_model;
     /* verilator no_inline_task */
     frame_t frame;
     frame.base = '0;
+    frame.staged = '0;
     frame.width = 14'd1920;
     frame.height = 14'd1080;
     return frame;
@@ -83,6 +89,7 @@ package rfe_model;
   endfunction
 
   // Frame after a register write; registers that do not move the frame leave it as it was
+  // A low base half is only staged; the high half's write applies both halves at once
   function automatic frame_t frame_after_write(frame_t frame, logic [7:0] address, logic [31:0] value);
     /* verilator no_inline_task */
     frame_t next = frame;
@@ -93,14 +100,14 @@ package rfe_model;
     end
     for (int k = 0; k < 4; k++) begin
       if (word == base_lo_address(k))
-        next.base[k][31:0] = {value[31:6], 6'd0};
+        next.staged[k] = {value[31:6], 6'd0};
       if (word == base_hi_address(k))
-        next.base[k][39:32] = value[7:0];
+        next.base[k] = {value[7:0], next.staged[k]};
     end
     return next;
   endfunction
 
-  // Drain writes wait for an empty engine and clear every tag
+  // Drain writes wait for an empty engine and clear every tag; a low base half is acknowledged at once
   function automatic bit is_drain_write(logic [7:0] address, logic [31:0] value);
     /* verilator no_inline_task */
     logic [7:0] word = {address[7:2], 2'b00};
@@ -108,7 +115,10 @@ package rfe_model;
       return value[0];
     if (word == REG_GEOMETRY)
       return geometry_legal(value);
-    return word >= 8'h10 && word <= 8'h2C;
+    for (int k = 0; k < 4; k++)
+      if (word == base_hi_address(k))
+        return 1;
+    return 0;
   endfunction
 
   function automatic logic [31:0] register_readback(frame_t frame, logic [7:0] address);
@@ -118,6 +128,7 @@ package rfe_model;
       return ID_VALUE;
     if (word == REG_GEOMETRY)
       return {2'b00, frame.height, 2'b00, frame.width};
+    // The base in force, never a staged low half
     for (int k = 0; k < 4; k++) begin
       if (word == base_lo_address(k))
         return {frame.base[k][31:6], 6'd0};
@@ -196,6 +207,17 @@ package rfe_model;
   function automatic logic [6:0] tag_set(logic [9:0] tx, logic [9:0] ty);
     /* verilator no_inline_task */
     return {ty[3:0], tx[2:0]};
+  endfunction
+
+  function automatic logic [1:0] tag_bank(logic [6:0] set);
+    /* verilator no_inline_task */
+    return {set[3], set[0]};
+  endfunction
+
+  // Read IDs of bank b are b * PMT_BANK_ENTRIES up to the next bank's first
+  function automatic bit read_id_in_bank(logic [5:0] id, logic [1:0] bank);
+    /* verilator no_inline_task */
+    return int'(id) / PMT_BANK_ENTRIES == int'(bank);
   endfunction
 
   // FRAME CONTENT

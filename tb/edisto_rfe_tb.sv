@@ -2,9 +2,6 @@ module edisto_rfe_tb;
 
   import rfe_model::*;
 
-  // Must match the design's default; the bench leaves parameters alone
-  localparam int PMT_DEPTH = 32;
-
   localparam int GROUP_PLAIN = 0;
   localparam int GROUP_LOAD = 1;
   localparam int GROUP_COLD = 2;
@@ -507,6 +504,9 @@ module edisto_rfe_tb;
     if (fetching.exists(tile))
       report($sformatf("tile %h read again while its first read is outstanding (merge missed)", tile));
     set = needed_set[tile];
+    if (!read_id_in_bank(axi_arid, tag_bank(set)))
+      report($sformatf("ARID %0d for tile %h of tag bank %0d, outside that bank's pending-miss entries", axi_arid, tile,
+                       tag_bank(set)));
     if (fetch_suspend == 0 && fetched_mark.exists(tile) && fetched_mark[tile] == set_fetches[set])
       report($sformatf("tile %h read twice while cached (no other tile of set %0d was read in between)", tile, set));
     set_fetches[set]++;
@@ -836,10 +836,10 @@ module edisto_rfe_tb;
     if (int'(frame_sure.width) != width || int'(frame_sure.height) != height)
       reg_write(REG_GEOMETRY, {2'b00, 14'(height), 2'b00, 14'(width)});
     for (int k = 0; k < 4; k++) begin
-      if (frame_sure.base[k][31:6] != bases[k][31:6])
+      if (frame_sure.base[k][39:6] != bases[k][39:6]) begin
         reg_write(base_lo_address(k), {bases[k][31:6], 6'(pick(64))});
-      if (frame_sure.base[k][39:32] != bases[k][39:32])
-        reg_write(base_hi_address(k), {24'd0, bases[k][39:32]});
+        reg_write(base_hi_address(k), {24'(next_random(random_state)), bases[k][39:32]});
+      end
     end
   endtask
 
@@ -1040,60 +1040,167 @@ module edisto_rfe_tb;
   endtask
 
   // 2. MISSES AND MERGES
+  task automatic read_lookup_counters(output longint values [4]);
+    read_counter(REG_TILE_HITS, values[0]);
+    read_counter(REG_TILE_MISSES, values[1]);
+    read_counter(REG_TILE_MERGES, values[2]);
+    read_counter(REG_PARKS, values[3]);
+  endtask
+
+  task automatic hold_tiles_of(logic [63:0] word);
+    window_t w = window_of(frame_sure, word);
+    candidate_t c = decode(word);
+    slave.hold_lows.push_back(tile_address(frame_sure, c.ref_index, w.tx0, w.ty0));
+    slave.hold_highs.push_back(tile_address(frame_sure, c.ref_index, w.tx1, w.ty1) + 40'd64);
+  endtask
+
+  task automatic check_outstanding(int low, int high, string what);
+    if (slave.outstanding < low || slave.outstanding > high)
+      report($sformatf("%0d reads outstanding for %s, expected %0d to %0d", slave.outstanding, what, low, high));
+    else
+      $display("%0d reads outstanding for %s", slave.outstanding, what);
+  endtask
+
   task automatic test_merges();
-    longint hits [2];
-    longint misses [2];
-    longint merges [2];
-    longint parks [2];
+    longint counts_start [4];
+    longint counts_end [4];
+    longint reads_before;
+    logic [63:0] ways [5];
     set_traffic(20, 60, 100, 100, 100);
     program_frame(1920, 1080, random_bases());
 
-    // two cold 5x5 footprints one tile apart: 30 reads and 20 merges
-    read_counter(REG_TILE_HITS, hits[0]);
-    read_counter(REG_TILE_MISSES, misses[0]);
-    read_counter(REG_TILE_MERGES, merges[0]);
-    read_counter(REG_PARKS, parks[0]);
+    // A way is evicted while other ways of its set (one of them in its tag word) wait for their fills. Their tag
+    // writes must not bring back the evicted tile's tag, so that tile is read again. Two held 4x4 windows take 8
+    // entries of each sub-table; the third way is held by a window waiting at the port.
+    for (int r = 0; r < 4; r++)
+      ways[r] = candidate_at(r, 8 * 100, 8 * 48);
+    ways[4] = candidate_at(0, 8 * 108, 8 * 48);
+    offer(ways[0], GROUP_PLAIN, 0);
+    offer(ways[3], GROUP_PLAIN, 0);
+    wait_idle(3000, "two references of one position");
+    for (int r = 1; r < 3; r++) begin
+      hold_tiles_of(ways[r]);
+      offer(ways[r], GROUP_PLAIN, 0);
+    end
+    core_cycles(100);
+    check_outstanding(32, 32, "two held 4x4 windows");
+    win_ready_low = 1;
+    offer(ways[3], GROUP_PLAIN, 0);
+    offer(ways[3], GROUP_PLAIN, 0);
+    core_cycles(100);
+    offer(ways[4], GROUP_PLAIN, 0);
+    core_cycles(250);
+    win_ready_low = 0;
+    core_cycles(100);
+    slave.hold_lows.delete();
+    slave.hold_highs.delete();
+    wait_idle(3000, "two held windows");
+    reads_before = reads_issued;
+    offer(ways[0], GROUP_PLAIN, 0);
+    wait_idle(3000, "the evicted window");
+    if (reads_issued - reads_before != 16)
+      report($sformatf("an evicted 4x4 window read %0d tiles again, expected 16", reads_issued - reads_before));
+
+    // a cold 5x5 footprint has 9 tiles in bank 0, which fit that bank's sub-table
+    read_lookup_counters(counts_start);
+    slave.hold = 1;
+    offer(candidate_at(1, 8 * 20 + 3, 8 * 20 + 3), GROUP_PLAIN, 0);
+    core_cycles(150);
+    check_outstanding(25, 25, "one cold 5x5 window");
+    read_counter(REG_PARKS, counts_end[3]);
+    if (counts_end[3] != counts_start[3])
+      report("a cold 5x5 window parked with its sub-table empty");
+
+    // a second cold footprint with 9 tiles in the full bank parks; tiles of its first quad in other banks may be fetched
+    offer(candidate_at(2, 8 * 60 + 3, 8 * 30 + 3), GROUP_PLAIN, 0);
+    core_cycles(150);
+    check_outstanding(25, 28, "two disjoint cold 5x5 windows with bank 0 full");
+    read_counter(REG_PARKS, counts_end[3]);
+    if (counts_end[3] == counts_start[3])
+      report("a cold window with 9 tiles in a full sub-table did not park");
+    slave.hold = 0;
+    wait_idle(5000, "two disjoint cold windows");
+    read_lookup_counters(counts_end);
+    // a retried candidate's lookups count again, so merges onto its own earlier fills may show
+    if (counts_end[1] - counts_start[1] != 50 || counts_end[3] == counts_start[3])
+      report($sformatf("disjoint cold windows: misses %0d parks %0d, expected 50, at least 1", counts_end[1] - counts_start[1],
+                       counts_end[3] - counts_start[3]));
+
+    // two cold 5x5 footprints one tile apart: 30 reads and 20 merges, at most 9 in each bank
+    read_lookup_counters(counts_start);
     slave.hold = 1;
     offer(candidate_at(1, 8 * 40 + 3, 8 * 40 + 5), GROUP_PLAIN, 0);
     offer(candidate_at(1, 8 * 41 + 3, 8 * 40 + 5), GROUP_PLAIN, 0);
     core_cycles(150);
-    if (slave.outstanding != 30)
-      report($sformatf("%0d reads outstanding for two overlapping cold windows, expected 30", slave.outstanding));
+    check_outstanding(30, 30, "two overlapping cold windows");
     slave.hold = 0;
     wait_idle(5000, "two overlapping cold windows");
-    read_counter(REG_TILE_HITS, hits[1]);
-    read_counter(REG_TILE_MISSES, misses[1]);
-    read_counter(REG_TILE_MERGES, merges[1]);
-    read_counter(REG_PARKS, parks[1]);
-    if (hits[1] - hits[0] != 0 || misses[1] - misses[0] != 30 || merges[1] - merges[0] != 20 || parks[1] != parks[0])
+    read_lookup_counters(counts_end);
+    if (counts_end[0] != counts_start[0] || counts_end[1] - counts_start[1] != 30 || counts_end[2] - counts_start[2] != 20 || counts_end[3] != counts_start[3])
       report($sformatf("overlapping cold windows: hits %0d misses %0d merges %0d parks %0d, expected 0, 30, 20, 0",
-                       hits[1] - hits[0], misses[1] - misses[0], merges[1] - merges[0], parks[1] - parks[0]));
+                       counts_end[0] - counts_start[0], counts_end[1] - counts_start[1], counts_end[2] - counts_start[2], counts_end[3] - counts_start[3]));
 
     // two references of one block back to back share tag words, then hit
     offer(candidate_at(2, 8 * 60, 8 * 20), GROUP_PLAIN, 0);
     offer(candidate_at(3, 8 * 60, 8 * 20), GROUP_PLAIN, 0);
     wait_idle(5000, "two references of one block");
-    read_counter(REG_TILE_HITS, hits[0]);
+    read_counter(REG_TILE_HITS, counts_start[0]);
     offer(candidate_at(3, 8 * 60, 8 * 20), GROUP_PLAIN, 0);
     offer(candidate_at(2, 8 * 60, 8 * 20), GROUP_PLAIN, 0);
     wait_idle(5000, "two references of one block, again");
-    read_counter(REG_TILE_HITS, hits[1]);
-    if (hits[1] - hits[0] != 32)
-      report($sformatf("two cached 4x4 windows gave %0d hits, expected 32", hits[1] - hits[0]));
+    read_counter(REG_TILE_HITS, counts_end[0]);
+    if (counts_end[0] - counts_start[0] != 32)
+      report($sformatf("two cached 4x4 windows gave %0d hits, expected 32", counts_end[0] - counts_start[0]));
     offer(candidate_at(0, 8 * 70 + 4, 8 * 30 + 4), GROUP_PLAIN, 0);
     offer(candidate_at(1, 8 * 70 + 4, 8 * 30 + 4), GROUP_PLAIN, 1);
     wait_idle(5000, "two references of one unaligned block");
 
-    // second footprint offered at every delay around the fills of the first
+    // second footprint offered at every delay around the fills of the first; 7 new tiles each time
     set_traffic(24, 24, 100, 100, 100);
     slave.beat_gap_max = 0;
+    read_lookup_counters(counts_start);
     for (int d = 0; d < 22; d++) begin
-      int x = 8 * (2 + 6 * (d % 30));
-      int y = 8 * (2 + 6 * (d / 30));
-      offer(candidate_at(0, x, y), GROUP_PLAIN, 0);
-      offer(candidate_at(0, x + 8, y + 8), GROUP_PLAIN, 3 * d);
+      int x = 8 * (2 + 6 * d);
+      reads_before = reads_issued;
+      offer(candidate_at(0, x, 16), GROUP_PLAIN, 0);
+      offer(candidate_at(0, x + 8, 24), GROUP_PLAIN, 3 * d);
       wait_idle(3000, "a merge onto completing fills");
+      if (reads_issued - reads_before != 23)
+        report($sformatf("overlapping 4x4 windows %0d cycles apart read %0d tiles, expected 23", 3 * d, reads_issued - reads_before));
     end
+    read_lookup_counters(counts_end);
+    if (counts_end[0] - counts_start[0] + counts_end[2] - counts_start[2] != 22 * 9 || counts_end[3] != counts_start[3])
+      report($sformatf("overlapping 4x4 windows: hits and merges %0d, parks %0d, expected %0d, 0",
+                       counts_end[0] - counts_start[0] + counts_end[2] - counts_start[2], counts_end[3] - counts_start[3], 22 * 9));
+
+    // three candidates on one footprint, the fills timed at every cycle around the third's lookups
+    for (int latency = 0; latency < 16; latency++) begin
+      logic [63:0] word = candidate_at(3, 8 * (2 + 6 * latency), 8 * 26);
+      set_traffic(latency, latency, 100, 100, 100);
+      reads_before = reads_issued;
+      for (int i = 0; i < 3; i++)
+        offer(word, GROUP_PLAIN, 0);
+      wait_idle(3000, "three candidates merging onto one set of fills");
+      if (reads_issued - reads_before != 16)
+        report($sformatf("three equal 4x4 windows at read latency %0d read %0d tiles, expected 16", latency,
+                         reads_issued - reads_before));
+    end
+
+    // a second candidate on one footprint, offered at every cycle across the first one's fills and tag writes
+    set_traffic(12, 12, 100, 100, 100);
+    read_lookup_counters(counts_start);
+    for (int gap = 8; gap < 56; gap++) begin
+      logic [63:0] word = candidate_at(1, 8 * (2 + 6 * (gap % 16)), 8 * (60 + 6 * (gap / 16)));
+      offer(word, GROUP_PLAIN, 0);
+      offer(word, GROUP_PLAIN, gap);
+      wait_idle(3000, "a candidate on a footprint being filled");
+    end
+    read_lookup_counters(counts_end);
+    if (counts_end[1] - counts_start[1] != 48 * 16 || counts_end[0] - counts_start[0] + counts_end[2] - counts_start[2] != 48 * 16 ||
+        counts_end[3] != counts_start[3])
+      report($sformatf("48 pairs of equal 4x4 windows: misses %0d, hits and merges %0d, parks %0d, expected 768, 768, 0",
+                       counts_end[1] - counts_start[1], counts_end[0] - counts_start[0] + counts_end[2] - counts_start[2],
+                       counts_end[3] - counts_start[3]));
     slave.beat_gap_max = 3;
 
     // random mix of hits, merges and misses
@@ -1101,10 +1208,50 @@ module edisto_rfe_tb;
     for (int i = 0; i < 110; i++)
       offer(random_candidate(0, 1, 0, 200, 0, 150), GROUP_PLAIN, pick(3));
     wait_idle(40000, "random overlapping traffic");
-    read_counter(REG_TILE_MERGES, merges[1]);
-    if (merges[1] == 0)
+    read_counter(REG_TILE_MERGES, counts_end[2]);
+    if (counts_end[2] == 0)
       report("no merge counted in overlapping traffic");
     check_counters("after merges");
+    way_sweep(2);
+  endtask
+
+  // After an invalidate, three references of one 4x4 position are looked up and held at the port; a fourth
+  // reference must then take the last way of each of its 16 sets without a park. Eight positions cover the 128
+  // sets, so a count or refill flag left on any line shows as a park or a missing read.
+  task automatic way_sweep(int rounds);
+    longint parks [2];
+    longint reads_before;
+    logic [63:0] words [8][4];
+    set_traffic(10, 40, 100, 100, 100);
+    win_ready_percent = 100;
+    if (frame_sure.width < 14'd256 || frame_sure.height < 14'd256)
+      reg_write(REG_GEOMETRY, {16'd1080, 16'd1920});
+    for (int round = 0; round < rounds; round++) begin
+      reg_write(REG_CONTROL, 32'h0000_0001);
+      for (int g = 0; g < 8; g++)
+        for (int r = 0; r < 4; r++)
+          words[g][r] = candidate_at(r, 32 * (g % 2) + 64 * round, 32 * (g / 2));
+      for (int g = 0; g < 8; g++)
+        for (int r = 0; r < 3; r++)
+          offer(words[g][r], GROUP_PLAIN, 0);
+      wait_idle(10000, "three references at eight positions");
+      for (int g = 0; g < 8; g++) begin
+        read_counter(REG_PARKS, parks[0]);
+        win_ready_low = 1;
+        offer(words[(g + 1) % 8][0], GROUP_PLAIN, 0);
+        for (int r = 0; r < 3; r++)
+          offer(words[g][r], GROUP_PLAIN, 0);
+        reads_before = reads_issued;
+        offer(words[g][3], GROUP_PLAIN, 0);
+        core_cycles(200);
+        read_counter(REG_PARKS, parks[1]);
+        if (parks[1] != parks[0] || reads_issued - reads_before != 16)
+          report($sformatf("way sweep round %0d position %0d: the fourth reference read %0d tiles with %0d parks, expected 16 and none",
+                           round, g, reads_issued - reads_before, parks[1] - parks[0]));
+        win_ready_low = 0;
+        wait_idle(3000, "the way sweep");
+      end
+    end
   endtask
 
   // 3. COLD CANDIDATES, THEN ALL-HIT CANDIDATES THAT MUST PASS THEM
@@ -1117,7 +1264,7 @@ module edisto_rfe_tb;
     program_frame(1920, 1080, random_bases());
     fill_region(0, 128, 224, 128, 224);
 
-    // two cold 5x5 windows fill the pending-miss table, so the later ones park
+    // the first cold 5x5 window fills bank 0's sub-table, so the two later ones park
     read_counter(REG_PARKS, parks[0]);
     slave.hold = 1;
     base_seq = accept_order;
@@ -1137,13 +1284,13 @@ module edisto_rfe_tb;
     for (int i = 0; i < 3; i++)
       if (finished_records.exists(base_seq + i))
         report("a window left before its reads returned");
-    $display("%0d reads outstanding behind the held responses", slave.outstanding);
+    check_outstanding(25, 31, "three cold 5x5 windows with 9 tiles each in bank 0");
+    read_counter(REG_PARKS, parks[1]);
+    if (parks[1] - parks[0] < 2)
+      report($sformatf("%0d parks for two cold windows behind a full sub-table, expected at least 2", parks[1] - parks[0]));
     check_status(1);
     slave.hold = 0;
     wait_idle(10000, "the cold windows");
-    read_counter(REG_PARKS, parks[1]);
-    if (parks[1] == parks[0])
-      report("a full pending-miss table parked no candidate");
 
     // the younger candidate whose reads return first leaves first
     early = candidate_at(2, 8 * 20, 8 * 100);
@@ -1159,6 +1306,36 @@ module edisto_rfe_tb;
     slave.hold_high = 0;
     wait_idle(5000, "the held window");
     check_counters("after cold and hit candidates");
+    parked_order();
+  endtask
+
+  // While an older candidate is parked, a younger one parks at its first miss even where its sub-table has room.
+  // The younger window starts on odd tile coordinates, so its first row of quads has no bank 0 tile and would
+  // take 5 entries. Held all-hit windows in front shift the candidates through the reorder entries.
+  task automatic parked_order();
+    longint parks [2];
+    logic [63:0] pad_word = candidate_at(0, 128, 128);
+    set_traffic(10, 40, 100, 100, 100);
+    for (int pad = 0; pad < 10; pad++) begin
+      offer(pad_word, GROUP_PLAIN, 0);
+      wait_idle(2000, "the window in front");
+      slave.hold = 1;
+      win_ready_low = 1;
+      read_counter(REG_PARKS, parks[0]);
+      for (int i = 0; i < pad; i++)
+        offer(pad_word, GROUP_HIT, 0);
+      offer(candidate_at(1, 8 * 20 + 3, 8 * (10 * pad) + 3), GROUP_COLD, 0);
+      offer(candidate_at(1, 8 * 40 + 3, 8 * (10 * pad) + 3), GROUP_COLD, 0);
+      offer(candidate_at(1, 8 * 61 + 3, 8 * (10 * pad + 1) + 3), GROUP_COLD, 0);
+      core_cycles(200 + 40 * pad);
+      check_outstanding(25, 28, "a cold window, an older parked one and a younger one behind it");
+      read_counter(REG_PARKS, parks[1]);
+      if (parks[1] - parks[0] < 2)
+        report($sformatf("%0d parks for two cold windows behind a full sub-table, expected at least 2", parks[1] - parks[0]));
+      slave.hold = 0;
+      win_ready_low = 0;
+      wait_idle(5000, "parked candidates in order");
+    end
   endtask
 
   // 4. FULL PENDING-MISS TABLE AND A FULLY LOCKED SET
@@ -1194,17 +1371,48 @@ module edisto_rfe_tb;
       offer(candidate_at(i % 4, 640, 320), GROUP_HIT, 0);
     wait_accepted(target_seq + 1, 2000, "the candidate for a locked set");
     target_accept = cycle;
-    while (!finished_records.exists(target_seq) && cycle < target_accept + 4000)
+    win_ready_percent = 75;
+    // The reorder window drains twice (holders of the set, then windows that completed first) and one fetch
+    // returns, at 75% win_ready: about 1,500 cycles
+    while (!finished_records.exists(target_seq) && cycle < target_accept + 1600)
       @(posedge core_clk);
     if (!finished_records.exists(target_seq))
-      report("a candidate needing a fifth tile of a locked set was starved by younger hits for 4000 cycles");
+      report("a candidate needing a fifth tile of a locked set was starved by younger hits for 1600 cycles");
     else
-      $display("locked-set candidate done %0d cycles after acceptance", finished_records[target_seq].done_cycle - target_accept);
+      $display("locked-set candidate done %0d cycles after acceptance, %0d windows of the stream after it", finished_records[target_seq].done_cycle
+               - target_accept, group_count(GROUP_HIT) - 12);
+    if (offers.size() == 0)
+      report("bench: the hitting stream ended before the bound");
     wait_idle(20000, "the hitting stream");
+    win_ready_percent = 100;
     read_counter(REG_PARKS, parks[1]);
     if (parks[1] == parks[0])
       report("a miss into a fully locked set did not park");
     check_counters("after a locked set");
+    crossed_sets();
+  endtask
+
+  // Candidates of one kind meet sets P then Q, the others Q then P, eight tiles for four ways in each. A parked
+  // candidate that kept its ways would hold one set while waiting for the other.
+  task automatic crossed_sets();
+    set_traffic(5, 60, 90, 100, 100);
+    for (int round = 0; round < 3; round++) begin
+      for (int r = 0; r < 4; r++) begin
+        offer(candidate_at(r, 8 * 41 + 3, 8 * (21 + 16 * round) + 3), GROUP_PLAIN, 0);
+        offer(candidate_at(r, 8 * 53 + 3, 8 * (21 + 16 * round) + 3), GROUP_PLAIN, 0);
+      end
+      fork
+        repeat (4) begin
+          core_cycles(range(20, 120));
+          win_ready_low = 1;
+          core_cycles(range(20, 120));
+          win_ready_low = 0;
+        end
+      join_none
+      wait_idle(8000, "candidates crossing two sets in opposite order");
+    end
+    check_counters("after crossed sets");
+    way_sweep(2);
   endtask
 
   // 5. CLAMPING AND GEOMETRY
@@ -1345,7 +1553,8 @@ module edisto_rfe_tb;
     set_traffic(100, 300, 90, 100, 100);
     program_frame(1920, 1080, random_bases());
 
-    // reads outstanding, then a candidate and a register read in the first cycle after reset
+    // reads outstanding and a staged low base half, then a candidate and a register read in the first cycle after reset
+    reg_write(base_lo_address(1), 32'h7654_3200);
     for (int i = 0; i < 24; i++)
       offer(random_candidate(0, 3, 0, 1800, 0, 1000), GROUP_PLAIN, 0);
     core_cycles(400);
@@ -1362,12 +1571,28 @@ module edisto_rfe_tb;
         @(posedge core_rst_n);
         reg_check(REG_GEOMETRY, register_readback(reset_frame(), REG_GEOMETRY), "GEOMETRY just after the core reset");
       end
+      begin
+        // beats with the IDs of entries live before the reset, before any new read
+        @(posedge core_rst_n);
+        slave.stray_low_ids = 1;
+        slave.stray_percent = 40;
+        core_cycles(25);
+        slave.stray_percent = 0;
+        slave.stray_low_ids = 0;
+      end
     join
-    $display("core reset dropped %0d reads and %0d candidates", slave.dropped_reads, candidates_lost_to_reset);
+    $display("core reset dropped %0d reads and %0d candidates; %0d stray beats after it", slave.dropped_reads,
+             candidates_lost_to_reset, slave.stray_beats);
+    if (slave.stray_beats == 0)
+      report("bench: no stray beat after the core reset");
     set_traffic(10, 60, 90, 100, 100);
     wait_idle(10000, "the candidate offered across the core reset");
     check_frame_registers();
     check_counters("after the first core reset");
+
+    // the reset cleared the staged low half, so the high half applies it as 0
+    reg_write(base_hi_address(1), 32'h0000_00A7);
+    check_frame_registers();
     reg_write(REG_CONTROL, 32'h0000_0001);
 
     // a register write that arrives during the core reset is done after it
@@ -1390,8 +1615,35 @@ module edisto_rfe_tb;
       end
     join
     check_frame_registers();
+    reg_write(base_hi_address(2), 32'h0000_005A);
+    check_frame_registers();
     reg_check(REG_CANDIDATES, 32'd0, "CANDIDATES after the core reset");
     wait_idle(10000, "after the second core reset");
+
+    // a read waiting when the core reset arrives is done after it, with the reset value
+    program_frame(1024, 512, random_bases());
+    fork
+      reg_check(REG_GEOMETRY, register_readback(reset_frame(), REG_GEOMETRY), "GEOMETRY read across a core reset");
+      begin
+        wait (reg_req);
+        pulse_core_reset(30);
+      end
+    join
+
+    // a core reset that arrives while reg_ack is high: reg_ack and reg_rdata fall at once, the read is done again
+    program_frame(1024, 512, random_bases());
+    fork
+      reg_check(REG_GEOMETRY, register_readback(reset_frame(), REG_GEOMETRY), "GEOMETRY read acknowledged as the core reset came");
+      begin
+        wait (reg_ack);
+        #0.7;
+        core_rst_n = 0;
+        reg_cycles(3);
+        #0.3;
+        core_rst_n = 1;
+      end
+    join
+    check_frame_registers();
 
     // a core reset while a window waits at the port
     fill_region(0, 0, 64, 0, 64);
@@ -1405,10 +1657,26 @@ module edisto_rfe_tb;
     pulse_core_reset(5);
     win_ready_low = 0;
     reg_write(base_lo_address(0), next_random(random_state));
+    reg_write(base_hi_address(0), next_random(random_state));
     check_frame_registers();
+
+    // a core reset that arrives just before the edge at which a candidate would be taken
+    fill_region(0, 0, 64, 0, 64);
+    for (int i = 0; i < 40; i++)
+      offer(random_candidate(0, 0, 0, 64, 0, 64), GROUP_PLAIN, 0);
+    core_cycles(range(150, 250));
+    while (!(cand_valid && cand_ready))
+      @(posedge core_clk);
+    #(period_ns * 0.97);
+    offers.delete();
+    core_rst_n = 0;
+    core_cycles(6);
+    #(period_ns * 0.5);
+    core_rst_n = 1;
+
     for (int i = 0; i < 16; i++)
       offer(random_candidate(0, 3, 0, 1800, 0, 1000), GROUP_PLAIN, pick(2));
-    wait_idle(10000, "traffic after the third core reset");
+    wait_idle(10000, "traffic after the core resets");
     check_counters("after the core resets");
     check_status(0);
   endtask
@@ -1452,8 +1720,9 @@ module edisto_rfe_tb;
     cold = candidate_at(2, 8 * 100 + 3, 8 * 50 + 3);
     offer(cold, GROUP_PLAIN, 0);
     core_cycles(100);
+    reg_write(base_lo_address(1), 32'h0ABC_DE40);
     fork
-      reg_write_status(base_lo_address(1), 32'h0ABC_DE40, completed);
+      reg_write_status(base_hi_address(1), 32'h0000_0031, completed);
       begin
         reg_cycles(25);
         if (!reg_req || reg_ack)
@@ -1461,7 +1730,7 @@ module edisto_rfe_tb;
         pulse_reg_reset(3);
       end
     join
-    // the write had reached the core, so the core finishes it
+    // the write had reached the core, so the core finishes it; the low half written next waits for that
     resolve_pending(1);
     fork
       reg_write(base_lo_address(0), 32'h0246_8AC0);
@@ -1470,6 +1739,7 @@ module edisto_rfe_tb;
         slave.hold = 0;
       end
     join
+    reg_write(base_hi_address(0), 32'h0000_00C4);
     check_frame_registers();
     for (int r = 0; r < 2; r++)
       offer(candidate_at(r, 8 * 100 + 3, 8 * 50 + 3), GROUP_PLAIN, 0);
@@ -1479,8 +1749,9 @@ module edisto_rfe_tb;
     slave.hold = 1;
     offer(candidate_at(2, 8 * 120 + 3, 8 * 70 + 3), GROUP_PLAIN, 0);
     core_cycles(100);
+    reg_write(base_lo_address(3), 32'h1357_9BC0);
     fork
-      reg_write_status(base_lo_address(3), 32'h1357_9BC0, completed);
+      reg_write_status(base_hi_address(3), 32'h0000_00E2, completed);
       begin
         reg_cycles(20);
         pulse_reg_reset(2);
@@ -1498,17 +1769,48 @@ module edisto_rfe_tb;
   // 9. DRAIN WRITES DURING TRAFFIC
   task automatic test_drain_writes();
     longint target_seq;
-    bit completed;
-    logic [31:0] value;
+    longint reads_before;
+    real requested;
     set_traffic(10, 60, 90, 100, 100);
     program_frame(1920, 1080, random_bases());
 
-    // a base write alone must not leave the old frame's tiles valid
+    // a low base half is staged: acknowledged while reads wait, with no drain and no effect on the tags
     fill_region(0, 256, 320, 256, 320);
+    slave.hold = 1;
+    offer(candidate_at(2, 8 * 150 + 3, 8 * 100 + 3), GROUP_PLAIN, 0);
+    core_cycles(100);
+    requested = $realtime;
     reg_write(base_lo_address(0), next_random(random_state));
+    if ($realtime - requested > 250.0)
+      report($sformatf("a REF_BASE_LO write took %0.1f ns with reads outstanding, as if it drained", $realtime - requested));
+    slave.hold = 0;
+    check_frame_registers();
+    reads_before = reads_issued;
+    for (int i = 0; i < 6; i++)
+      offer(random_candidate(0, 0, 256, 320, 256, 320), GROUP_PLAIN, 0);
+    wait_idle(5000, "windows after a staged low base half");
+    if (reads_issued != reads_before)
+      report("a staged low base half cleared the tags");
+    for (int i = 0; i < 4; i++)
+      offer(random_candidate(0, 0, 0, 1800, 0, 1000), GROUP_PLAIN, 0);
+    wait_idle(5000, "cold windows after a staged low base half");
+
+    // the high half applies both halves, and the old frame's tiles are no longer valid
+    reg_write(base_hi_address(0), next_random(random_state));
+    check_frame_registers();
     for (int i = 0; i < 6; i++)
       offer(random_candidate(0, 0, 256, 320, 256, 320), GROUP_PLAIN, 0);
     wait_idle(5000, "windows after a base write");
+
+    // candidates accepted between the two halves use the old base, those after the high half the new one
+    for (int i = 0; i < 60; i++)
+      offer(random_candidate(0, 0, 200, 400, 200, 400), GROUP_PLAIN, pick(4));
+    reg_cycles(range(5, 20));
+    reg_write(base_lo_address(0), next_random(random_state));
+    reg_cycles(range(5, 20));
+    reg_write(base_hi_address(0), next_random(random_state));
+    wait_idle(10000, "windows around a two-half base write");
+    check_frame_registers();
     fill_region(3, 256, 320, 256, 320);
     reg_write(base_hi_address(3), 32'(pick(200)));
     for (int i = 0; i < 4; i++)
@@ -1533,10 +1835,13 @@ module edisto_rfe_tb;
     offer(candidate_at(0, 720, 336), GROUP_TARGET, 0);
     wait_accepted(target_seq + 1, 2000, "the candidate for a locked set");
     core_cycles(60);
+    reg_write(base_lo_address(0), next_random(random_state));
     fork
-      reg_write(base_lo_address(0), next_random(random_state));
+      reg_write(base_hi_address(0), next_random(random_state));
       begin
         reg_cycles(30);
+        if (!reg_req || reg_ack)
+          report("a REF_BASE_HI write was acknowledged while a parked candidate waited");
         win_ready_low = 0;
       end
     join
@@ -1545,17 +1850,22 @@ module edisto_rfe_tb;
     // random drain writes among random traffic
     for (int i = 0; i < 110; i++)
       offer(random_candidate(0, 3, 0, 700, 0, 500), GROUP_PLAIN, pick(5));
-    for (int i = 0; i < 9; i++) begin
-      int choice = pick(4);
+    for (int i = 0; i < 10; i++) begin
+      int choice = pick(5);
+      int k = pick(4);
       reg_cycles(range(10, 40));
-      if (choice == 0)
+      if (choice == 0) begin
         reg_write(REG_CONTROL, 32'h0000_0001);
-      else if (choice == 1)
-        reg_write(base_lo_address(pick(4)), next_random(random_state));
-      else if (choice == 2)
-        reg_write(base_hi_address(pick(4)), 32'(pick(250)));
-      else
+      end else if (choice == 1) begin
+        reg_write(base_lo_address(k), next_random(random_state));
+        reg_write(base_hi_address(k), 32'(pick(250)));
+      end else if (choice == 2) begin
+        reg_write(base_lo_address(k), next_random(random_state));
+      end else if (choice == 3) begin
+        reg_write(base_hi_address(k), 32'(pick(250)));
+      end else begin
         reg_write(REG_GEOMETRY, {2'b00, 14'(8 * range(100, 160)), 2'b00, 14'(8 * range(100, 260))});
+      end
     end
     reg_write(REG_CONTROL, 32'h0000_0000);
     wait_idle(30000, "traffic with drain writes");
@@ -1625,8 +1935,10 @@ module edisto_rfe_tb;
                 report($sformatf("register %h reads %h during traffic, expected %h", address, data, register_readback(frame_sure, address)));
           end else if (choice < 7) begin
             reg_write(REG_CONTROL, 32'h0000_0001);
-          end else if (choice < 9) begin
+          end else if (choice < 8) begin
             reg_write(base_lo_address(pick(4)), next_random(random_state));
+          end else if (choice < 9) begin
+            reg_write(base_hi_address(pick(4)), next_random(random_state));
           end else if (choice < 10) begin
             reg_write(REG_GEOMETRY, {2'b00, 14'(8 * range(60, 200)), 2'b00, 14'(8 * range(100, 600))});
           end else if (choice < 11) begin
@@ -1663,6 +1975,9 @@ module edisto_rfe_tb;
     core_cycles(30);
     check_frame_registers();
     check_counters("after mixed traffic");
+    error_density = 0;
+    slave.error_density = 0;
+    way_sweep(1);
   endtask
 
   task automatic run_test();

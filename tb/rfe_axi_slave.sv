@@ -1,5 +1,5 @@
 module rfe_axi_slave #(
-  parameter int PMT_DEPTH = 32
+  parameter int PMT_DEPTH = 36
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -31,6 +31,8 @@ module rfe_axi_slave #(
   bit      hold = 0;            // no beat leaves while set
   logic [39:0] hold_low = '0;   // nor beats of tiles in [hold_low, hold_high)
   logic [39:0] hold_high = '0;
+  logic [39:0] hold_lows [$];   // nor in any of these ranges
+  logic [39:0] hold_highs [$];
   int      beat_gap_max = 3;
   int      error_density = 0;
   int      stray_percent = 0;   // chance of a stray beat in a free cycle
@@ -57,6 +59,7 @@ module rfe_axi_slave #(
   longint cycle = 0;
   bit     presenting_stray = 0;
   bit     beat_taken = 0;
+  bit     ready_seen = 0;
   int     presented_id = 0;
   int     presented_beat = 0;
 
@@ -71,6 +74,15 @@ module rfe_axi_slave #(
 
   function automatic bit chance(int percent);
     return pick(100) < percent;
+  endfunction
+
+  function automatic bit held(logic [39:0] tile);
+    if (tile >= hold_low && tile < hold_high)
+      return 1;
+    foreach (hold_lows[i])
+      if (tile >= hold_lows[i] && tile < hold_highs[i])
+        return 1;
+    return 0;
   endfunction
 
   task automatic report(string text);
@@ -179,6 +191,7 @@ module rfe_axi_slave #(
   endtask
 
   task automatic sample_read_data();
+    ready_seen = rready;
     beat_taken = rvalid && rready;
     if (!beat_taken)
       return;
@@ -207,7 +220,8 @@ module rfe_axi_slave #(
       return;
     rvalid = 0;
     if (stray_percent > 0 && chance(stray_percent)) begin
-      if (stray_low_ids && outstanding == 0)
+      // An entry ID goes out only when the engine takes it at once, so it never meets that entry's own read
+      if (stray_low_ids && outstanding == 0 && ready_seen)
         stray_id = pick(PMT_DEPTH);
       else
         stray_id = PMT_DEPTH + pick(64 - PMT_DEPTH);
@@ -222,7 +236,7 @@ module rfe_axi_slave #(
     if (hold || !chance(rvalid_percent))
       return;
     for (int i = 0; i < 64; i++)
-      if (busy[i] && due[i] <= cycle && !(address[i] >= hold_low && address[i] < hold_high))
+      if (busy[i] && due[i] <= cycle && !held(address[i]))
         ready_ids.push_back(i);
     if (ready_ids.size() == 0)
       return;

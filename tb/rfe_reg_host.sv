@@ -24,10 +24,10 @@ module rfe_reg_host (
   // PORT HISTORY FOR THE HANDSHAKE CHECKS
   bit ack_before = 0;
   bit req_before = 0;
-  int core_reset_edges = 0;
-  int quiet_edges = 100;
   int port_reset_edges = 0;
   bit power_on = 1;
+  bit core_reset_arrived = 0;   // since the last reg_clk edge
+  bit port_reset_arrived = 0;
 
   task automatic report(string text);
     errors++;
@@ -121,39 +121,53 @@ module rfe_reg_host (
   endtask
 
   // PORT CHECKS
+  // Either reset drops reg_ack at once; reg_rdata may wait for the next reg_clk edge
+  always @(negedge core_rst_n) begin
+    core_reset_arrived = 1;
+    #0.05;
+    if (!power_on && reg_ack)
+      report("reg_ack still high after the core reset arrived");
+  end
+
+  always @(negedge reg_rst_n) begin
+    port_reset_arrived = 1;
+    #0.05;
+    if (!power_on && reg_ack)
+      report("reg_ack still high after the port reset arrived");
+  end
+
   always @(posedge reg_clk)
     check_port();
 
+  // Outputs change only at reg_clk edges and when a reset arrives, so values sampled at each edge cover the cycle before
   task automatic check_port();
     cycle++;
-    core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
     port_reset_edges = reg_rst_n ? 0 : port_reset_edges + 1;
-    if (!reg_rst_n || core_reset_edges > 0)
-      quiet_edges = 0;
-    else
-      quiet_edges++;
     if (reg_rst_n)
       power_on = 0;
     // At power-on the reset has no falling edge, so the port settles only at the first clock edges
     if (power_on && port_reset_edges < 3) begin
       ack_before = 0;
       req_before = 0;
+      core_reset_arrived = 0;
+      port_reset_arrived = 0;
       return;
     end
-    if (!reg_ack && reg_rdata != 32'd0)
-      report($sformatf("reg_rdata %h while reg_ack is low (reg_rst_n %b, reg_req %b, reg_ack before %b)", reg_rdata, reg_rst_n,
-                       req_before, ack_before));
+    if (!reg_ack && reg_rdata != 32'd0 && !port_reset_arrived && !core_reset_arrived)
+      report($sformatf("reg_rdata %h while reg_ack is low (reg_rst_n %b, core_rst_n %b, reg_req %b, reg_ack before %b)", reg_rdata,
+                       reg_rst_n, core_rst_n, req_before, ack_before));
     if (!reg_rst_n && reg_ack)
       report("reg_ack high during the port reset");
-    // The core reset reaches reg_ack through a synchronized copy
-    if (core_reset_edges > 2 && reg_ack)
+    if (!core_rst_n && reg_ack)
       report("reg_ack high during the core reset");
     if (reg_ack && !ack_before && !req_before)
       report("reg_ack rose without a request");
-    if (!reg_ack && ack_before && req_before && quiet_edges > 4)
+    if (!reg_ack && ack_before && req_before && reg_rst_n && core_rst_n && !core_reset_arrived && !port_reset_arrived)
       report("reg_ack fell while reg_req was still high");
     ack_before = reg_ack;
     req_before = reg_req;
+    core_reset_arrived = 0;
+    port_reset_arrived = 0;
   endtask
 
 endmodule
