@@ -162,7 +162,8 @@ module edisto_rfe #(
   wire [15:0]  age_query_older;
   wire [15:0]  parked;
   wire [31:0]  lookup_word_onehot;
-  wire [15:0]  lookup_zero;
+  wire [15:0]  lookup_count_zero;
+  wire [31:0]  take_word_onehot;
   wire [15:0]  lookup_refill;
   wire [3:0]   take_valid;
   wire [7:0]   take_way;
@@ -477,8 +478,9 @@ module edisto_rfe #(
     .age_query_older(age_query_older),
     .parked(parked),
     .lookup_word_onehot(lookup_word_onehot),
-    .lookup_zero(lookup_zero),
+    .lookup_count_zero(lookup_count_zero),
     .lookup_refill(lookup_refill),
+    .take_word_onehot(take_word_onehot),
     .take_valid(take_valid),
     .take_way(take_way),
     .refill_set_valid(refill_set_valid),
@@ -536,8 +538,9 @@ module edisto_rfe #(
     .clk(lookup_clk),
     .rst(core_rst),
     .lookup_word_onehot(lookup_word_onehot),
-    .lookup_zero(lookup_zero),
+    .lookup_count_zero(lookup_count_zero),
     .lookup_refill(lookup_refill),
+    .take_word_onehot(take_word_onehot),
     .take_valid(take_valid),
     .take_way(take_way),
     .refill_set_valid(refill_set_valid),

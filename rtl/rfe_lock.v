@@ -3,12 +3,13 @@ module rfe_lock (
   input             clk,                // lookup clock, gated
   input             rst,
 
-  // flags of the quad in the pending-miss stage
+  // flags after this edge for the quad in the compare stage
   input      [31:0] lookup_word_onehot,
-  output     [15:0] lookup_zero,        // bank b, way k at 4b+k
+  output     [15:0] lookup_count_zero,  // bank b, way k at 4b+k
   output     [15:0] lookup_refill,
 
-  // counts taken by that quad
+  // counts taken by the quad in the update stage
+  input      [31:0] take_word_onehot,
   input      [3:0]  take_valid,
   input      [7:0]  take_way,
   input      [3:0]  refill_set_valid,
@@ -78,8 +79,12 @@ module rfe_lock (
 
   // LINES
   // Line number {set, way} with set = {word[4:2], bank[1], word[1:0], bank[0]}.
-  wire [511:0] zero;
+  // The flags are read for the quad in the compare stage as they will be
+  // after this edge, with the counts taken and returned in this cycle.
+  wire [511:0] count_zero;
   wire [511:0] refill;
+  wire [511:0] count_zero_ahead;
+  wire [511:0] refill_ahead;
 
   genvar line;
   genvar w;
@@ -93,30 +98,33 @@ module rfe_lock (
 
       reg  [4:0] count_q;
       reg        refill_q;
-      reg        zero_q;
+      reg        count_zero_q;
 
-      wire take      = lookup_word_onehot[WORD] & take_onehot[4 * BANK + WAY];
-      wire fill_set  = lookup_word_onehot[WORD] & refill_set_onehot[4 * BANK + WAY];
+      wire take      = take_word_onehot[WORD] & take_onehot[4 * BANK + WAY];
+      wire fill_set  = take_word_onehot[WORD] & refill_set_onehot[4 * BANK + WAY];
       wire fill_end  = refill_clear_valid & (refill_clear_line == ADDRESS);
       wire ret_hit   = ret_column_valid[COLUMN] & (ret_column_rest[6 * COLUMN +: 6] == {ADDRESS[8:5], ADDRESS[1:0]});
       wire back_hit  = giveback_column_valid[COLUMN] & (giveback_column_rest[6 * COLUMN +: 6] == {ADDRESS[8:5], ADDRESS[1:0]});
       wire [1:0] drop = {1'b0, ret_hit} + {1'b0, back_hit};
       wire refill_next = (refill_q & ~fill_end) | fill_set;
+      wire count_zero_next = ~take & (count_q == {3'd0, drop});
 
       always @(posedge clk) begin
         if (rst) begin
-          count_q  <= 5'd0;
-          refill_q <= 1'b0;
-          zero_q   <= 1'b1;
+          count_q      <= 5'd0;
+          refill_q     <= 1'b0;
+          count_zero_q <= 1'b1;
         end else begin
-          count_q  <= count_q + {4'd0, take} - {3'd0, drop};
-          refill_q <= refill_next;
-          zero_q   <= ~take & ~refill_next & (count_q == {3'd0, drop});
+          count_q      <= count_q + {4'd0, take} - {3'd0, drop};
+          refill_q     <= refill_next;
+          count_zero_q <= count_zero_next;
         end
       end
 
-      assign zero[line]   = zero_q;
-      assign refill[line] = refill_q;
+      assign count_zero[line]      = count_zero_q;
+      assign refill[line]          = refill_q;
+      assign count_zero_ahead[line] = count_zero_next;
+      assign refill_ahead[line]     = refill_next;
     end
   endgenerate
 
@@ -128,10 +136,10 @@ module rfe_lock (
         wire [31:0] refill_column;
         for (w = 0; w < 32; w = w + 1) begin : word
           localparam LINE = (w / 4) * 64 + (b / 2) * 32 + (w % 4) * 8 + (b % 2) * 4 + k;
-          assign zero_column[w]   = zero[LINE];
-          assign refill_column[w] = refill[LINE];
+          assign zero_column[w]   = count_zero_ahead[LINE];
+          assign refill_column[w] = refill_ahead[LINE];
         end
-        assign lookup_zero[4 * b + k]   = |(zero_column & lookup_word_onehot);
+        assign lookup_count_zero[4 * b + k] = |(zero_column & lookup_word_onehot);
         assign lookup_refill[4 * b + k] = |(refill_column & lookup_word_onehot);
       end
     end
@@ -143,7 +151,7 @@ module rfe_lock (
       lock_active <= 1'b0;
       lock_wake   <= 1'b0;
     end else begin
-      lock_active <= ~&zero;
+      lock_active <= ~&count_zero | |refill;
       lock_wake   <= |ret_valid | |giveback_valid;
     end
   end

@@ -107,14 +107,34 @@ module rfe_rob (
   wire [15:0] waiting = complete & ~taken;
   wire [15:0] release_pick;
   wire        release_load = (~rel_valid | rel_ready) & |release_pick;
-  wire [15:0] taken_now = {16{release_load}} & release_pick;
+
+  // A candidate completed by the result of its last quad is released in the
+  // same cycle when no entry waits for release or can complete on a fill, so
+  // the result register adds no cycle to the first-row latency.
+  wire [15:0] result_onehot = 16'd1 << result_entry;
+  wire [15:0] fill_wait     = valid & done & ~complete & ~parked;
+  wire        release_fast  = result_valid & ~result_park & result_complete & ~|waiting & ~|fill_wait
+                              & (~rel_valid | rel_ready);
+  wire [15:0] taken_now     = ({16{release_load}} & release_pick) | ({16{release_fast}} & result_onehot);
 
   // GIVE-BACK SEQUENCER
   reg        giveback_active_q;
   reg  [3:0] giveback_entry_q;
   reg  [2:0] giveback_row_q;
 
-  wire wake = pmt_wake | lock_wake;
+  // Results reach the entries one edge after the PMT stage, so a park keeps
+  // the wake of the cycle before and starts its give-back from the result.
+  reg  wake_q;
+
+  wire wake      = pmt_wake | lock_wake;
+  wire park_now  = result_valid & result_park;
+
+  always @(posedge clk) begin
+    if (rst)
+      wake_q <= 1'b0;
+    else
+      wake_q <= wake;
+  end
 
   generate
     for (e = 0; e < 16; e = e + 1) begin : entry
@@ -186,7 +206,7 @@ module rfe_rob (
             giveback_q <= 1'b1;
             issued_q   <= 1'b0;
             error_q    <= 1'b0;
-            retry_ok_q <= wake;
+            retry_ok_q <= wake | wake_q;
           end else begin
             retry_ok_q <= retry_ok_q | wake;
             error_q    <= error_q | (go_here & result_error) | fill_error_mask[e];
@@ -308,14 +328,31 @@ module rfe_rob (
     end
   end
 
+  // the result's own tiles are not yet in the way map
+  wire [49:0] fast_ways_old = ways_all[50 * result_entry +: 50];
+  wire [49:0] fast_ways;
+
+  generate
+    for (t = 0; t < 25; t = t + 1) begin : fast_tile
+      assign fast_ways[2 * t +: 2] = tile_write[t] ? tile_way[2 * t +: 2] : fast_ways_old[2 * t +: 2];
+    end
+  endgenerate
+
   always @(posedge clk) begin
     if (rst)
       rel_valid <= 1'b0;
-    else if (release_load)
+    else if (release_load | release_fast)
       rel_valid <= 1'b1;
     else if (rel_ready)
       rel_valid <= 1'b0;
-    if (release_load) begin
+    if (release_fast) begin
+      rel_entry <= result_entry;
+      rel_id    <= id_all[8 * result_entry +: 8];
+      rel_x0    <= x0_all[13 * result_entry +: 13];
+      rel_y0    <= y0_all[13 * result_entry +: 13];
+      rel_error <= error[result_entry] | result_error;
+      rel_ways  <= fast_ways;
+    end else if (release_load) begin
       rel_entry <= release_index;
       rel_id    <= release_id;
       rel_x0    <= release_x0;
@@ -328,7 +365,10 @@ module rfe_rob (
   // RETRY OFFER
   // Only the oldest parked candidate not yet reissued is offered, once its
   // counts are back and some lock or entry has been freed since it parked.
-  wire [15:0] retry_candidates = valid & parked & ~issued;
+  // A park still in the result register already ends the reissue.
+  wire [15:0] park_entry       = {16{park_now}} & result_onehot;
+  wire [15:0] retry_candidates = valid & parked & ~(issued & ~park_entry);
+  wire [15:0] giveback_wanted  = giveback_pending | park_entry;
   wire [15:0] retry_oldest;
 
   generate
@@ -337,7 +377,7 @@ module rfe_rob (
     end
   endgenerate
 
-  wire [15:0] retry_ready = retry_oldest & ~giveback_pending & retry_ok;
+  wire [15:0] retry_ready = retry_oldest & ~giveback_wanted & retry_ok;
   reg  [3:0]  retry_index;
   reg  [1:0]  retry_pick_ref;
   reg  [12:0] retry_pick_x0;
@@ -373,7 +413,7 @@ module rfe_rob (
   // GIVE-BACK
   // Five rows of the parked candidate's footprint, one a cycle, through the
   // same line decrement as the assembler's retired rows.
-  wire [15:0] giveback_pick = giveback_pending & (~giveback_pending + 16'd1);
+  wire [15:0] giveback_pick   = giveback_wanted & (~giveback_wanted + 16'd1);
   reg  [3:0]  giveback_index;
 
   always @* begin : giveback_select
@@ -411,7 +451,7 @@ module rfe_rob (
       if (giveback_active_q) begin
         giveback_active_q <= giveback_row_q != 3'd4;
         giveback_row_q    <= giveback_row_q + 3'd1;
-      end else if (|giveback_pending) begin
+      end else if (|giveback_wanted) begin
         giveback_active_q <= 1'b1;
         giveback_row_q    <= 3'd0;
       end
