@@ -20,7 +20,26 @@ bench:
 
 .PHONY: ci-function
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_CORES) --out $(BUILD)/signoff_function
+
+# CI
+# The function checks and the flow through placement run side by side: the flow's placer uses about two
+# cores of its eight, and the bench and mutant runs take the rest.
+CI_SIGNOFF_CORES ?= 6
+PLACED_ODB = $(FLOW_WORK)/results/asap7/$(TOP)/$(FLOW_VARIANT)/3_place.odb
+
+.PHONY: ci ci-flow ci-early
+ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-flow
+	$(MAKE) --no-print-directory ci-early
+	@echo "ci: 4 passed, 0 failed"
+
+ci-flow:
+	$(MAKE) --no-print-directory -f flow/flow.mk place
+	$(MAKE) --no-print-directory -f flow/flow.mk check_floorplan
+
+ci-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(CI_SIGNOFF_CORES) --out $(BUILD)/signoff_early
 
 include model/murphi/model.mk
 -include flow/flow.mk

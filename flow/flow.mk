@@ -1,0 +1,37 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= build/flow
+FLOW_VARIANT ?= base
+FLOW_CORES ?= 8
+
+# The platform sets DONT_USE_CELLS after the design's settings, so the list goes on the command line. DFFHQx4
+# has no scan twin; ICGs stay usable for clock gates and SDFH for resizing scan flops.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDFL*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) \
+  FLOW_VARIANT=$(FLOW_VARIANT) \
+  NUM_CORES=$(FLOW_CORES) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+CHECK_PLACE = $(ORFS) run RUN_SCRIPT=flow/check_place.tcl RUN_LOG_NAME_STEM=3_6_check_place
+
+.PHONY: synth floorplan place check_place check_floorplan
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+# Placement ends with the checks that CI relies on: constraints that match nothing, unconstrained endpoints,
+# macro legality and supply connections, then the placed timing at the slow corner.
+place:
+	$(ORFS) place
+	$(CHECK_PLACE)
+
+check_place:
+	$(CHECK_PLACE)
+
+check_floorplan:
+	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_7_check_floorplan
