@@ -141,6 +141,7 @@ module edisto_rfe #(
   wire         write_take;
   wire         write_done_valid;
   wire [5:0]   write_done_entry;
+  wire [8:0]   write_done_line;
   wire         c_valid;
   wire [3:0]   c_entry;
   wire [1:0]   c_ref;
@@ -436,6 +437,7 @@ module edisto_rfe #(
     .write_take(write_take),
     .write_done_valid(write_done_valid),
     .write_done_entry(write_done_entry),
+    .write_done_line(write_done_line),
     .c_valid(c_valid),
     .c_entry(c_entry),
     .c_ref(c_ref),
@@ -526,6 +528,7 @@ module edisto_rfe #(
     .write_take(write_take),
     .write_done_valid(write_done_valid),
     .write_done_entry(write_done_entry),
+    .write_done_line(write_done_line),
     .ev_hits(ev_hits),
     .ev_misses(ev_misses),
     .ev_merges(ev_merges),

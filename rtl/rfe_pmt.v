@@ -85,6 +85,7 @@ module rfe_pmt #(
   input             write_take,
   input             write_done_valid,
   input      [5:0]  write_done_entry,
+  input      [8:0]  write_done_line,
 
   // counter events
   output reg [2:0]  ev_hits,
@@ -653,9 +654,6 @@ module rfe_pmt #(
   reg [2:0] lookup_tx;
   reg [3:0] lookup_ty;
   reg [1:0] lookup_way;
-  reg [2:0] clear_tx;
-  reg [3:0] clear_ty;
-  reg [1:0] clear_way;
 
   always @* begin : entry_select
     integer i;
@@ -663,20 +661,12 @@ module rfe_pmt #(
     lookup_tx   = 3'd0;
     lookup_ty   = 4'd0;
     lookup_way  = 2'd0;
-    clear_tx    = 3'd0;
-    clear_ty    = 4'd0;
-    clear_way   = 2'd0;
     for (i = 0; i < DEPTH; i = i + 1) begin
       if (fill_lookup_entry == entry_index[6 * i +: 6]) begin
         lookup_live = fetching[i];
         lookup_tx   = entry_tx[3 * i +: 3];
         lookup_ty   = entry_ty[4 * i +: 4];
         lookup_way  = entry_way[2 * i +: 2];
-      end
-      if (write_done_entry == entry_index[6 * i +: 6]) begin
-        clear_tx  = entry_tx[3 * i +: 3];
-        clear_ty  = entry_ty[4 * i +: 4];
-        clear_way = entry_way[2 * i +: 2];
       end
     end
   end
@@ -687,9 +677,10 @@ module rfe_pmt #(
   assign fill_lookup_way    = lookup_way;
 
   // The entry frees one edge after its tag write, so a quad compared before
-  // the write still finds it at the pending-miss stage.
+  // the write still finds it at the pending-miss stage. The tag writer gives
+  // the line itself, which keeps the entry select out of the refill clear.
   assign refill_clear_valid = write_done_valid;
-  assign refill_clear_line  = {clear_ty, clear_tx, clear_way};
+  assign refill_clear_line  = write_done_line;
 
   // ABORT, WAKE AND EVENTS
   wire [3:0] hit_event   = {4{u_go}} & u_hit;

@@ -34,6 +34,7 @@ module rfe_tag (
   output            write_take,
   output reg        write_done_valid,
   output reg [5:0]  write_done_entry,
+  output reg [8:0]  write_done_line,    // {ty[3:0], tx[2:0], way} of the word written
 
   // compare stage
   output reg        c_valid,
@@ -133,8 +134,10 @@ module rfe_tag (
       write_word_q  <= write_word;
       write_field_q <= {6'd0, write_error, 1'b1, write_key};
     end
-    if (write_updating)
+    if (write_updating) begin
       write_done_entry <= write_entry_q;
+      write_done_line  <= {write_word_q[4:2], write_macro_q[2], write_word_q[1:0], write_macro_q[1], write_macro_q[0], write_half_q};
+    end
   end
 
   // SRAM PORTS
