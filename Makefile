@@ -46,3 +46,18 @@ include model/murphi/model.mk
 
 .PHONY: all
 all: place
+
+# SIGN-OFF
+# Every level from a clean checkout; it runs outside CI and its failures are the next work.
+.PHONY: signoff
+signoff: place
+	signoff run $(SIGNOFF_CONFIG)
+
+# LAYOUT PICTURE
+# Generated: runs/images/NAME.png from the placed database by scripts/layout_picture.py.
+PICTURE ?= runs/images/place.png
+.PHONY: picture
+picture:
+	echo "read_db $(PLACED_ODB); write_def $(BUILD)/place.def; exit" > $(BUILD)/write_def.tcl
+	openroad -no_splash -exit $(BUILD)/write_def.tcl
+	python3 scripts/layout_picture.py $(BUILD)/place.def $(PICTURE) 640

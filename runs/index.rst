@@ -1,0 +1,54 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Timing is at the slow corner (SS, 0.63 V, 100 C) with
+5% OCV, 3% setup uncertainty and ideal clocks, against the 960 MHz period of 1041.6 ps. Cells are counted by
+Yosys after synthesis. Hold, overflow and DRC wait for the clock tree and routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - PMT_DEPTH
+     - cells
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - utilization
+   * - place_r1
+     - a84de48
+     - placement
+     - 32
+     - 94,055
+     - -278.6
+     - -1,734.5
+     - not run
+     - 0 (trial global route)
+     - not run
+     - 50%
+   * - place_r2
+     - fe26be1
+     - placement
+     - 36
+     - 95,576
+     - -306.3
+     - -2,359.9
+     - not run
+     - not run
+     - not run
+     - 51%
+   * - place_r3
+     - a9f70c9
+     - placement
+     - 36
+     - 103,292
+     - -178.1
+     - -40.0
+     - not run
+     - not run
+     - not run
+     - 52%

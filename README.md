@@ -1,0 +1,85 @@
+# Edisto-RFE
+
+Edisto-RFE is the reference fetch engine of one encoder core of a cloud video encoder. The motion search sends it
+candidate motion vectors, and for each one it returns a 32x32 luma window of a reference frame, one 32-pixel row a
+cycle. A cache of 512 tiles of 8x8 pixels in 16 data SRAMs and 8 tag SRAMs sits in front of memory, a
+pending-miss table merges overlapping misses so that each tile is read once over AXI4, and a reorder window of 16
+candidates releases windows in the order they complete, so that a miss never stalls a later hit. The block is
+built flat in ASAP7 and is to close at 960 MHz, then at 1.0 GHz by timing ECO on the routed database.
+
+![placed layout](runs/images/place_r3.png)
+
+## Status
+
+The design is **not signed off**. The RTL, the testbench, the protocol models and the flow through placement
+stand; clock tree, routing, GDS and the full sign-off run are the next work (see Open items).
+
+| target | limit | measured | source |
+| --- | --- | --- | --- |
+| window throughput, all hits (bench_window_cycles) | at most 32 cycles | 32 | bench, commit COMMIT |
+| first row after acceptance (bench_first_row_cycles) | at most 20 cycles | 20 | bench, commit COMMIT |
+| core clock, setup at SS 0.63 V 100 C | 960 MHz (1041.6 ps) | -178.1 ps after placement, ideal clocks (missed) | runs/place_r3, commit a9f70c9 |
+| core clock after ECO | 1.0 GHz | not run | |
+| hold at SS and FF | 8 ps uncertainty | not run (no clock tree yet) | |
+| starting utilization, outline | 50%, about 1.3:1 | 50% at the floorplan, 52% placed; core 262.4 x 201.7 um (1.30:1) | runs/place_r3 |
+| signal routing | M1 to M7 | M2 to M7 set, not routed yet | flow/config.mk |
+| SLVT share of cells | at most 25% | 0% (SLVT not in the libraries used) | flow/config.mk |
+| static IR drop | 2% a rail | not run | |
+| idle standard-cell power | at most 15% of full load | not run | |
+| standard cells (estimate) | about 50,000 | 103,292 after synthesis | runs/place_r3 |
+
+## Tools
+
+The project needs the installed `signoff` command (the sign-off of every check it names), OpenROAD-flow-scripts
+with OpenROAD and Yosys, Verilator 5, Icarus Verilog, KLayout and, for `make model` only, rumur (Debian package
+`rumur`). Nothing else is fetched.
+
+## Use
+
+| command | what it does |
+| --- | --- |
+| `bash .ci/run` | the CI: `make ci` |
+| `make ci` | lock, design, bench and mutants through `signoff`, the flow through placement with its checks, the floorplan check, and `signoff --early` on the placed database |
+| `make lint` | Verilator lint of the RTL |
+| `make bench` | `signoff run --only lock,design,bench` |
+| `make model` | the two Murphi models and their fault runs (outside CI, about 12 minutes) |
+| `make synth floorplan place` | the flow stages, results under `build/flow` |
+
+`build/` may be a link to a cache folder. A stage reruns when its inputs change.
+
+## Layout of the repository
+
+| folder | contents |
+| --- | --- |
+| rtl/ | the Verilog, one module a file |
+| tb/ | the top-level testbench, its AXI and register models, overwriting SRAM models |
+| model/ | the reference model used by the bench, and the Murphi models |
+| constraints/ | SDC for the modes `func` and `shift` |
+| flow/ | ORFS configuration and hook scripts: synthesis, scan swap, floorplan, pins, power grid, checks |
+| scripts/ | project checks that `signoff` does not make |
+| signoff/ | sign-off configuration, the specification's limits, pending items |
+| doc/ | specification, interface, design review |
+| runs/ | the table of runs and a record of each run that decided something |
+
+## Open items
+
+Closed so far: the RTL at full size, the bench (twelve runs, both figures met), mutants (28 of 30 over all
+modules and 16 of 20 in control logic at the last measure), coverage (100% of lines and branches), the two
+Murphi models, the constraints of both modes, and the flow through placement with its checks. The
+sign-off list stands in `signoff/pending`. Open:
+
+- Setup at placement misses 960 MHz by 178.1 ps (runs/place_r3), against the aim of about 5% of the period.
+  The worst path was the refill-flag clear through the pending-miss table's entry select, removed since;
+  the run that measures the change is next.
+- The reset arc from `core_rst_n` to `axi_rready` misses its bound by 26.4 ps: the core reset synchronizer
+  sits in the west and the AXI pins on the north edge.
+- Clock tree, routing, GDS, the hand-off views, the whole `signoff` run and the 1.0 GHz ECO are not started.
+- The design has 103,292 cells after synthesis against the plan's estimate of about 50,000. No pending-miss
+  depth in the legal range comes near it (doc/spec.rst, Pending-miss depth).
+- Scan flops are swapped in but the chains are not stitched, so the scan shift simulation does not exist yet.
+  The four-state reset simulation and the checks of SLVT share, idle power and pin order are not written.
+- The CI's flow through placement takes about 20 minutes on its own, over the aim for the whole CI.
+- Six mutants survive (an older-than bit of one reorder entry, a clock gate test enable, the age of reorder
+  entry 0, two probably equivalent tag unit resets, one table entry's error bit).
+- The Murphi pipeline model still has the one-stage pending-miss loop; the update stage and its bypasses
+  added for timing are checked by the bench alone.
