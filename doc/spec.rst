@@ -174,8 +174,10 @@ A candidate moves through the engine as follows.
 - The candidate unit registers the word at the pin, computes the origin and the footprint, takes the lowest
   free reorder entry and issues the candidate's quads, one a cycle and all in one run.
 - Each quad passes tag read, a register that holds the words read, compare and the PMT stage, one cycle
-  each. The PMT stage decides the outcome of each footprint tile of the quad and records it in the PMT, the
-  locks and the reorder entry.
+  each. The PMT stage decides the outcome of each footprint tile of the quad. Its decisions are registered
+  and applied to the PMT, the locks and the reorder entry at the next edge (the update stage). The next
+  quad sees them through bypasses, so every quad still acts on the state that the quad ahead of it left.
+  The tag writer reports the line that it wrote, which clears the line's refill flag.
 - Misses leave as AR requests. Their beats are written into the data SRAMs by the fill path, which then
   reports the entry complete.
 - A reorder entry whose lookups are all done and whose misses have all completed is released to the
@@ -481,8 +483,10 @@ Reset
 -----
 
 Each reset enters a reset synchronizer in the domain that it resets, which asserts asynchronously and
-releases on the second clock edge. ``core_rst_n`` has two synchronizers, one on ``core_clk`` for the engine
-and one on ``reg_clk`` for ``reg_ack``. The core's synchronizer feeds a further four flops that stretch the
+releases on the second clock edge. ``core_rst_n`` has three synchronizers, one on ``core_clk`` for the
+engine, a copy on ``core_clk`` that drives only the AND gate of ``axi_rready``, and one on ``reg_clk`` for
+``reg_ack``. The copy lets the assertion reach the AXI pins on the north edge within the port's share of
+the period, since the engine's synchronizer sits with the logic in the west. The core's synchronizer feeds a further four flops that stretch the
 release. They are set while the synchronized reset is low and then shift zeros in, so the core logic reset
 ends on the sixth ``core_clk`` edge after ``core_rst_n`` rises. Inside the units the logic reset is
 synchronous, because ASAP7 scan flops have no asynchronous reset.
