@@ -1,7 +1,3 @@
-set block [ord::get_db_block]
-set die [$block getDieArea]
-set core [$block getCoreArea]
-
 # Bits of a port, lowest first; a scalar port is its own single bit.
 proc port_bits {name} {
   set bits {}
@@ -136,12 +132,9 @@ foreach port {scan_in scan_en reg_req reg_we reg_addr reg_wdata core_clk core_rs
 }
 place_edge south M5 $south
 
-set placed 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getFirstPinPlacementStatus] ne "NONE"} {
-    incr placed
+# EVERY PORT PLACED
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![llength [$bterm getBPins]]} {
+    error "port [$bterm getName] has no pin"
   }
-}
-if {$placed != [llength [$block getBTerms]]} {
-  error "[expr {[llength [$block getBTerms]] - $placed}] ports have no pin"
 }
