@@ -483,10 +483,8 @@ Reset
 -----
 
 Each reset enters a reset synchronizer in the domain that it resets, which asserts asynchronously and
-releases on the second clock edge. ``core_rst_n`` has three synchronizers, one on ``core_clk`` for the
-engine, a copy on ``core_clk`` that drives only the AND gate of ``axi_rready``, and one on ``reg_clk`` for
-``reg_ack``. The copy lets the assertion reach the AXI pins on the north edge within the port's share of
-the period, since the engine's synchronizer sits with the logic in the west. The core's synchronizer feeds a further four flops that stretch the
+releases on the second clock edge. ``core_rst_n`` has two synchronizers, one on ``core_clk`` for the engine
+and one on ``reg_clk`` for ``reg_ack``. The core's synchronizer feeds a further four flops that stretch the
 release. They are set while the synchronized reset is low and then shift zeros in, so the core logic reset
 ends on the sixth ``core_clk`` edge after ``core_rst_n`` rises. Inside the units the logic reset is
 synchronous, because ASAP7 scan flops have no asynchronous reset.

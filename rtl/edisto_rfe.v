@@ -52,7 +52,6 @@ module edisto_rfe #(
 
   // resets and clocks
   wire core_rst_sync_n;
-  wire axi_rst_sync_n;
   wire reg_rst_sync_n;
   wire core_rst_reg_sync_n;             // core reset on reg_clk
   reg  [3:0] core_reset_stretch;
@@ -240,14 +239,6 @@ module edisto_rfe #(
     .rst_n(core_rst_sync_n)
   );
 
-  // A copy for the AXI port alone: the core synchronizer sits with the logic it resets, and the
-  // assertion must still reach axi_rready on the north edge within the port's share of the period.
-  rfe_reset_sync u_axi_reset_sync (
-    .clk(core_clk),
-    .async_rst_n(core_rst_n),
-    .rst_n(axi_rst_sync_n)
-  );
-
   rfe_reset_sync u_reg_reset_sync (
     .clk(reg_clk),
     .async_rst_n(reg_rst_n),
@@ -308,7 +299,7 @@ module edisto_rfe #(
   // Each passes one AND gate with the resets as they assert, so no transfer is taken in the edge
   // where a reset arrives. reg_ack takes both the port reset and the core reset.
   assign cand_ready = cand_ready_q & core_rst_sync_n;
-  assign axi_rready = axi_rready_q & axi_rst_sync_n;
+  assign axi_rready = axi_rready_q & core_rst_sync_n;
   assign reg_ack = reg_ack_q & reg_rst_sync_n & core_rst_reg_sync_n;
 
   assign scan_out = 17'd0;
