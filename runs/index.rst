@@ -52,3 +52,25 @@ Yosys after synthesis. Hold, overflow and DRC wait for the clock tree and routin
      - not run
      - not run
      - 52%
+   * - place_r4
+     - c8063af
+     - placement
+     - 36
+     - 102,148
+     - -80.3
+     - -0.7
+     - not run
+     - not run
+     - not run
+     - 50%
+   * - place_r5
+     - 0e53ac0
+     - placement
+     - 36
+     - 102,622
+     - -71.0
+     - -0.8
+     - not run
+     - not run
+     - not run
+     - 50%

@@ -7,7 +7,7 @@ pending-miss table merges overlapping misses so that each tile is read once over
 candidates releases windows in the order they complete, so that a miss never stalls a later hit. The block is
 built flat in ASAP7 and is to close at 960 MHz, then at 1.0 GHz by timing ECO on the routed database.
 
-![placed layout](runs/images/place_r3.png)
+![placed layout](runs/images/place_r4.png)
 
 ## Status
 
@@ -16,17 +16,17 @@ stand; clock tree, routing, GDS and the full sign-off run are the next work (see
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| window throughput, all hits (bench_window_cycles) | at most 32 cycles | 32 | bench, commit COMMIT |
-| first row after acceptance (bench_first_row_cycles) | at most 20 cycles | 20 | bench, commit COMMIT |
-| core clock, setup at SS 0.63 V 100 C | 960 MHz (1041.6 ps) | -178.1 ps after placement, ideal clocks (missed) | runs/place_r3, commit a9f70c9 |
+| window throughput, all hits (bench_window_cycles) | at most 32 cycles | 32 | bench, commit c8063af |
+| first row after acceptance (bench_first_row_cycles) | at most 20 cycles | 20 | bench, commit c8063af |
+| core clock, setup at SS 0.63 V 100 C | 960 MHz (1041.6 ps) | -80.3 ps after placement, ideal clocks (missed) | runs/place_r4, commit c8063af |
 | core clock after ECO | 1.0 GHz | not run | |
 | hold at SS and FF | 8 ps uncertainty | not run (no clock tree yet) | |
-| starting utilization, outline | 50%, about 1.3:1 | 50% at the floorplan, 52% placed; core 262.4 x 201.7 um (1.30:1) | runs/place_r3 |
+| starting utilization, outline | 50%, about 1.3:1 | 49.7% placed, 50.8% with the SRAM hold buffers; core 266.8 x 205.2 um (1.30:1) | runs/place_r4 |
 | signal routing | M1 to M7 | M2 to M7 set, not routed yet | flow/config.mk |
 | SLVT share of cells | at most 25% | 0% (SLVT not in the libraries used) | flow/config.mk |
 | static IR drop | 2% a rail | not run | |
 | idle standard-cell power | at most 15% of full load | not run | |
-| standard cells (estimate) | about 50,000 | 103,292 after synthesis | runs/place_r3 |
+| standard cells (estimate) | about 50,000 | 102,148 after synthesis | runs/place_r4 |
 
 ## Tools
 
@@ -68,13 +68,14 @@ modules and 16 of 20 in control logic at the last measure), coverage (100% of li
 Murphi models, the constraints of both modes, and the flow through placement with its checks. The
 sign-off list stands in `signoff/pending`. Open:
 
-- Setup at placement misses 960 MHz by 178.1 ps (runs/place_r3), against the aim of about 5% of the period.
-  The worst path was the refill-flag clear through the pending-miss table's entry select, removed since;
-  the run that measures the change is next.
-- The reset arc from `core_rst_n` to `axi_rready` misses its bound by 26.4 ps: the core reset synchronizer
-  sits in the west and the AXI pins on the north edge.
+- Setup at placement misses 960 MHz by 80.3 ps (TNS -0.7 ns, runs/place_r4), against the aim of about 5% of
+  the period (52 ps). The worst path is a high-fanout select flop of the reorder window's give-back; the next
+  ones fold this cycle's give-back and tile-row retire into the lock counts that the next quad reads.
+- The reset arc from `core_rst_n` to `axi_rready` misses its bound by 31.8 ps: the wire runs from the reset
+  pin on the south edge to the AXI pins on the north edge. A synchronizer of its own made it worse
+  (runs/place_r5) and was dropped.
 - Clock tree, routing, GDS, the hand-off views, the whole `signoff` run and the 1.0 GHz ECO are not started.
-- The design has 103,292 cells after synthesis against the plan's estimate of about 50,000. No pending-miss
+- The design has 102,148 cells after synthesis against the plan's estimate of about 50,000. No pending-miss
   depth in the legal range comes near it (doc/spec.rst, Pending-miss depth).
 - Scan flops are swapped in but the chains are not stitched, so the scan shift simulation does not exist yet.
   The four-state reset simulation and the checks of SLVT share, idle power and pin order are not written.
