@@ -956,7 +956,8 @@ The outline is sized at 50% utilization, cells and macros over the core area, wi
    width     = sqrt(1.3 * core area)
    height    = width / 1.3
 
-The figures come from the first synthesis, at ``PMT_DEPTH`` 32.
+The figures come from the synthesis at ``PMT_DEPTH`` 36 after the pending-miss stage was split into a
+decision and an update stage (run place_r3 in runs/).
 
 .. list-table::
    :header-rows: 1
@@ -965,27 +966,28 @@ The figures come from the first synthesis, at ``PMT_DEPTH`` 32.
    * - term
      - figure
    * - standard cells
-     - 94,055 cells, 12,732 um2
+     - 103,268 cells, 13,603 um2
    * - flops
-     - 18,908, of which 18,904 take the scan swap
+     - 19,427 that take the scan swap
    * - scan swap
-     - 0.0729 um2 a flop, the area of SDFHx1 over DFFHQNx1, 1,378 um2
+     - 0.0729 um2 a flop, the area of SDFHx1 over DFFHQNx1, 1,416 um2
    * - hold buffers (estimate, typical-only SRAM hold)
      - five BUFx2 (0.0729 um2) on each of the 1,608 SRAM inputs, 586 um2
    * - macro area (estimate, fakeram abstract)
      - 11,781 um2 (16 of 16.72 x 42.0 um and 8 of 6.08 x 11.2 um)
    * - total
-     - 26,477 um2
+     - 27,386 um2
    * - core
-     - 262.386 x 201.690 um, 4,859 sites by 747 rows, the 52,954 um2 asked for rounded to whole sites and
+     - 266.814 x 205.200 um, 4,941 sites by 760 rows, the 54,772 um2 asked for rounded to whole sites and
        rows
    * - die
-     - 264.546 x 203.85 um, 1.08 um outside the core on each side
+     - 268.974 x 207.36 um, 1.08 um outside the core on each side
 
 The SRAM inputs are 74 on each data SRAM and 53 on each tag SRAM, not counting the clock. The SRAM's 50 ps
-input hold time, which sets the hold buffers, comes from a typical-only view. After the scan swap, the
-floorplan report gave 49% utilization. The plan's estimate was about 226 x 174 um. The outline was not set
-again for ``PMT_DEPTH`` 36, whose four extra entries add about 200 flops to the table.
+input hold time, which sets the hold buffers, comes from a typical-only view. Placed, the design fills 49.7%
+of the core, or 50.8% with the SRAM hold buffers counted (run place_r4). The plan's estimate was about
+226 x 174 um. The first outline, from the synthesis at ``PMT_DEPTH`` 32 (94,055 cells), was
+262.386 x 201.690 um.
 
 Pending-miss depth
 ~~~~~~~~~~~~~~~~~~
@@ -1122,5 +1124,5 @@ database, proved equal to the frozen netlist and signed off again against the sa
 and cells touched are recorded. The base database closes with setup margin in the flow and little SLVT, to
 leave the ECO room for both.
 
-The 3% is taken of the frozen netlist's cell count. At the first synthesis's 94,055 cells it would be 2,821
-cells.
+The 3% is taken of the frozen netlist's cell count. At the 102,148 cells of the synthesis in run place_r4 it
+would be 3,064 cells.
