@@ -63,8 +63,9 @@ with OpenROAD and Yosys, Verilator 5, Icarus Verilog, KLayout and, for `make mod
 
 ## Open items
 
-Closed so far: the RTL at full size, the bench (twelve runs, both figures met), mutants (28 of 30 over all
-modules and 16 of 20 in control logic at the last measure), coverage (100% of lines and branches), the two
+Closed so far: the RTL at full size, the bench (twelve runs, both figures met), mutants (26 of 30 over all
+modules and 14 of 20 in control logic, each exactly at its bar, CI dry run at commit 6d2c03b), coverage (100%
+of lines and branches), the two
 Murphi models, the constraints of both modes, and the flow through placement with its checks. The
 sign-off list stands in `signoff/pending`. Open:
 
@@ -80,7 +81,10 @@ sign-off list stands in `signoff/pending`. Open:
 - Scan flops are swapped in but the chains are not stitched, so the scan shift simulation does not exist yet.
   The four-state reset simulation and the checks of SLVT share, idle power and pin order are not written.
 - The CI's flow through placement takes about 20 minutes on its own, over the aim for the whole CI.
-- Six mutants survive (an older-than bit of one reorder entry, a clock gate test enable, the age of reorder
-  entry 0, two probably equivalent tag unit resets, one table entry's error bit).
+- Ten mutants survive, with no better test yet: a lock line's zero flag (entry 256), an older-than bit of
+  the table's quad, the assembler gate's test enable, the tag-error hit term of bank 2, the age of reorder
+  entry 0, two probably equivalent tag unit terms (r_valid reset, clear request), one table entry's error
+  bit, the table's waiting-none term and the reorder window's fast-release condition. Both mutant scores
+  sit exactly at their bars, so one more survivor fails the check.
 - The Murphi pipeline model still has the one-stage pending-miss loop; the update stage and its bypasses
   added for timing are checked by the bench alone.
