@@ -25,6 +25,9 @@ The floorplan check passes on this run::
    Scan flops: 19436
    Floorplan and scan checks passed
 
+A dry run of the CI from a fresh clone at commit 6d2c03b, whose flow inputs are the same, repeated the run
+exactly (worst slack -80.3 ps, TNS -688.6 ps) in 19 minutes for the whole CI.
+
 Nothing after placement was run: no clock tree, hold, routing or DRC.
 
 .. image:: images/place_r4.png
