@@ -31,3 +31,21 @@ exactly (worst slack -80.3 ps, TNS -688.6 ps) in 19 minutes for the whole CI.
 Nothing after placement was run: no clock tree, hold, routing or DRC.
 
 .. image:: images/place_r4.png
+
+The CI checks were each seen to fail once on a bad input. scripts/check_floorplan.tcl, on a copy of the placed
+database with data_sram[13] turned from R180 to R0, stopped with exit status 2::
+
+   is R0, wanted R180
+   has its read data away from the band
+   has its pins away from its channel
+
+flow/check_place.tcl failed on a small stand-in design for each of its cases: a constraint that matches
+nothing ("get_ports cand_dta* matches nothing"), unconstrained endpoints (256 outputs without an output
+delay), an illegal macro (an overlap, and a pin off the M4 tracks) and an unconnected supply (an SRAM's M5
+straps removed, PSM-0069).
+
+Known gaps in the flow: ORFS rewrites the SDC after synthesis and drops sta_preset_clear_arcs_enabled, so the
+reset-to-port arcs are timed only by flow/check_place.tcl and signoff, not by the flow's own repair. With
+scan_en held at 0 in the functional SDC the flow neither times nor hold-repairs the scan enable paths; an
+earlier run with scan_en free showed 19,235 failing SE endpoints, worst -228 ps at the 45% input budget. The
+placer reports an internal worst slack of -4.5 ns during global placement, which is not explained yet.
