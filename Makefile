@@ -61,3 +61,9 @@ picture:
 	echo "read_db $(PLACED_ODB); write_def $(BUILD)/place.def; exit" > $(BUILD)/write_def.tcl
 	openroad -no_splash -exit $(BUILD)/write_def.tcl
 	python3 scripts/layout_picture.py $(BUILD)/place.def $(PICTURE) 640
+
+# FEED POINTS
+# Generated: signoff/feed_points.toml from the placed database's M8 straps by scripts/feed_points.tcl.
+.PHONY: feed-points
+feed-points:
+	FEED_DB=$(PLACED_ODB) FEED_OUT=signoff/feed_points.toml openroad -no_splash -exit scripts/feed_points.tcl
