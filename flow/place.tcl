@@ -64,3 +64,6 @@ foreach group_size {24 8 8 8} {
 foreach load $loads {
   [lindex $load 2] connect $scan_enable
 }
+
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan_stitch.tcl]

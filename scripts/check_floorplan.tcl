@@ -360,6 +360,100 @@ foreach inst [$block getInsts] {
 }
 puts "Scan flops: $scan_flops"
 
+# SCAN CHAINS
+# Each chain is traced back from scan_out[i] through scan inputs and repeaters, and must reach scan_in[i].
+# Sixteen core_clk chains of lengths within 5% and one reg_clk chain hold every scan flop once, and none
+# ends on a synchronizer flop, since its last flop drives a scan output.
+set clock_of_net [dict create]
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {![dict exists $::clock_of_net $net]} {
+    set origin [lindex [source_of $net] 0]
+    while {[set gate [[ord::get_db_block] findInst $origin]] ne "NULL" && \
+           [string match ICG* [[$gate getMaster] getName]]} {
+      set origin [lindex [source_of [[$gate findITerm CLK] getNet]] 0]
+    }
+    dict set ::clock_of_net $net $origin
+  }
+  return [dict get $::clock_of_net $net]
+}
+
+set synchronizer_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]] && [string match *.first_stage* [$inst getName]]} {
+    lappend synchronizer_flops [$inst getName]
+  }
+}
+if {![llength $synchronizer_flops]} {
+  fail "no synchronizer first stage found among the scan flops"
+}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]] && \
+      [lindex [source_of [[$inst findITerm D] getNet]] 0] in $synchronizer_flops} {
+    lappend synchronizer_flops [$inst getName]
+  }
+}
+
+set in_chain [dict create]
+set core_lengths {}
+for {set chain 0} {$chain < 17} {incr chain} {
+  set output [$block findBTerm "scan_out\[$chain\]"]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    fail "scan_out\[$chain\] is missing or open"
+    continue
+  }
+  set origin [lindex [source_of [$output getNet]] 0]
+  set flops {}
+  set domains {}
+  while 1 {
+    set inst [$block findInst $origin]
+    if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
+      break
+    }
+    set domain [clock_domain $inst]
+    if {$domain ni $domains} {
+      lappend domains $domain
+    }
+    if {[dict exists $in_chain $origin]} {
+      fail "scan flop $origin is met again in chain $chain, after chain [dict get $in_chain $origin]"
+      break
+    }
+    dict set in_chain $origin $chain
+    lappend flops $origin
+    set origin [lindex [source_of [[$inst findITerm SI] getNet]] 0]
+  }
+  if {$origin ne "scan_in\[$chain\]"} {
+    fail "chain $chain starts from '$origin', not from scan_in\[$chain\]"
+  }
+  if {![llength $flops]} {
+    fail "chain $chain holds no scan flop"
+    continue
+  }
+  set wanted [expr {$chain < 16 ? "core_clk" : "reg_clk"}]
+  if {$domains ne [list $wanted]} {
+    fail "chain $chain is clocked from [join $domains {, }], wanted $wanted alone"
+  }
+  if {[lindex $flops 0] in $synchronizer_flops} {
+    fail "chain $chain ends on the synchronizer flop [lindex $flops 0]"
+  }
+  if {$chain < 16} {
+    lappend core_lengths [llength $flops]
+  }
+  puts "Scan chain $chain: [llength $flops] flops on [join $domains {, }]"
+}
+if {[dict size $in_chain] != $scan_flops} {
+  fail "[expr {$scan_flops - [dict size $in_chain]}] of $scan_flops scan flops are in no chain"
+}
+if {[llength $core_lengths] == 16} {
+  set shortest [tcl::mathfunc::min {*}$core_lengths]
+  set longest [tcl::mathfunc::max {*}$core_lengths]
+  if {$longest > 1.05 * $shortest} {
+    fail "core chains run from $shortest to $longest flops, more than 5% apart"
+  }
+} else {
+  fail "[llength $core_lengths] core_clk chains traced, wanted 16"
+}
+
 if {[llength $failures]} {
   foreach failure [lrange $failures 0 49] {
     puts "FAIL: $failure"
