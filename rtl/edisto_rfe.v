@@ -147,6 +147,7 @@ module edisto_rfe #(
   wire [1:0]   c_ref;
   wire [8:0]   c_qx;
   wire [8:0]   c_qy;
+  wire [31:0]  c_word_onehot;
   wire [3:0]   c_mask;
   wire         c_first;
   wire         c_last;
@@ -162,7 +163,7 @@ module edisto_rfe #(
   wire [3:0]   age_query_entry;
   wire [15:0]  age_query_older;
   wire [15:0]  parked;
-  wire [31:0]  lookup_word_onehot;
+  wire [4:0]   lookup_word;
   wire [15:0]  lookup_count_zero;
   wire [31:0]  take_word_onehot;
   wire [15:0]  lookup_refill;
@@ -443,6 +444,7 @@ module edisto_rfe #(
     .c_ref(c_ref),
     .c_qx(c_qx),
     .c_qy(c_qy),
+    .c_word_onehot(c_word_onehot),
     .c_mask(c_mask),
     .c_first(c_first),
     .c_last(c_last),
@@ -479,7 +481,7 @@ module edisto_rfe #(
     .age_query_entry(age_query_entry),
     .age_query_older(age_query_older),
     .parked(parked),
-    .lookup_word_onehot(lookup_word_onehot),
+    .lookup_word(lookup_word),
     .lookup_count_zero(lookup_count_zero),
     .lookup_refill(lookup_refill),
     .take_word_onehot(take_word_onehot),
@@ -540,7 +542,8 @@ module edisto_rfe #(
   rfe_lock u_lock (
     .clk(lookup_clk),
     .rst(core_rst),
-    .lookup_word_onehot(lookup_word_onehot),
+    .lookup_word(lookup_word),
+    .lookup_word_onehot(c_word_onehot),
     .lookup_count_zero(lookup_count_zero),
     .lookup_refill(lookup_refill),
     .take_word_onehot(take_word_onehot),

@@ -4,6 +4,7 @@ module rfe_lock (
   input             rst,
 
   // flags after this edge for the quad in the compare stage
+  input      [4:0]  lookup_word,
   input      [31:0] lookup_word_onehot,
   output     [15:0] lookup_count_zero,  // bank b, way k at 4b+k
   output     [15:0] lookup_refill,
@@ -31,11 +32,12 @@ module rfe_lock (
 
   // COLUMN ROUTING
   // The five lines of one footprint tile row lie in five different set
-  // columns (set bits 2:0), so each column takes at most one of them.
-  wire [7:0]  ret_column_valid;
-  wire [47:0] ret_column_rest;      // {set[6:3], way} per column
-  wire [7:0]  giveback_column_valid;
-  wire [47:0] giveback_column_rest;
+  // columns (set bits 2:0), so each column takes at most one of them. Its
+  // set row (set bits 6:3) and way are decoded once for the column's lines.
+  wire [127:0] ret_column_row;      // set row one-hot per column, zero when idle
+  wire [31:0]  ret_column_way;      // way one-hot per column
+  wire [127:0] giveback_column_row;
+  wire [31:0]  giveback_column_way;
 
   genvar s;
   genvar k;
@@ -55,11 +57,14 @@ module rfe_lock (
         assign giveback_rest[k] = {6{giveback_here[k]}} & {giveback_line[9 * k + 5 +: 4], giveback_line[9 * k +: 2]};
       end
 
-      assign ret_column_valid[s]          = |ret_here;
-      assign giveback_column_valid[s]     = |giveback_here;
-      assign ret_column_rest[6 * s +: 6]  = ret_rest[0] | ret_rest[1] | ret_rest[2] | ret_rest[3] | ret_rest[4];
-      assign giveback_column_rest[6 * s +: 6] = giveback_rest[0] | giveback_rest[1] | giveback_rest[2]
-                                                | giveback_rest[3] | giveback_rest[4];
+      wire [5:0] ret_rest_all      = ret_rest[0] | ret_rest[1] | ret_rest[2] | ret_rest[3] | ret_rest[4];
+      wire [5:0] giveback_rest_all = giveback_rest[0] | giveback_rest[1] | giveback_rest[2] | giveback_rest[3]
+                                     | giveback_rest[4];
+
+      assign ret_column_row[16 * s +: 16]      = {16{|ret_here}} & (16'd1 << ret_rest_all[5:2]);
+      assign ret_column_way[4 * s +: 4]        = 4'd1 << ret_rest_all[1:0];
+      assign giveback_column_row[16 * s +: 16] = {16{|giveback_here}} & (16'd1 << giveback_rest_all[5:2]);
+      assign giveback_column_way[4 * s +: 4]   = 4'd1 << giveback_rest_all[1:0];
     end
   endgenerate
 
@@ -79,11 +84,10 @@ module rfe_lock (
 
   // LINES
   // Line number {set, way} with set = {word[4:2], bank[1], word[1:0], bank[0]}.
-  // The flags are read for the quad in the compare stage as they will be
-  // after this edge, with the counts taken and returned in this cycle.
   wire [511:0] count_zero;
+  wire [511:0] count_one;
+  wire [511:0] count_two;
   wire [511:0] refill;
-  wire [511:0] count_zero_ahead;
   wire [511:0] refill_ahead;
 
   genvar line;
@@ -92,6 +96,7 @@ module rfe_lock (
     for (line = 0; line < 512; line = line + 1) begin : entry
       localparam WAY    = line % 4;
       localparam COLUMN = (line / 4) % 8;
+      localparam ROW    = line / 32;
       localparam [8:0] ADDRESS = line;
       localparam BANK   = ((line / 32) % 2) * 2 + (line / 4) % 2;
       localparam WORD   = (line / 64) * 4 + (line / 8) % 4;
@@ -103,8 +108,8 @@ module rfe_lock (
       wire take      = take_word_onehot[WORD] & take_onehot[4 * BANK + WAY];
       wire fill_set  = take_word_onehot[WORD] & refill_set_onehot[4 * BANK + WAY];
       wire fill_end  = refill_clear_valid & (refill_clear_line == ADDRESS);
-      wire ret_hit   = ret_column_valid[COLUMN] & (ret_column_rest[6 * COLUMN +: 6] == {ADDRESS[8:5], ADDRESS[1:0]});
-      wire back_hit  = giveback_column_valid[COLUMN] & (giveback_column_rest[6 * COLUMN +: 6] == {ADDRESS[8:5], ADDRESS[1:0]});
+      wire ret_hit   = ret_column_row[16 * COLUMN + ROW] & ret_column_way[4 * COLUMN + WAY];
+      wire back_hit  = giveback_column_row[16 * COLUMN + ROW] & giveback_column_way[4 * COLUMN + WAY];
       wire [1:0] drop = {1'b0, ret_hit} + {1'b0, back_hit};
       wire refill_next = (refill_q & ~fill_end) | fill_set;
       wire count_zero_next = ~take & (count_q == {3'd0, drop});
@@ -121,25 +126,64 @@ module rfe_lock (
         end
       end
 
-      assign count_zero[line]      = count_zero_q;
-      assign refill[line]          = refill_q;
-      assign count_zero_ahead[line] = count_zero_next;
-      assign refill_ahead[line]     = refill_next;
+      assign count_zero[line]   = count_zero_q;
+      assign count_one[line]    = count_q == 5'd1;
+      assign count_two[line]    = count_q == 5'd2;
+      assign refill[line]       = refill_q;
+      assign refill_ahead[line] = refill_next;
     end
   endgenerate
 
   // LOOKUP FLAGS
+  // The flags are read for the quad in the compare stage as they will be
+  // after this edge, with the counts taken and returned in this cycle. The
+  // returned lines are matched against the looked-up word directly, and the
+  // word's counts before the edge are selected in parallel, so that a return
+  // does not pass the per-line decode and the word select in series.
+  wire        take_same_word     = |(take_word_onehot & lookup_word_onehot);
+  wire [9:0]  return_valid       = {giveback_valid, ret_valid};
+  wire [89:0] return_line        = {giveback_line, ret_line};
+  wire [9:0]  return_word_hit;
+
+  genvar p;
+  generate
+    for (p = 0; p < 10; p = p + 1) begin : return_port
+      assign return_word_hit[p] = return_valid[p] & (return_line[9 * p + 6 +: 3] == lookup_word[4:2])
+                                  & (return_line[9 * p + 3 +: 2] == lookup_word[1:0]);
+    end
+  endgenerate
+
   generate
     for (b = 0; b < 4; b = b + 1) begin : flags
       for (k = 0; k < 4; k = k + 1) begin : way
+        localparam [1:0] BANK = b;
+        localparam [1:0] WAY  = k;
         wire [31:0] zero_column;
+        wire [31:0] one_column;
+        wire [31:0] two_column;
         wire [31:0] refill_column;
+        wire [9:0]  return_hit;
         for (w = 0; w < 32; w = w + 1) begin : word
           localparam LINE = (w / 4) * 64 + (b / 2) * 32 + (w % 4) * 8 + (b % 2) * 4 + k;
-          assign zero_column[w]   = count_zero_ahead[LINE];
+          assign zero_column[w]   = count_zero[LINE];
+          assign one_column[w]    = count_one[LINE];
+          assign two_column[w]    = count_two[LINE];
           assign refill_column[w] = refill_ahead[LINE];
         end
-        assign lookup_count_zero[4 * b + k] = |(zero_column & lookup_word_onehot);
+        for (p = 0; p < 10; p = p + 1) begin : port
+          assign return_hit[p] = return_word_hit[p]
+                                 & ({return_line[9 * p + 5], return_line[9 * p + 2], return_line[9 * p +: 2]} == {BANK, WAY});
+        end
+
+        wire was_zero = |(zero_column & lookup_word_onehot);
+        wire was_one  = |(one_column & lookup_word_onehot);
+        wire was_two  = |(two_column & lookup_word_onehot);
+        wire take     = take_same_word & take_onehot[4 * b + k];
+        wire ret_hit  = |return_hit[4:0];
+        wire back_hit = |return_hit[9:5];
+
+        assign lookup_count_zero[4 * b + k] = ~take & ((was_zero & ~ret_hit & ~back_hit) | (was_one & (ret_hit ^ back_hit))
+                                                       | (was_two & ret_hit & back_hit));
         assign lookup_refill[4 * b + k] = |(refill_column & lookup_word_onehot);
       end
     end

@@ -28,7 +28,7 @@ module rfe_pmt #(
   input      [15:0] parked,
 
   // line locks
-  output     [31:0] lookup_word_onehot, // word of the quad in the compare stage
+  output     [4:0]  lookup_word,        // word of the quad in the compare stage
   input      [15:0] lookup_count_zero,
   input      [15:0] lookup_refill,
   output     [31:0] take_word_onehot,
@@ -131,14 +131,13 @@ module rfe_pmt #(
   reg  [3:0]       u_hit;
   reg  [3:0]       u_merge;
   reg  [3:0]       u_allocate;
-  reg  [DEPTH-1:0] u_pick;
+  reg  [DEPTH-1:0] u_alloc_slot;        // entries the quad allocates
   reg  [DEPTH-1:0] u_merge_slot;
 
   wire [3:0]       u_take = u_hit | u_merge | u_allocate;
   wire             u_waits = u_go & |(u_merge | u_allocate);
   wire [15:0]      u_take_line;
   wire [15:0]      u_set_line;
-  wire [DEPTH-1:0] u_alloc_slot;
 
   genvar w;
   generate
@@ -146,9 +145,6 @@ module rfe_pmt #(
       for (w = 0; w < 4; w = w + 1) begin : way
         assign u_take_line[4 * b + w] = u_go & u_take[b] & (u_way[2 * b +: 2] == w);
         assign u_set_line[4 * b + w]  = u_go & u_allocate[b] & (u_way[2 * b +: 2] == w);
-      end
-      for (k = 0; k < SUB; k = k + 1) begin : slot
-        assign u_alloc_slot[b * SUB + k] = u_go & u_allocate[b] & u_pick[b * SUB + k];
       end
     end
   endgenerate
@@ -175,7 +171,7 @@ module rfe_pmt #(
   endgenerate
 
   assign age_query_entry    = c_entry;
-  assign lookup_word_onehot = 32'd1 << c_word;
+  assign lookup_word        = c_word;
 
   // PMT STAGE REGISTERS
   reg              p_valid;
@@ -325,7 +321,7 @@ module rfe_pmt #(
       assign allocate[b]             = missing[b] & room;
       assign fail[b]                 = (present & ~matched & blocked) | (missing[b] & ~room);
       assign chosen_way[2 * b +: 2]  = allocate[b] ? victim : (matched ? match_way[2 * b +: 2] : tag_way);
-      assign pick_all[b * SUB +: SUB]       = free_pick;
+      assign pick_all[b * SUB +: SUB]       = {SUB{allocate[b]}} & free_pick;
       assign merge_slot_all[b * SUB +: SUB] = {SUB{present}} & merge_hit;
 
       always @(posedge clk) begin
@@ -438,13 +434,15 @@ module rfe_pmt #(
 
   always @(posedge clk) begin
     if (rst) begin
-      u_valid <= 1'b0;
-      u_go    <= 1'b0;
-      u_park  <= 1'b0;
+      u_valid      <= 1'b0;
+      u_go         <= 1'b0;
+      u_park       <= 1'b0;
+      u_alloc_slot <= {DEPTH{1'b0}};
     end else begin
-      u_valid <= live_quad;
-      u_go    <= go;
-      u_park  <= park;
+      u_valid      <= live_quad;
+      u_go         <= go;
+      u_park       <= park;
+      u_alloc_slot <= {DEPTH{go}} & pick_all;
     end
     u_entry        <= p_entry;
     u_entry_onehot <= p_entry_onehot;
@@ -460,7 +458,6 @@ module rfe_pmt #(
     u_hit          <= hit_tag | found;
     u_merge        <= merge;
     u_allocate     <= allocate;
-    u_pick         <= pick_all;
     u_merge_slot   <= merge_slot_all;
   end
 

@@ -118,9 +118,9 @@ module rfe_rob (
   wire [15:0] taken_now     = ({16{release_load}} & release_pick) | ({16{release_fast}} & result_onehot);
 
   // GIVE-BACK SEQUENCER
-  reg        giveback_active_q;
-  reg  [3:0] giveback_entry_q;
-  reg  [2:0] giveback_row_q;
+  reg         giveback_active_q;
+  reg  [15:0] giveback_origin_q;        // parked entry, one-hot
+  reg  [2:0]  giveback_row_q;
 
   // Results reach the entries one edge after the PMT stage, so a park keeps
   // the wake of the cycle before and starts its give-back from the result.
@@ -164,7 +164,7 @@ module rfe_rob (
       wire go_here       = result_here & ~result_park;
       wire free_here     = asm_done_valid & (asm_done_entry == INDEX);
       wire take_here     = retry_take & (retry_entry == INDEX);
-      wire giveback_end  = giveback_active_q & (giveback_row_q == 3'd4) & (giveback_entry_q == INDEX);
+      wire giveback_end  = giveback_active_q & (giveback_row_q == 3'd4) & giveback_origin_q[e];
 
       assign complete_new[e] = (go_here & result_complete)
                                | (valid_q & done_q & ~complete_q & ~parked_q & wait_none[e]);
@@ -413,32 +413,62 @@ module rfe_rob (
   // GIVE-BACK
   // Five rows of the parked candidate's footprint, one a cycle, through the
   // same line decrement as the assembler's retired rows.
-  wire [15:0] giveback_pick   = giveback_wanted & (~giveback_wanted + 16'd1);
-  reg  [3:0]  giveback_index;
+  wire [15:0] giveback_pick = giveback_wanted & (~giveback_wanted + 16'd1);
+  wire [4:0]  giveback_row_held;
+  wire [44:0] giveback_row_lines;
+  reg  [2:0]  giveback_tx0;
+  reg  [3:0]  giveback_ty0;
 
-  always @* begin : giveback_select
+  // The parked entry is held one-hot in six equal copies, one for its origin
+  // and one for each footprint column, so that no copy drives more than 16
+  // loads. The keep attributes stop synthesis from merging the copies.
+  (* keep *)
+  always @(posedge clk) begin
+    if (~giveback_active_q)
+      giveback_origin_q <= giveback_pick;
+  end
+
+  always @* begin : origin_select
     integer i;
-    giveback_index = 4'd0;
+    giveback_tx0 = 3'd0;
+    giveback_ty0 = 4'd0;
     for (i = 0; i < 16; i = i + 1) begin
-      if (giveback_pick[i])
-        giveback_index = giveback_index | i[3:0];
+      giveback_tx0 = giveback_tx0 | ({3{giveback_origin_q[i]}} & x0_all[13 * i + 3 +: 3]);
+      giveback_ty0 = giveback_ty0 | ({4{giveback_origin_q[i]}} & y0_all[13 * i + 3 +: 4]);
     end
   end
 
-  wire [24:0] giveback_held = held_all[25 * giveback_entry_q +: 25];
-  wire [49:0] giveback_ways = ways_all[50 * giveback_entry_q +: 50];
-  wire [2:0]  giveback_tx0  = x0_all[13 * giveback_entry_q + 3 +: 3];
-  wire [3:0]  giveback_ty0  = y0_all[13 * giveback_entry_q + 3 +: 4];
-  wire [3:0]  giveback_ty   = giveback_ty0 + {1'b0, giveback_row_q};
-  wire [4:0]  giveback_row_held = giveback_held[5 * giveback_row_q +: 5];
-  wire [9:0]  giveback_row_ways = giveback_ways[10 * giveback_row_q +: 10];
-  wire [44:0] giveback_row_lines;
+  wire [3:0] giveback_ty = giveback_ty0 + {1'b0, giveback_row_q};
 
   generate
     for (t = 0; t < 5; t = t + 1) begin : column
       localparam [2:0] OFFSET = t;
+      reg  [15:0] select_q;
+      reg  [4:0]  held_rows;
+      reg  [9:0]  way_rows;
+
+      (* keep *)
+      always @(posedge clk) begin
+        if (~giveback_active_q)
+          select_q <= giveback_pick;
+      end
+
+      always @* begin : column_select
+        integer i;
+        integer r;
+        held_rows = 5'd0;
+        way_rows  = 10'd0;
+        for (i = 0; i < 16; i = i + 1) begin
+          for (r = 0; r < 5; r = r + 1) begin
+            held_rows[r]         = held_rows[r] | (select_q[i] & held_all[25 * i + 5 * r + t]);
+            way_rows[2 * r +: 2] = way_rows[2 * r +: 2] | ({2{select_q[i]}} & ways_all[50 * i + 10 * r + 2 * t +: 2]);
+          end
+        end
+      end
+
       wire [2:0] tx = giveback_tx0 + OFFSET;
-      assign giveback_row_lines[9 * t +: 9] = {giveback_ty, tx, giveback_row_ways[2 * t +: 2]};
+      assign giveback_row_held[t]           = held_rows[giveback_row_q];
+      assign giveback_row_lines[9 * t +: 9] = {giveback_ty, tx, way_rows[2 * giveback_row_q +: 2]};
     end
   endgenerate
 
@@ -460,8 +490,6 @@ module rfe_rob (
   end
 
   always @(posedge clk) begin
-    if (~giveback_active_q)
-      giveback_entry_q <= giveback_index;
     giveback_line <= giveback_row_lines;
   end
 

@@ -42,6 +42,7 @@ module rfe_tag (
   output reg [1:0]  c_ref,
   output reg [8:0]  c_qx,
   output reg [8:0]  c_qy,
+  output reg [31:0] c_word_onehot,      // word {qy[2:0], qx[1:0]}, one-hot
   output reg [3:0]  c_mask,
   output reg        c_first,
   output reg        c_last,
@@ -246,6 +247,13 @@ module rfe_tag (
       c_x_odd <= r_x_odd;
       c_y_odd <= r_y_odd;
     end
+  end
+
+  // The line locks select the word's counts by this one-hot copy, which
+  // saves the decode in the compare stage.
+  always @(posedge clk) begin
+    if (r_valid)
+      c_word_onehot <= 32'd1 << r_word;
   end
 
   // WAY COMPARE
