@@ -74,3 +74,14 @@ Yosys after synthesis. Hold, overflow and DRC wait for the clock tree and routin
      - not run
      - not run
      - 50%
+   * - place_r6
+     - 0016882
+     - placement
+     - 36
+     - 104,593
+     - -54.5
+     - -0.05
+     - not run
+     - not run
+     - not run
+     - 50%
