@@ -897,8 +897,9 @@ SRAMs block M1 to M4, so the AXI wires cross the north row on M5 to M7.
 Power grid and IR drop
 ----------------------
 
-The block's supply pins are its M8 straps. The chip's M9 straps cross them at a 20 um pitch for each rail,
-and those crossings are the feed points given to sign-off. Over the SRAMs a macro grid on M5 takes the M4
+The block's supply pins are its M8 straps, which run east to west. The chip's M9 straps run north to south
+at a 20 um pitch for each rail, VDD at 10 um past each multiple of 20 um from the die's origin and VSS on the
+multiples, and their crossings with our M8 straps are the feed points given to sign-off (247 a rail). Over the SRAMs a macro grid on M5 takes the M4
 supply bars of the macro up to the core's M6.
 
 .. list-table:: Grid

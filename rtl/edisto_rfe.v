@@ -58,6 +58,7 @@ module edisto_rfe #(
   wire core_rst;
   wire reg_rst;
   wire gates_open;
+  wire port_rst;
   wire lookup_clk;
   wire reorder_clk;
   wire fill_clk;
@@ -266,6 +267,10 @@ module edisto_rfe #(
   assign core_rst = core_reset_stretch[3];
   assign reg_rst = ~reg_rst_sync_n;
   assign gates_open = ~core_rst_sync_n | core_rst;
+
+  // The window and AR valid flags clear at the first edge after core_rst_n asserts, one edge ahead of the
+  // stretched reset, as the interface requires.
+  assign port_rst = ~core_rst_sync_n;
 
   // UNIT CLOCK GATES
   rfe_clock_gate u_lookup_gate (
@@ -616,6 +621,7 @@ module edisto_rfe #(
     .clk(fill_clk),
     .free_clk(core_clk),
     .rst(core_rst),
+    .port_rst(port_rst),
     .frame_width(frame_width),
     .ref_base(ref_base),
     .ar_req_valid(ar_req_valid),
@@ -669,6 +675,7 @@ module edisto_rfe #(
     .clk(assembler_clk),
     .free_clk(core_clk),
     .rst(core_rst),
+    .port_rst(port_rst),
     .rel_valid(rel_valid),
     .rel_ready(rel_ready),
     .rel_entry(rel_entry),

@@ -3,6 +3,7 @@ module rfe_asm (
   input           clk,              // assembler clock, gated; also clocks the data SRAMs
   input           free_clk,
   input           rst,
+  input           port_rst,         // clears the port register at the first edge of a reset
 
   // release from the reorder window
   input           rel_valid,
@@ -461,7 +462,7 @@ module rfe_asm (
   assign output_fill = skid_valid_q | offer_take;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (rst | port_rst) begin
       output_valid_q <= 1'b0;
       skid_valid_q <= 1'b0;
     end else begin

@@ -3,6 +3,7 @@ module rfe_axi (
   input          clk,              // fill unit clock, gated
   input          free_clk,
   input          rst,
+  input          port_rst,         // clears the port register at the first edge of a reset
 
   // geometry and bases
   input  [13:0]  frame_width,
@@ -187,7 +188,7 @@ module rfe_axi (
   assign output_load = axi_arready | !output_valid_q;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (rst | port_rst) begin
       output_valid_q <= 1'b0;
       skid_valid_q <= 1'b0;
     end else begin

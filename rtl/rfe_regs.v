@@ -134,13 +134,14 @@ module rfe_regs (
   end
 
   // CONFIGURATION REGISTERS
+  // The reset goes through the load enable of these registers and of the counters, so that synthesis can gate
+  // their clock. A reset with priority over the enable would keep their clock running in idle.
+  wire geometry_load = rst | (apply & select_geometry);
+
   always @(posedge clk) begin
-    if (rst) begin
-      width_q <= RESET_WIDTH;
-      height_q <= RESET_HEIGHT;
-    end else if (apply & select_geometry) begin
-      width_q <= new_width;
-      height_q <= new_height;
+    if (geometry_load) begin
+      width_q <= rst ? RESET_WIDTH : new_width;
+      height_q <= rst ? RESET_HEIGHT : new_height;
     end
   end
 
@@ -153,18 +154,17 @@ module rfe_regs (
       reg [39:6] base_q;
       reg [31:6] staged_low_q;       // REF_BASE_LO written, not yet in effect
 
+      wire staged_load = rst | (stage_write & (access_addr == ADDR_BASE_FIRST + 2 * k));
+      wire base_load = rst | (apply & (access_addr == ADDR_BASE_FIRST + 2 * k + 1));
+
       always @(posedge clk) begin
-        if (rst)
-          staged_low_q <= 26'd0;
-        else if (stage_write & (access_addr == ADDR_BASE_FIRST + 2 * k))
-          staged_low_q <= access_wdata[31:6];
+        if (staged_load)
+          staged_low_q <= rst ? 26'd0 : access_wdata[31:6];
       end
 
       always @(posedge clk) begin
-        if (rst)
-          base_q <= 34'd0;
-        else if (apply & (access_addr == ADDR_BASE_FIRST + 2 * k + 1))
-          base_q <= {access_wdata[7:0], staged_low_q};
+        if (base_load)
+          base_q <= rst ? 34'd0 : {access_wdata[7:0], staged_low_q};
       end
 
       assign ref_base[40*k+39:40*k] = {base_q, 6'd0};
@@ -210,25 +210,43 @@ module rfe_regs (
   end
 
   always @(posedge clk) begin
-    if (rst) begin
-      candidates_q <= 32'd0;
-      windows_q <= 32'd0;
-      tile_hits_q <= 32'd0;
-      tile_misses_q <= 32'd0;
-      tile_merges_q <= 32'd0;
-      axi_errors_q <= 32'd0;
-      stray_beats_q <= 32'd0;
-      parks_q <= 32'd0;
-    end else begin
-      candidates_q <= candidates_q + {31'd0, cand_accept_q};
-      windows_q <= windows_q + {31'd0, window_sent_q};
-      tile_hits_q <= tile_hits_q + {29'd0, hits_q};
-      tile_misses_q <= tile_misses_q + {29'd0, misses_q};
-      tile_merges_q <= tile_merges_q + {29'd0, merges_q};
-      axi_errors_q <= axi_errors_q + {31'd0, axi_error_q};
-      stray_beats_q <= stray_beats_q + {31'd0, stray_beat_q};
-      parks_q <= parks_q + {31'd0, park_q};
-    end
+    if (rst | cand_accept_q)
+      candidates_q <= rst ? 32'd0 : candidates_q + {31'd0, cand_accept_q};
+  end
+
+  always @(posedge clk) begin
+    if (rst | window_sent_q)
+      windows_q <= rst ? 32'd0 : windows_q + {31'd0, window_sent_q};
+  end
+
+  always @(posedge clk) begin
+    if (rst | (hits_q != 3'd0))
+      tile_hits_q <= rst ? 32'd0 : tile_hits_q + {29'd0, hits_q};
+  end
+
+  always @(posedge clk) begin
+    if (rst | (misses_q != 3'd0))
+      tile_misses_q <= rst ? 32'd0 : tile_misses_q + {29'd0, misses_q};
+  end
+
+  always @(posedge clk) begin
+    if (rst | (merges_q != 3'd0))
+      tile_merges_q <= rst ? 32'd0 : tile_merges_q + {29'd0, merges_q};
+  end
+
+  always @(posedge clk) begin
+    if (rst | axi_error_q)
+      axi_errors_q <= rst ? 32'd0 : axi_errors_q + {31'd0, axi_error_q};
+  end
+
+  always @(posedge clk) begin
+    if (rst | stray_beat_q)
+      stray_beats_q <= rst ? 32'd0 : stray_beats_q + {31'd0, stray_beat_q};
+  end
+
+  always @(posedge clk) begin
+    if (rst | park_q)
+      parks_q <= rst ? 32'd0 : parks_q + {31'd0, park_q};
   end
 
   // READ DATA
