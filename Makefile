@@ -48,10 +48,69 @@ include model/murphi/model.mk
 all: place
 
 # SIGN-OFF
-# Every level from a clean checkout; it runs outside CI and its failures are the next work.
-.PHONY: signoff
-signoff: place
-	signoff run $(SIGNOFF_CONFIG)
+# Every stage from a clean checkout to GDS, the hand-off views, the sign-off command and the project's own
+# checks. It runs outside CI; its failures are the next work. Both halves run whatever the other gives, and
+# the target fails if either failed.
+SIGNOFF_CORES ?= 8
+RESULTS = $(FLOW_WORK)/results/asap7/$(TOP)/$(FLOW_VARIANT)
+FINAL_ODB = $(RESULTS)/6_final.odb
+FINAL_SPEF = $(RESULTS)/6_final.spef
+
+.PHONY: signoff signoff-run checks
+signoff: finish handoff
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+
+# OWN CHECKS
+# What the sign-off command does not measure: targets of the specification, the four-state reset
+# simulation on the RTL and the final netlist, the scan shift through every chain, idle power.
+CHECKS = targets reset-rtl reset-netlist scan-shift idle-power clock-report
+
+checks:
+	@failed=""; \
+	for check in $(CHECKS); do \
+	  $(MAKE) --no-print-directory check-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
+	echo "checks: all $(words $(CHECKS)) passed"
+
+.PHONY: $(addprefix check-,$(CHECKS))
+check-targets:
+	openroad -no_init -no_splash -threads 1 -exit -db $(FINAL_ODB) scripts/check_targets.tcl
+
+check-reset-rtl:
+	scripts/reset_x.sh
+
+check-reset-netlist:
+	scripts/reset_x.sh $(FINAL_ODB)
+
+check-scan-shift:
+	NETLIST_DB=$(FINAL_ODB) NETLIST_OUT=$(BUILD)/final_netlist.v \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/write_netlist.tcl
+	python3 scripts/scan_shift.py $(BUILD)/final_netlist.v --work $(BUILD)/scan_shift
+
+check-idle-power:
+	scripts/idle_power.sh $(FINAL_ODB) $(FINAL_SPEF)
+
+check-clock-report:
+	$(call clock_report,6_final,CLOCK_REPORT_SPEF=6_final.spef)
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, Liberty at the slow and fast corners (each written in a session of its own), netlist,
+# SPEF and the SDC of both modes, under build/handoff.
+HANDOFF = $(BUILD)/handoff
+.PHONY: handoff
+handoff: finish
+	$(ORFS) run RUN_SCRIPT=flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_slow CORNERS=slow \
+	  HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_SDC=$(abspath constraints/edisto_rfe_func.sdc)
+	$(ORFS) run RUN_SCRIPT=flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_fast CORNERS=fast \
+	  HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_SDC=$(abspath constraints/edisto_rfe_func.sdc)
+	cp constraints/edisto_rfe_func.sdc constraints/edisto_rfe_shift.sdc $(HANDOFF)/
 
 # LAYOUT PICTURE
 # Generated: runs/images/NAME.png from the placed database by scripts/layout_picture.py.

@@ -57,3 +57,32 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/place.tcl
+
+# CLOCK TREE
+# The tree's own step hangs the SRAMs on the register tree and places the root clock gates (flow/cts.tcl),
+# then repairs timing with the port budgets taken from the built tree (flow/post_cts.tcl), which reads the
+# constraints again under names of its own since SDC_FILE is gone by then.
+export PRE_CTS_TCL = $(DESIGN_DIR)/cts.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
+export FUNCTIONAL_SDC_FILE = constraints/edisto_rfe_func.sdc
+export SHIFT_SDC_FILE = constraints/edisto_rfe_shift.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+# One LVT BUFx12 throughout keeps the insertion delay low. Without non-default rules the later timing repair
+# does not trip over the tree's nets.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
+                  -root_buf BUFx12_ASAP7_75t_L -apply_ndr none
+
+# TIMING REPAIR
+# In ps. The hold margin covers the difference between the flow's estimate and extracted parasitics.
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl
+# Timing is repaired once, after the tree. Global routing reports the slack it finds and repairs nothing, so
+# that detailed routing starts from the database that the tree step judged.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# FINISHING
+export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_layers.tcl
+export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_timing.tcl

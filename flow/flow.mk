@@ -17,7 +17,14 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 CHECK_PLACE = $(ORFS) run RUN_SCRIPT=flow/check_place.tcl RUN_LOG_NAME_STEM=3_6_check_place
 
-.PHONY: synth floorplan place check_place check_floorplan
+# Insertion delay and skew of a stage's database, each corner in a session of its own.
+clock_report = \
+  CLOCK_REPORT_STAGE=$(1) CLOCK_REPORT_CORNER=slow $(2) $(ORFS) run RUN_SCRIPT=scripts/clock_report.tcl \
+    RUN_LOG_NAME_STEM=$(1)_clock_slow && \
+  CLOCK_REPORT_STAGE=$(1) CLOCK_REPORT_CORNER=fast $(2) $(ORFS) run RUN_SCRIPT=scripts/clock_report.tcl \
+    RUN_LOG_NAME_STEM=$(1)_clock_fast
+
+.PHONY: synth floorplan place check_place check_floorplan cts route finish clock_report
 
 synth:
 	$(ORFS) synth
@@ -36,3 +43,19 @@ check_place:
 
 check_floorplan:
 	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_7_check_floorplan
+
+# Each stage saves its database (4_cts, 5_1_grt, 5_route, 6_final), so a run restarts from the stage whose
+# inputs changed.
+cts: place
+	$(ORFS) cts
+	$(call clock_report,4_cts)
+
+route: cts
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
+	$(call clock_report,6_final,CLOCK_REPORT_SPEF=6_final.spef)
+
+clock_report:
+	$(call clock_report,4_cts)
