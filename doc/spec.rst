@@ -579,6 +579,12 @@ Leaf gates come from synthesis, on register enables of at least 8 flops. At the 
 154 of them besides the 4 unit gates. Gating at the root is needed because leaf gating alone does not meet
 the idle power limit.
 
+The registers on the free clock are written so that synthesis can gate them at the leaves: the bases, the
+staged low halves, the geometry and each event counter take their reset through their load enable, and a
+counter loads only on its event. With the reset ahead of the enable, as first written, their 571 flops took
+2.0 of the 2.1 mW of idle standard-cell power in a gate-level run of the workload on the placed database of
+place_r4, which put idle at 16.4% of full load.
+
 ``reg_clk`` runs the register-port side. The registers themselves live in the core domain. An access crosses
 by a 4-phase request and acknowledge, with each level passing two flops, and the protocol holds the address,
 data and read data stable while they are sampled. The ``rfe_sync`` synchronizers have no reset.
