@@ -262,6 +262,8 @@ module edisto_rfe_tb;
   logic [271:0] win_held = '0;
   int           core_reset_edges = 0;
   bit           power_on = 1;
+  int           release_edges = -1;       // core edges since core_rst_n rose, until cand_ready is seen
+  bit           release_drain = 0;
 
   // CANDIDATE OFFERS
   typedef struct {
@@ -385,6 +387,7 @@ module edisto_rfe_tb;
       finish();
     if (!finished) begin
       check_reset_outputs();
+      check_ready_after_reset();
       if (core_rst_n) begin
         if (cand_valid && cand_ready)
           accept_candidate();
@@ -414,6 +417,27 @@ module edisto_rfe_tb;
       report("win_valid high during the core reset");
     if (core_reset_edges > 3 && axi_arvalid)
       report("axi_arvalid high during the core reset");
+  endtask
+
+  // Release takes 6 edges, the tag clear starts at the next edge and takes 32 cycles, and cand_ready rises at
+  // the edge after the clear, so it is seen high at the 41st edge after core_rst_n rises
+  task automatic check_ready_after_reset();
+    if (!core_rst_n) begin
+      release_edges = 0;
+      release_drain = pending_address.size() != 0;
+      return;
+    end
+    if (release_edges < 0)
+      return;
+    release_edges++;
+    release_drain |= pending_address.size() != 0;
+    if (cand_ready) begin
+      $display("cand_ready seen at edge %0d after core_rst_n rose", release_edges);
+      release_edges = -1;
+    end else if (release_edges >= 41 && !release_drain) begin
+      report("cand_ready still low at the 41st core_clk edge after core_rst_n rose, with no drain write waiting");
+      release_edges = -1;
+    end
   endtask
 
   // ACCEPTED CANDIDATE
@@ -1011,6 +1035,8 @@ module edisto_rfe_tb;
     if (reads_issued != reads_before)
       report($sformatf("%0d reads in the all-hit phase", reads_issued - reads_before));
     $display("FIGURE window_cycles %0.3f", real'(last - first + 1) / real'(count));
+    if (last - first + 1 > 32 * count)
+      report($sformatf("%0d all-hit windows took %0d cycles, more than 32 a window", count, last - first + 1));
     $display("FIGURE load_start_ns %0.0f", load_start);
     $display("FIGURE load_end_ns %0.0f", load_end);
 
@@ -1029,6 +1055,8 @@ module edisto_rfe_tb;
       wait_idle(2000, "a first-row probe");
       latency = finished_records[seq].presented_cycle - finished_records[seq].accept_cycle;
       $display("first row of window at %0d,%0d after %0d cycles", probe_x[i], probe_y[i], latency);
+      if (latency > 20)
+        report($sformatf("first row of an all-hit window on an idle engine after %0d cycles, more than 20", latency));
       if (latency > worst)
         worst = latency;
     end
@@ -1307,6 +1335,33 @@ module edisto_rfe_tb;
     wait_idle(5000, "the held window");
     check_counters("after cold and hit candidates");
     parked_order();
+    equal_pairs();
+  endtask
+
+  // Two equal cold candidates complete on the same fill, and the older one leaves first. The older one takes
+  // the reorder entry of a window that has just left, and the younger one is allocated at every cycle around the
+  // release of the entry of the window behind it, so it may take that entry in the cycle it is freed.
+  task automatic equal_pairs();
+    set_traffic(10, 40, 100, 100, 100);
+    fill_region(0, 128, 224, 128, 224);
+    for (int gap = 0; gap < 40; gap++) begin
+      longint base_seq = accept_order;
+      logic [63:0] cold = candidate_at(1, 8 * (10 + 6 * (gap % 16)) + 3, 8 * (100 + 6 * (gap / 16)) + 3);
+      offer(random_candidate(0, 0, 128, 224, 128, 224), GROUP_HIT, 0);
+      offer(random_candidate(0, 0, 128, 224, 128, 224), GROUP_HIT, 0);
+      wait_record(base_seq, 1000, "the first all-hit window of a pair");
+      hold_window(cold);
+      offer(cold, GROUP_COLD, gap);
+      offer(cold, GROUP_COLD, 0);
+      core_cycles(150);
+      slave.hold_low = 0;
+      slave.hold_high = 0;
+      wait_idle(3000, "two equal cold candidates");
+      if (finished_records.exists(base_seq + 2) && finished_records.exists(base_seq + 3) &&
+          finished_records[base_seq + 3].done_cycle < finished_records[base_seq + 2].done_cycle)
+        report($sformatf("two equal candidates completing on one fill left youngest first (gap %0d)", gap));
+    end
+    check_counters("after equal cold pairs");
   endtask
 
   // While an older candidate is parked, a younger one parks at its first miss even where its sub-table has room.
@@ -1413,6 +1468,50 @@ module edisto_rfe_tb;
     end
     check_counters("after crossed sets");
     way_sweep(2);
+    refill_sweep();
+  endtask
+
+  // A line taken as a victim gives no tag hit on its old tile until its refill is done. Four windows 64 pixels
+  // apart fill the four ways of 16 sets, three of them are held at the port, and a new tile of each set evicts
+  // the fourth with its reads held. The fourth window, looked up again, must read all its 16 tiles. Eight
+  // positions and four choices of the evicted window make every line the refilled one once. A core reset
+  // before each round empties the cache and starts victim choice afresh, so the four windows take the same
+  // ways in every round of a position. The reset leaves every base at 0, and one reference serves.
+  task automatic refill_sweep();
+    longint reads_before;
+    logic [63:0] words [4];
+    logic [63:0] newcomer;
+    set_traffic(10, 30, 100, 100, 100);
+    win_ready_percent = 100;
+    for (int g = 0; g < 8; g++) begin
+      for (int evicted = 0; evicted < 4; evicted++) begin
+        pulse_core_reset(3);
+        for (int r = 0; r < 4; r++) begin
+          words[r] = candidate_at(0, 32 * (g % 2) + 64 * r, 32 * (g / 2));
+          offer(words[r], GROUP_PLAIN, 0);
+        end
+        wait_idle(3000, "four windows on the same sets");
+        win_ready_low = 1;
+        for (int r = 0; r < 4; r++)
+          if (r != evicted)
+            offer(words[r], GROUP_PLAIN, 0);
+        newcomer = candidate_at(0, 32 * (g % 2) + 256, 32 * (g / 2));
+        hold_tiles_of(newcomer);
+        offer(newcomer, GROUP_PLAIN, 0);
+        core_cycles(60);
+        reads_before = reads_issued;
+        offer(words[evicted], GROUP_PLAIN, 0);
+        core_cycles(60);
+        win_ready_low = 0;
+        core_cycles(100);
+        slave.hold_lows.delete();
+        slave.hold_highs.delete();
+        wait_idle(3000, "a reference looked up while its lines are refilled");
+        if (reads_issued - reads_before != 16)
+          report($sformatf("refill sweep position %0d: a window whose 16 tiles were being replaced read %0d tiles, expected 16",
+                           g, reads_issued - reads_before));
+      end
+    end
   endtask
 
   // 5. CLAMPING AND GEOMETRY
@@ -1544,6 +1643,74 @@ module edisto_rfe_tb;
     check_status(0);
     reg_write(REG_STATUS, 32'h0000_0004);
     check_status(0);
+    error_entries();
+  endtask
+
+  function automatic bit error_tile(int ref_index, int tx, int ty);
+    return tile_error_beats(tile_address(frame_sure, 2'(ref_index), 10'(tx), 10'(ty)), error_density) != 2'b00;
+  endfunction
+
+  // A cold window with 5x5 tiles has nine in one tag bank, which take every pending-miss entry of that bank.
+  // Nine such windows put an error tile on each of the nine tiles in turn, and four banks cover every entry. The
+  // read of that tile is held while a second window merges onto its entry, so the second window must wait for
+  // that fill. A third window, equal to the second, then hits the cached tag and must carry the error flag too.
+  task automatic error_entries();
+    int block = 0;
+    int found = 0;
+    set_traffic(10, 30, 100, 100, 100);
+    program_frame(8192, 8192, random_bases());
+    error_density = 16;
+    slave.error_density = 16;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int position = 0; position < 9; position++) begin
+        int ref_index = 0;
+        int tx0 = 0;
+        int ty0 = 0;
+        int tx = 0;
+        int ty = 0;
+        int second_x = 0;
+        int second_y = 0;
+        bit fits = 0;
+        logic [39:0] tile;
+        logic [63:0] second;
+        // every block of 8x8 tiles is used once, so each first window is cold
+        while (!fits && block < 4 * 127 * 127) begin
+          ref_index = block / (127 * 127);
+          tx0 = 8 * (block % 127) + bank % 2;
+          ty0 = 8 * ((block / 127) % 127) + bank / 2;
+          tx = tx0 + 2 * (position % 3);
+          ty = ty0 + 2 * (position / 3);
+          // the second window's tiles of this bank all lie in the first, so it never waits for a free entry
+          second_x = tx < tx0 + 2 ? tx : tx0 + 2;
+          second_y = ty < ty0 + 2 ? ty : ty0 + 2;
+          block++;
+          fits = error_tile(ref_index, tx, ty);
+          for (int j = 0; j < 4 && fits; j++)
+            for (int i = 0; i < 4 && fits; i++)
+              if ((second_x + i != tx || second_y + j != ty) && error_tile(ref_index, second_x + i, second_y + j))
+                fits = 0;
+        end
+        if (!fits) begin
+          report("bench: no block found for an error tile");
+          return;
+        end
+        found++;
+        tile = tile_address(frame_sure, 2'(ref_index), 10'(tx), 10'(ty));
+        second = candidate_at(ref_index, 8 * second_x, 8 * second_y);
+        slave.hold_lows.push_back(tile);
+        slave.hold_highs.push_back(tile + 40'd64);
+        offer(candidate_at(ref_index, 8 * tx0 + 3, 8 * ty0 + 3), GROUP_PLAIN, 0);
+        offer(second, GROUP_PLAIN, 0);
+        core_cycles(120);
+        slave.hold_lows.delete();
+        slave.hold_highs.delete();
+        wait_idle(3000, "a window merging onto a held error tile");
+        offer(second, GROUP_PLAIN, 0);
+        wait_idle(3000, "a window over one cached error tile");
+      end
+    end
+    $display("%0d error tiles placed in %0d blocks", found, block);
+    check_counters("after errors in every pending-miss entry");
   endtask
 
   // 7. CORE RESET ALONE
