@@ -85,3 +85,14 @@ Yosys after synthesis. Hold, overflow and DRC wait for the clock tree and routin
      - not run
      - not run
      - 50%
+   * - place_r7
+     - d92bbad
+     - placement
+     - 36
+     - 101,406
+     - -26.0
+     - -0.43
+     - not run
+     - not run
+     - not run
+     - 49%
