@@ -299,11 +299,11 @@ for the tag clear, and for nothing else.
 Until the tag write is done, outcome 1 or 2 catches all lookups of the new tile, and the refill flag keeps
 outcome 3 from giving the old tile of the way. The entry is freed one edge after the write.
 
-Tag words read for quads in flight are held in flops. Each tag write also updates a held word of the same
-bank and word, and a write in the edge that loads a held word is passed into it. A quad that reaches the PMT
-stage late, after a stall or behind a tag write, therefore does not compare against a stale word. The models
-show that with the present stage count the update is never needed (see Protocol models, finding F6). We keep
-it so that a stage can be added for timing.
+Tag words read for quads in flight are held in flops. A tag write in the edge that loads a held word is
+passed into it; a word already held is not updated by later writes. The models show that with the present
+stage count no quad compares against a stale word without that update (see Protocol models, finding F6, and
+the pipeline run with FIX_HELD_WORDS off). A stage added ahead of the PMT stage would need every tag write to
+update the held words of the same bank and word, as the late-stage fault run shows.
 
 Locks and victims
 ~~~~~~~~~~~~~~~~~
@@ -655,6 +655,25 @@ We model-check the tag, PMT, lock and reorder protocol with Murphi (rumur 2025.0
   data, PMT entries, waiter masks, counts, reorder entries, parked flags, reservation) and only the stalls
   and bypasses stated in this specification.
 
+The pipeline model has the update stage as the RTL has it. The PMT stage only decides between hit, merge,
+allocate and park, and the update stage applies the decision to the PMT entries, the counts, the refill
+flags and the reorder entry at the next edge. The PMT stage sees the decision ahead of it through these
+bypasses: the entry being allocated is not free and a match on its tile merges onto it, the count being
+taken keeps the way from being a victim, the refill flag being set also keeps it from giving a tag hit, a
+park or resume ahead counts at once, and a merge whose entry completes in the update cycle is completed
+with it. Counts are read as they stand at the start of the PMT stage's cycle, which is what the lock unit's
+flags give in the compare stage, so a return in the PMT stage's own cycle reaches only the next quad. The
+reservation is taken at the update edge, which gives the RTL's delay of one quad. The starvation watch
+judges a park on the tables that its decision read, and counts the quad right behind the park as a holder,
+since that quad never sees the reservation. A tag hit on a way reserved for another candidate parks, as in
+the RTL. So does an entry match on it in the model, because the models may reserve a refilling way.
+Without the bypasses (``pipeline_no_update_bypass``), two misses in back-to-back quads take the same free
+entry and victim way, and the second allocation overwrites a live entry. With one quad a candidate and one
+tag word, the model does not check the waiter bypass for a candidate's own quad ahead, nor lookups of
+different words. ``pipeline_late_stage`` leaves the invalidate out to stay within the time limit (1,047,278
+states and 229 s with it). Little is lost, because the drain waits for the whole pipeline to empty whatever
+its stage count.
+
 Both models check the following.
 
 - Ownership. A victim has no holder when it is taken, a count equals its holders, a way has at most one live
@@ -667,8 +686,8 @@ Both models check the following.
   oldest parked candidate when it parks again on a set after every holder it first met has gone.
 
 Every pass run must also reach a list of covers, among them the cases of findings D2 to D5 of the
-Edisto-RFE design review, or it fails. Each fault run switches one fix off and passes only if the checker
-stops with the expected error.
+Edisto-RFE design review and four cases of the update stage, or it fails. Each fault run switches one fix
+off and passes only if the checker stops with the expected error.
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -688,27 +707,27 @@ stops with the expected error.
      - 2 reorder entries, 2 PMT entries, two sets of 1 way with 2 tiles each, footprints of 1 or 2 tiles
      - pass
      - 1,236,948
-     - 117 s
+     - 107 s
    * - ``pipeline``
      - 3 reorder entries, 2 PMT entries, one tag word with the set's 2 ways, 3 tiles, one quad a candidate
      - pass
-     - 451,874
-     - 75 s
+     - 726,356
+     - 161 s
    * - ``pipeline_late_stage``
-     - as ``pipeline``, with one more stage before the PMT stage
+     - as ``pipeline``, with one more stage before the PMT stage and no invalidate
      - pass
-     - 687,644
-     - 113 s
+     - 177,709
+     - 37 s
    * - ``protocol_no_reservation``
      - ``protocol_two_sets``
      - starved
      - 103,429
-     - 3 s
+     - 5 s
    * - ``protocol_no_drain_parked``
      - ``protocol_set``
      - wrong frame read
      - 336,860
-     - 13 s
+     - 15 s
    * - ``protocol_no_written_state``
      - ``protocol_set``
      - waiter bit left
@@ -718,36 +737,42 @@ stops with the expected error.
      - ``protocol_two_sets``
      - no release reachable
      - 1,247,412
-     - 129 s
+     - 155 s
    * - ``pipeline_no_held_words``
-     - ``pipeline_late_stage``
+     - ``pipeline``, with one more stage before the PMT stage
      - tile in two ways
-     - 43,060
-     - 3 s
+     - 80,440
+     - 4 s
    * - ``pipeline_no_rmw``
      - ``pipeline``
      - tag names other data
-     - 73,503
-     - 4 s
+     - 139,453
+     - 9 s
    * - ``pipeline_no_bypass``
      - ``pipeline``
      - waiter bit left
-     - 2,135
+     - 3,519
      - 0 s
    * - ``pipeline_no_reservation``
      - ``pipeline``
      - starved
-     - 159,467
-     - 15 s
+     - 198,109
+     - 19 s
    * - ``pipeline_no_drain_parked``
      - ``pipeline``
      - wrong frame read
-     - 158,141
-     - 10 s
+     - 252,961
+     - 20 s
+   * - ``pipeline_no_update_bypass``
+     - ``pipeline``
+     - entry allocated twice
+     - 788
+     - 0 s
 
-The pass runs use two threads and the fault runs one, so that the search stops at the shortest
-counterexample. A whole ``make model`` took 12 min 15 s on a loaded machine. Earlier runs of the same
-configurations took up to 207 s, so ``protocol_set`` has about a factor of two in hand against the limit.
+The figures are from one ``make model MODEL_THREADS=1`` run on a loaded machine, which took 13 min 40 s.
+The fault runs always use one thread, so that the search stops at the shortest counterexample. An earlier
+run took up to 197 s for ``protocol_set``, so the slowest runs have about a factor of 1.5 in hand against
+the limit with one thread.
 Our first attempt, 3 reorder entries on a set of 2 ways plus a second set with footprints of 2 tiles, ran
 past 25 million states and 5 minutes, and we cut it into ``protocol_set`` and ``protocol_two_sets``. Two
 sets are needed for give-back and for hold-and-wait across sets, and three reorder entries on a 2-way set
@@ -808,6 +833,10 @@ Each counterexample but the last has a directed bench run.
    * - ``pipeline_no_held_words``
      - a quad read just before a tag writer's read reaches the PMT stage after the entry is freed
      - ``test=merges``
+   * - ``pipeline_no_update_bypass``
+     - two candidates miss in back-to-back cycles, and the second takes the entry and victim way that the
+       first is still allocating
+     - ``test=merges``, whose cold footprints allocate in the same entry groups on consecutive quads
    * - ``protocol_no_give_back``
      - two candidates cross two sets in opposite quad order, each parked with a way the other needs
      - none directed, parks with counts given back occur in ``test=pmt_full`` and ``test=mixed``
@@ -905,8 +934,8 @@ Power grid and IR drop
 
 The block's supply pins are its M8 straps, which run east to west. The chip's M9 straps run north to south
 at a 20 um pitch for each rail, VDD at 10 um past each multiple of 20 um from the die's origin and VSS on the
-multiples, and their crossings with our M8 straps are the feed points given to sign-off (247 a rail). Over the SRAMs a macro grid on M5 takes the M4
-supply bars of the macro up to the core's M6.
+multiples, and their crossings with our M8 straps are the feed points given to sign-off (247 a rail).
+Over the SRAMs a macro grid on M5 takes the M4 supply bars of the macro up to the core's M6.
 
 .. list-table:: Grid
    :header-rows: 1

@@ -16,7 +16,7 @@ protocol_two_sets_CONSTANTS := CANDS=2 LOCK_MAX=3 SET0_WAYS=1 SET0_TILES=2 SET1_
 pipeline_SOURCE := rfe_pipeline
 pipeline_CONSTANTS :=
 pipeline_late_stage_SOURCE := rfe_pipeline
-pipeline_late_stage_CONSTANTS := LATE_STAGE=true
+pipeline_late_stage_CONSTANTS := LATE_STAGE=true INVALIDATE=false
 
 protocol_no_reservation_SOURCE := rfe_protocol
 protocol_no_reservation_CONSTANTS := $(protocol_two_sets_CONSTANTS) FIX_RESERVATION=false
@@ -45,10 +45,14 @@ pipeline_no_reservation_EXPECT := oldest parked candidate starved
 pipeline_no_drain_parked_SOURCE := rfe_pipeline
 pipeline_no_drain_parked_CONSTANTS := FIX_DRAIN_PARKED=false
 pipeline_no_drain_parked_EXPECT := window reads a tile of another key or frame
+pipeline_no_update_bypass_SOURCE := rfe_pipeline
+pipeline_no_update_bypass_CONSTANTS := FIX_UPDATE_BYPASS=false
+pipeline_no_update_bypass_EXPECT := a live entry is allocated again
 
 MODEL_PASSES := protocol_set protocol_two_sets pipeline pipeline_late_stage
 MODEL_FAULTS := protocol_no_reservation protocol_no_drain_parked protocol_no_written_state protocol_no_give_back \
-  pipeline_no_held_words pipeline_no_rmw pipeline_no_bypass pipeline_no_reservation pipeline_no_drain_parked
+  pipeline_no_held_words pipeline_no_rmw pipeline_no_bypass pipeline_no_reservation pipeline_no_drain_parked \
+  pipeline_no_update_bypass
 
 # Every verifier runs two threads, so the runs go one at a time even under make -j.
 .PHONY: model

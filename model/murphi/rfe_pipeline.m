@@ -5,11 +5,13 @@ const
   LOCK_MAX: 4;
 
   LATE_STAGE: false;                -- one more register stage before the PMT stage
+  INVALIDATE: true;                 -- invalidate commands and their drain
   FIX_HELD_WORDS: true;
   FIX_RMW: true;
   FIX_COMPLETION_BYPASS: true;
   FIX_RESERVATION: true;
   FIX_DRAIN_PARKED: true;
+  FIX_UPDATE_BYPASS: true;
 
 type
   Cand: scalarset(CANDS);
@@ -25,6 +27,7 @@ type
   CandState: enum { Idle, Queued, Looking, Parked, Waiting, Complete, Streaming };
   HoldKind: enum { Ready, Merged };
   EntryState: enum { Free, Fetching, Written };
+  Outcome: enum { Hit, Merge, Allocate, Park };
 
   WayTag: record
     valid: boolean;
@@ -37,6 +40,17 @@ type
     valid: boolean;
     cand: Cand;
     word: TagWord;                  -- held tag word
+  end;
+
+  -- decision of the PMT stage, applied at the next edge
+  Decision: record
+    valid: boolean;
+    cand: Cand;
+    outcome: Outcome;
+    way: Way;
+    entry: Entry;
+    set_full: boolean;              -- parked on a set with no victim
+    word: TagWord;                  -- held word, kept without the RMW
   end;
 
   CandRecord: record
@@ -80,6 +94,7 @@ var
   compare: Quad;
   late: Quad;
   stage: Quad;                       -- PMT stage
+  update: Decision;                  -- update stage
   writer_busy: boolean;              -- RMW read done, write next
   writer_entry: Entry;
   writer_word: TagWord;
@@ -124,9 +139,50 @@ begin
   return FIX_RESERVATION & reserved & reserve_way = w & reserve_owner != c;
 end;
 
-function FreeEntry(): boolean;
+-- UPDATE-STAGE BYPASS
+-- The PMT stage reads the tables as the update stage will leave them.
+
+function Ahead(): boolean;
 begin
-  return exists e: Entry do pmt[e].state = Free end;
+  return FIX_UPDATE_BYPASS & update.valid;
+end;
+
+function AheadTakes(w: Way): boolean;
+begin
+  return Ahead() & update.outcome != Park & update.way = w;
+end;
+
+function AheadAllocates(e: Entry): boolean;
+begin
+  return Ahead() & update.outcome = Allocate & update.entry = e;
+end;
+
+function ParkedView(d: Cand): boolean;
+begin
+  if Ahead() & update.cand = d then
+    return update.outcome = Park;
+  end;
+  return IsParked(d);
+end;
+
+function OlderParkedView(c: Cand): boolean;
+begin
+  return exists d: Cand do d != c & ParkedView(d) & cand[d].age < cand[c].age end;
+end;
+
+function RefillingView(w: Way): boolean;
+begin
+  return Refilling(w) | (Ahead() & update.outcome = Allocate & update.way = w);
+end;
+
+function ZeroView(w: Way): boolean;
+begin
+  return lock[w] = 0 & !AheadTakes(w);
+end;
+
+function FreeView(e: Entry): boolean;
+begin
+  return pmt[e].state = Free & !AheadAllocates(e);
 end;
 
 -- a held or stored word can still make the way valid
@@ -246,13 +302,10 @@ begin
   end;
 end;
 
-procedure Park(c: Cand; set_full: boolean);
+-- The quad decided in this cycle takes its count at the next edge and never sees
+-- the reservation, so it is watched as a holder.
+procedure ParkCandidate(c: Cand; set_full: boolean);
 begin
-  if armed & armed_owner = c & set_full then
-    if !(exists d: Cand do cand[d].watched end) & !(exists e: Entry do pmt[e].watched end) then
-      error "oldest parked candidate starved: every holder it met has gone, and its set is full again";
-    end;
-  end;
   cand[c].state := Parked;
   cand[c].retry := false;
 
@@ -260,7 +313,8 @@ begin
     armed := true;
     armed_owner := c;
     for d: Cand do
-      cand[d].watched := d != c & Busy(d) & !isundefined(cand[d].hold);
+      cand[d].watched := d != c & Busy(d) &
+                         (!isundefined(cand[d].hold) | (update.valid & update.cand = d & update.outcome != Park));
     end;
     for e: Entry do
       pmt[e].watched := pmt[e].state != Free;
@@ -298,8 +352,9 @@ begin
 end;
 
 -- PMT STAGE
+-- Decides from the tables and the update stage's decision, and changes no table.
 
-procedure PmtStage();
+procedure Decide(var next: Decision);
 var c: Cand;
     t: Tile;
     done: boolean;
@@ -307,70 +362,149 @@ begin
   c := stage.cand;
   t := cand[c].tile;
   done := false;
+  undefine next;
+  next.valid := true;
+  next.cand := c;
+  next.set_full := false;
 
-  -- merge or written hit
+  -- entry match: merge or written hit
   for e: Entry do
-    if !done & pmt[e].state != Free & pmt[e].tile = t & !BlockedFor(c, pmt[e].way) then
-      if pmt[e].state = Fetching then
-        pmt[e].waiter[c] := true;
-        cand[c].hold := Merged;
-        cand[c].entry := e;
+    if !done & ((pmt[e].state != Free & pmt[e].tile = t) | (AheadAllocates(e) & cand[update.cand].tile = t)) then
+      if AheadAllocates(e) then
+        next.outcome := Merge;
+        next.way := update.way;
+        next.entry := e;
       else
-        cand[c].hold := Ready;
+        if pmt[e].state = Fetching then
+          next.outcome := Merge;
+          next.entry := e;
+        else
+          next.outcome := Hit;
+        end;
+        next.way := pmt[e].way;
       end;
-      cand[c].way := pmt[e].way;
-      TakeLock(pmt[e].way);
+      -- the models may reserve a refilling way, and its count must not rise
+      if BlockedFor(c, next.way) then
+        next.outcome := Park;
+        undefine next.way;
+        undefine next.entry;
+      end;
       done := true;
     end;
   end;
 
-  -- tag hit on the held word
+  -- tag hit on the held word, which parks on a way reserved for another candidate
   for w: Way do
-    if !done & stage.word[w].valid & stage.word[w].key = t & !Refilling(w) & !BlockedFor(c, w) then
-      cand[c].hold := Ready;
-      cand[c].way := w;
-      TakeLock(w);
+    if !done & stage.word[w].valid & stage.word[w].key = t & !RefillingView(w) then
+      if BlockedFor(c, w) then
+        next.outcome := Park;
+      else
+        next.outcome := Hit;
+        next.way := w;
+      end;
       done := true;
     end;
   end;
 
   -- miss
-  if !done & !OlderParked(c) & FreeEntry() then
+  if !done & !OlderParkedView(c) & exists e: Entry do FreeView(e) end then
     for w: Way do
-      if !done & lock[w] = 0 & !BlockedFor(c, w) then
-        if Refilling(w) | exists d: Cand do Holds(d, w) end then
-          error "victim way is held";
-        end;
+      if !done & ZeroView(w) & !BlockedFor(c, w) then
         for e: Entry do
-          if !done & pmt[e].state = Free then
-            pmt[e].state := Fetching;
-            pmt[e].tile := t;
-            pmt[e].way := w;
-            pmt[e].sent := false;
-            pmt[e].beats := 0;
-            for d: Cand do
-              pmt[e].waiter[d] := d = c;
-            end;
+          if !done & FreeView(e) then
+            next.outcome := Allocate;
+            next.way := w;
+            next.entry := e;
             if !FIX_RMW then
-              pmt[e].word := stage.word;
+              next.word := stage.word;
             end;
-            pmt[e].watched := false;
-            TakeLock(w);
-            TakeLock(w);
-            cand[c].hold := Merged;
-            cand[c].entry := e;
-            cand[c].way := w;
             done := true;
           end;
         end;
       end;
     end;
+    if !done then
+      next.outcome := Park;
+      next.set_full := true;
+      done := true;
+    end;
   end;
 
-  if done then
+  if !done then
+    next.outcome := Park;
+  end;
+
+  -- starvation watch, on the tables that the decision read
+  if next.outcome = Park & next.set_full & armed & armed_owner = c then
+    if !(exists d: Cand do cand[d].watched end) & !(exists e: Entry do pmt[e].watched end) then
+      error "oldest parked candidate starved: every holder it met has gone, and its set is full again";
+    end;
+  end;
+end;
+
+-- UPDATE STAGE
+-- Applies the decision to the PMT, the locks and the reorder entry. A merge onto
+-- an entry that completes in this cycle is completed with it.
+
+procedure Apply(u: Decision; completed: EntryOrNone);
+var c: Cand;
+    e: Entry;
+    w: Way;
+begin
+  c := u.cand;
+  switch u.outcome
+  case Hit:
+    cand[c].hold := Ready;
+    cand[c].way := u.way;
+    TakeLock(u.way);
     LookupDone(c);
-  else
-    Park(c, !OlderParked(c) & FreeEntry());
+
+  case Merge:
+    e := u.entry;
+    if FIX_UPDATE_BYPASS & completed = e then
+      cand[c].hold := Ready;
+    else
+      pmt[e].waiter[c] := true;
+      cand[c].hold := Merged;
+      cand[c].entry := e;
+    end;
+    cand[c].way := u.way;
+    TakeLock(u.way);
+    LookupDone(c);
+
+  case Allocate:
+    e := u.entry;
+    w := u.way;
+    if pmt[e].state != Free then
+      error "a live entry is allocated again";
+    end;
+    if Refilling(w) | exists d: Cand do Holds(d, w) end then
+      error "victim way is held";
+    end;
+    if OlderParked(c) then
+      error "allocation while an older candidate is parked";
+    end;
+    pmt[e].state := Fetching;
+    pmt[e].tile := cand[c].tile;
+    pmt[e].way := w;
+    pmt[e].sent := false;
+    pmt[e].beats := 0;
+    for d: Cand do
+      pmt[e].waiter[d] := d = c;
+    end;
+    if !FIX_RMW then
+      pmt[e].word := u.word;
+    end;
+    pmt[e].watched := false;
+    TakeLock(w);
+    TakeLock(w);
+    cand[c].hold := Merged;
+    cand[c].entry := e;
+    cand[c].way := w;
+    LookupDone(c);
+
+  case Park:
+    ParkCandidate(c, u.set_full);
   end;
 end;
 
@@ -421,9 +555,13 @@ var port_busy: boolean;
     e: Entry;
     w: Way;
     s: Cand;
+    next: Decision;
+    applied: Decision;
+    completed: EntryOrNone;
 begin
   port_busy := false;
   last := false;
+  completed := ENTRIES;
 
   -- R beat
   if beat < ENTRIES then
@@ -442,6 +580,7 @@ begin
     pmt[e].beats := pmt[e].beats + 1;
     last := pmt[e].beats = 2;
     if last then
+      completed := e;
       for c: Cand do
         mask[c] := pmt[e].waiter[c];
       end;
@@ -456,8 +595,11 @@ begin
     SendCompletion(e, mask);
   end;
 
+  -- PMT stage
+  undefine next;
+  next.valid := false;
   if stage.valid then
-    PmtStage();
+    Decide(next);
   end;
 
   if last & !FIX_COMPLETION_BYPASS then
@@ -465,6 +607,13 @@ begin
     undefine pmt[e].sent;
     undefine pmt[e].beats;
     SendCompletion(e, mask);
+  end;
+
+  -- update stage: register the new decision, apply the previous one
+  applied := update;
+  update := next;
+  if applied.valid then
+    Apply(applied, completed);
   end;
 
   -- tag write, one per word in flight
@@ -525,7 +674,7 @@ begin
   if invalidate then
     drain := true;
   end;
-  if drain & !port_busy & queued = 0 & !compare.valid & !late.valid & !stage.valid & !writer_busy &
+  if drain & !port_busy & queued = 0 & !compare.valid & !late.valid & !stage.valid & !update.valid & !writer_busy &
      !(exists f: Entry do pmt[f].state != Free end) &
      (!FIX_DRAIN_PARKED | !(exists c: Cand do cand[c].state = Parked end)) then
     gen := 1 - gen;
@@ -610,7 +759,7 @@ end;
 
 ruleset beat: EntryOrNone; window_ready: boolean; retry: boolean; invalidate: boolean do
   rule "cycle"
-    (beat = ENTRIES | noc[beat] > 0) & !(invalidate & drain) & Useful(window_ready, retry)
+    (beat = ENTRIES | noc[beat] > 0) & !(invalidate & (drain | !INVALIDATE)) & Useful(window_ready, retry)
   ==>
   var none: Cand;
       tile: Tile;
@@ -645,6 +794,8 @@ begin
   ClearQuad(compare);
   ClearQuad(late);
   ClearQuad(stage);
+  undefine update;
+  update.valid := false;
   writer_busy := false;
   undefine writer_entry;
   undefine writer_word;
@@ -716,5 +867,15 @@ cover "D5: hit released before an older parked candidate"
   exists c: Cand do exists d: Cand do cand[c].state = Streaming & cand[d].state = Parked & cand[d].age < cand[c].age end end;
 cover "reservation held"
   reserved;
+-- met at once by a run without invalidates
 cover "drain waits on a parked candidate"
-  drain & queued = 0 & !(exists e: Entry do pmt[e].state != Free end) & exists c: Cand do cand[c].state = Parked end;
+  !INVALIDATE | drain & queued = 0 & !(exists e: Entry do pmt[e].state != Free end) & exists c: Cand do cand[c].state = Parked end;
+cover "update stage: a quad behind the allocation of its own tile"
+  update.valid & update.outcome = Allocate & stage.valid & cand[stage.cand].tile = cand[update.cand].tile;
+cover "update stage: a hit on a way with no count, with a quad behind it"
+  update.valid & update.outcome = Hit & lock[update.way] = 0 & stage.valid;
+cover "update stage: a merge completed with its entry"
+  update.valid & update.outcome = Merge & pmt[update.entry].state = Fetching & pmt[update.entry].beats = 1 &
+  noc[update.entry] = 1;
+cover "update stage: a park ahead of a younger quad"
+  update.valid & update.outcome = Park & stage.valid & cand[stage.cand].age > cand[update.cand].age;
