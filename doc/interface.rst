@@ -451,7 +451,7 @@ named read 0 and ignore writes.
      - RW
      - 0
      - bits [31:0] of the next base of reference k (k = 0 to 3), staged until REF_BASE_HI k is written.
-       Reads return the staged value. Bits [5:0] read 0 and are ignored.
+       Reads return bits [31:0] of the base in force, not the staged value. Bits [5:0] read 0 and are ignored.
    * - 0x14 + 8k
      - REF_BASE_HI k
      - RW

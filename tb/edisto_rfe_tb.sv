@@ -1934,6 +1934,58 @@ module edisto_rfe_tb;
   endtask
 
   // 9. DRAIN WRITES DURING TRAFFIC
+  // All four low halves are staged before any high half, so a low write that also loaded another reference's
+  // staged half would show in that reference's base when its high half is written later.
+  task automatic staged_halves_apart();
+    logic [3:0][39:0] bases;
+    logic [3:0][39:0] old_bases;
+    int high_order [4] = '{2, 0, 3, 1};
+    bit [3:0] applied = '0;
+    bit apart;
+    logic [39:0] expected;
+    logic [31:0] data;
+    for (int k = 0; k < 4; k++)
+      old_bases[k] = frame_sure.base[k];
+    do begin
+      bases = random_bases();
+      apart = 1;
+      for (int k = 0; k < 4; k++)
+        for (int j = 0; j < 4; j++)
+          if (bases[k][31:6] == old_bases[j][31:6] || (j != k && bases[k][31:6] == bases[j][31:6]))
+            apart = 0;
+    end while (!apart);
+
+    for (int k = 0; k < 4; k++)
+      reg_write(base_lo_address(k), {bases[k][31:6], 6'(pick(64))});
+    check_frame_registers();
+
+    // high halves in another order, each base read back exactly after every one
+    for (int i = 0; i < 4; i++) begin
+      reg_write(base_hi_address(high_order[i]), {24'(next_random(random_state)), bases[high_order[i]][39:32]});
+      applied[high_order[i]] = 1;
+      for (int k = 0; k < 4; k++) begin
+        expected = applied[k] ? bases[k] : old_bases[k];
+        if (applied[k]) begin
+          reg_read(base_lo_address(k), data);
+          if (data != {expected[31:6], 6'd0})
+            report($sformatf("REF_BASE_LO %0d reads %h after REF_BASE_HI %0d, expected %h", k, data, high_order[i],
+                             {expected[31:6], 6'd0}));
+        end
+        reg_read(base_hi_address(k), data);
+        if (data != {24'd0, expected[39:32]})
+          report($sformatf("REF_BASE_HI %0d reads %h after REF_BASE_HI %0d, expected %h", k, data, high_order[i],
+                           {24'd0, expected[39:32]}));
+      end
+    end
+    for (int k = 0; k < 4; k++)
+      if (frame_sure.base[k] != bases[k])
+        report($sformatf("reference model holds base %h for reference %0d, written %h", frame_sure.base[k], k, bases[k]));
+
+    for (int i = 0; i < 12; i++)
+      offer(random_candidate(i % 4, i % 4, 256, 320, 256, 320), GROUP_PLAIN, 0);
+    wait_idle(5000, "windows of four references after their staged bases");
+  endtask
+
   task automatic test_drain_writes();
     longint target_seq;
     longint reads_before;
@@ -1990,6 +2042,9 @@ module edisto_rfe_tb;
     for (int i = 0; i < 6; i++)
       offer(random_candidate(1, 1, 256, 320, 256, 320), GROUP_PLAIN, 0);
     wait_idle(5000, "windows after a geometry write");
+
+    // every reference stages its own low half
+    staged_halves_apart();
 
     // a candidate parked on a locked set before a base write keeps the old frame
     for (int r = 0; r < 4; r++)
