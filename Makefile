@@ -98,7 +98,7 @@ check-idle-power:
 	scripts/idle_power.sh $(FINAL_ODB) $(FINAL_SPEF)
 
 check-clock-report:
-	$(call clock_report,6_final,CLOCK_REPORT_SPEF=6_final.spef)
+	$(call clock_report,6_final,CLOCK_REPORT_EXTRACT=1)
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, Liberty at the slow and fast corners (each written in a session of its own), netlist,

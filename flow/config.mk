@@ -67,8 +67,8 @@ export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
 export FUNCTIONAL_SDC_FILE = constraints/edisto_rfe_func.sdc
 export SHIFT_SDC_FILE = constraints/edisto_rfe_shift.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-# One LVT BUFx12 throughout keeps the insertion delay low. Without non-default rules the later timing repair
-# does not trip over the tree's nets.
+# Every level of the tree takes an LVT BUFx12, the fastest of the buffers at this load. The tree's nets get no
+# non-default rule, on which timing repair after the tree has been seen to stop (ODB-0445).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
                   -root_buf BUFx12_ASAP7_75t_L -apply_ndr none
 

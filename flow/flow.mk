@@ -55,7 +55,7 @@ route: cts
 
 finish: route
 	$(ORFS) finish
-	$(call clock_report,6_final,CLOCK_REPORT_SPEF=6_final.spef)
+	$(call clock_report,6_final,CLOCK_REPORT_EXTRACT=1)
 
 clock_report:
 	$(call clock_report,4_cts)

@@ -207,7 +207,8 @@ proc balance_gated_branches {pass buffer_master buffer_delay} {
       $clock_iterm disconnect
       for {set index 0} {$index < $needed} {incr index} {
         set buffer [odb::dbInst_create $block $buffer_master ${name}_balance_${pass}_$index]
-        set output [odb::dbNet_create $block ${name}_balance_${pass}_$index]
+        # a net named as its driver would share that name's entry in the extracted parasitics
+        set output [odb::dbNet_create $block ${name}_balance_${pass}_${index}_clock]
         $output setSigType CLOCK
         foreach iterm [$buffer getITerms] {
           if {[$iterm isInputSignal]} {

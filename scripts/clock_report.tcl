@@ -10,8 +10,13 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/$::env(CLOCK_REPORT_STAGE).odb
 read_sdc $::env(RESULTS_DIR)/$::env(CLOCK_REPORT_STAGE).sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[info exists ::env(CLOCK_REPORT_SPEF)]} {
-  read_spef $::env(RESULTS_DIR)/$::env(CLOCK_REPORT_SPEF)
+if {[info exists ::env(CLOCK_REPORT_EXTRACT)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  # the timer sees extracted parasitics only through a SPEF
+  set spef $::env(OBJECTS_DIR)/clock_$::env(CLOCK_REPORT_STAGE)_$corner.spef
+  write_spef $spef
+  read_spef $spef
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
@@ -54,7 +59,7 @@ proc summary {values} {
 
 # LATENCY AT THE SINKS
 sta::worst_slack_cmd max
-set source [expr {[info exists ::env(CLOCK_REPORT_SPEF)] ? "extracted" : "placement estimate"}]
+set source [expr {[info exists ::env(CLOCK_REPORT_EXTRACT)] ? "extracted" : "placement estimate"}]
 say "Clock latency at the $corner corner, ps ($source)"
 say [format "%-10s %-10s %-6s %6s %7s %7s %7s %7s" clock sinks side count min mean max spread]
 set failures 0
