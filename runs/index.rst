@@ -96,3 +96,14 @@ Yosys after synthesis. Hold, overflow and DRC wait for the clock tree and routin
      - not run
      - not run
      - 49%
+   * - route_r1
+     - 4a74a16
+     - GDS (sign-off timing and layout groups)
+     - 36
+     - 124,723 placed
+     - -76.8
+     - -4.35
+     - -20.1 ps (FF)
+     - 0
+     - 0
+     - 53%
