@@ -632,10 +632,12 @@ Scan
 ----
 
 All flops except those of the reset synchronizers are swapped to scan flops (SDFHx1) by our odb script
-after floorplanning. At the first synthesis that was 18,904 flops. The flops are stitched by location into 16
-chains on ``core_clk`` (``scan_in[15:0]`` to ``scan_out[15:0]``) and one chain on ``reg_clk`` (``scan_in[16]``
-to ``scan_out[16]``). A ``core_clk`` chain therefore holds about 1,180 flops. No chain ends on the first stage
-of a synchronizer. The scan ports stand in the RTL from the start, unconnected, and are listed as inserted at
+after floorplanning. At the first synthesis that was 18,904 flops. The flops are stitched by location after
+global placement into 16 chains on ``core_clk`` (``scan_in[15:0]`` to ``scan_out[15:0]``) and one chain on
+``reg_clk`` (``scan_in[16]`` to ``scan_out[16]``). The ``core_clk`` flops are split into 16 regions of equal
+count, and each region is walked as a serpentine along its longer side. In place_r7 a ``core_clk`` chain holds
+1,216 or 1,217 flops and the ``reg_clk`` chain 80. No chain ends on any stage of a synchronizer. Since SDFH
+has only QN, each link inverts, and a chain of odd length returns its input inverted. The scan ports stand in the RTL from the start, unconnected, and are listed as inserted at
 layout. In ``shift`` both clocks run at 100 MHz, ``scan_en`` is high and opens all clock gates, and both
 resets are held high.
 
@@ -1160,5 +1162,11 @@ database, proved equal to the frozen netlist and signed off again against the sa
 and cells touched are recorded. The base database closes with setup margin in the flow and little SLVT, to
 leave the ECO room for both.
 
-The 3% is taken of the frozen netlist's cell count. At the 102,148 cells of the synthesis in run place_r4 it
-would be 3,064 cells.
+The 3% is taken of the frozen netlist's cell count. At the 101,406 cells of the synthesis in run place_r7 it
+is 3,042 cells.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 455403a, the RTL of run place_r7 and of the first whole sign-off run. A later
+change to rtl/ needs a reason from a report, a review or a failing test, named in its commit.
