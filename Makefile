@@ -52,12 +52,13 @@ all: place
 # checks. It runs outside CI; its failures are the next work. Both halves run whatever the other gives, and
 # the target fails if either failed.
 SIGNOFF_CORES ?= 8
-RESULTS = $(FLOW_WORK)/results/asap7/$(TOP)/$(FLOW_VARIANT)
+# The ECO round's variant holds the final database.
+RESULTS = $(FLOW_WORK)/results/asap7/$(TOP)/eco
 FINAL_ODB = $(RESULTS)/6_final.odb
 FINAL_SPEF = $(RESULTS)/6_final.spef
 
 .PHONY: signoff signoff-run checks
-signoff: finish handoff
+signoff: eco handoff
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
@@ -98,17 +99,17 @@ check-idle-power:
 	scripts/idle_power.sh $(FINAL_ODB) $(FINAL_SPEF)
 
 check-clock-report:
-	$(call clock_report,6_final,CLOCK_REPORT_EXTRACT=1)
+	$(MAKE) --no-print-directory -f flow/flow.mk clock_report_final FLOW_VARIANT=eco
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, Liberty at the slow and fast corners (each written in a session of its own), netlist,
 # SPEF and the SDC of both modes, under build/handoff.
 HANDOFF = $(BUILD)/handoff
 .PHONY: handoff
-handoff: finish
-	$(ORFS) run RUN_SCRIPT=flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_slow CORNERS=slow \
+handoff: eco
+	$(ECO_ORFS) run RUN_SCRIPT=flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_slow CORNERS=slow \
 	  HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_SDC=$(abspath constraints/edisto_rfe_func.sdc)
-	$(ORFS) run RUN_SCRIPT=flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_fast CORNERS=fast \
+	$(ECO_ORFS) run RUN_SCRIPT=flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_fast CORNERS=fast \
 	  HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_SDC=$(abspath constraints/edisto_rfe_func.sdc)
 	cp constraints/edisto_rfe_func.sdc constraints/edisto_rfe_shift.sdc $(HANDOFF)/
 

@@ -86,3 +86,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_layers.tcl
 export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_timing.tcl
+
+# ECO
+# In ps. The hold margin is the flow's, and the delay cells go only on pins with this much setup to spare.
+export ECO_HOLD_MARGIN = 15
+export ECO_SETUP_ITERATIONS = 30
+export ECO_HOLD_CELLS = HB*xp67_ASAP7_75t_R
+export ECO_DELAY_CELL = HB4xp67_ASAP7_75t_R
+export ECO_MAX_DELAY_CELLS = 500
+export ECO_ROUTE_ATTEMPTS = 3

@@ -59,3 +59,20 @@ finish: route
 
 clock_report:
 	$(call clock_report,4_cts)
+
+clock_report_final:
+	$(call clock_report,6_final,CLOCK_REPORT_EXTRACT=1)
+
+# ECO
+# A timing round on the routed database of ECO_SOURCE_VARIANT, written as the routed stage of the variant eco,
+# which the stock finishing steps then take to 6_final and GDS.
+ECO_SOURCE_VARIANT ?= base
+ECO_ORFS = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(ORFS))
+
+.PHONY: eco clock_report_final
+eco: finish
+	ECO_SOURCE_DIR=$(abspath $(FLOW_WORK)/results/asap7/edisto_rfe/$(ECO_SOURCE_VARIANT)) \
+	  $(ECO_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ECO_ORFS) run RUN_SCRIPT=flow/name_nets.tcl RUN_LOG_NAME_STEM=5_5_name_nets
+	$(ECO_ORFS) do-finish
+	$(ECO_ORFS) do-gds

@@ -1,0 +1,276 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+
+# ROUTED DATABASE
+# The routed database of the source variant is read with the parasitics extracted from it, one corner at a time.
+set source_dir $::env(ECO_SOURCE_DIR)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $source_dir/5_route.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_sdc $::env(FUNCTIONAL_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+if {[file exists $source_dir/6_final.spef]} {
+  set spef $source_dir/6_final.spef
+} else {
+  # No finished run yet, so the routed database is extracted here with the platform's rules.
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/eco_source.spef
+  write_spef $spef
+}
+foreach corner $::env(CORNERS) {
+  log_cmd read_spef -corner $corner $spef
+}
+
+set block [ord::get_db_block]
+
+# HOLD MISSES BEFORE
+proc report_eco_timing {stage} {
+  set file $::env(REPORTS_DIR)/eco_${stage}.rpt
+  foreach corner $::env(CORNERS) {
+    report_checks -path_delay min -corner $corner -group_path_count 3 \
+      -fields {slew capacitance fanout} -digits 1 >> $file
+    report_checks -path_delay max -corner $corner -group_path_count 1 -digits 1 >> $file
+  }
+  foreach corner $::env(CORNERS) {
+    puts "$stage $corner: setup [sta::worst_slack -max -corner $corner]\
+      tns [sta::total_negative_slack -max -corner $corner],\
+      hold [sta::worst_slack -min -corner $corner] tns [sta::total_negative_slack -min -corner $corner]"
+  }
+}
+
+# Each hold miss at the fast corner is counted by the kind of pin it ends on, with the setup slack at that pin:
+# a buffer fits only where setup leaves room for its delay.
+proc classify_hold_misses {stage} {
+  set file [open $::env(REPORTS_DIR)/eco_${stage}_hold_kinds.rpt w]
+  set kinds {}
+  foreach pin [sta::endpoints] {
+    set hold [get_property $pin slack_min]
+    if {![string is double -strict $hold] || $hold >= 0} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set setup [get_property $pin slack_max]
+    if {[string match *.memory/* $name]} {
+      set kind sram
+    } elseif {[regexp {/SI$} $name]} {
+      set kind scan
+    } elseif {[regexp {/(ENA|SE)$} $name]} {
+      set kind gate
+    } else {
+      set kind data
+    }
+    dict incr kinds $kind
+    puts $file [format "%-6s %8.1f %8.1f %s" $kind $hold $setup $name]
+  }
+  close $file
+  dict for {kind count} $kinds {
+    puts "$stage: $count hold misses on $kind pins"
+  }
+}
+report_eco_timing before
+classify_hold_misses before
+
+# INCREMENTAL ROUTING START
+source $::env(DESIGN_DIR)/global_route.tcl
+log_cmd remove_fillers
+
+# NETLIST BEFORE
+# Masters, locations and the pins on each net are kept, so that the nets whose pins changed or moved can be
+# found after the repair.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
+log_cmd global_route -start_incremental
+
+# The repair estimates the nets that it changes from placement and keeps the extracted values of the rest.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+# CELL CHOICE
+# The platform bars the HB delay cells with every *xp* cell. Here they are allowed for hold repair alone: one
+# HB4 gives the delay of several buffers in one site, so a late SRAM or scan input needs fewer cells.
+set_dont_use $::env(DONT_USE_CELLS)
+set hold_cells [get_lib_cells $::env(ECO_HOLD_CELLS)]
+unset_dont_use $hold_cells
+
+# SETUP REPAIR
+# A small budget of sizing and Vt swaps only, ahead of the hold repair, which then keeps what it gains.
+log_cmd repair_timing -setup -setup_margin 0 -repair_tns 5 -max_iterations $::env(ECO_SETUP_ITERATIONS) \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering \
+  -verbose
+
+# HOLD REPAIR
+# The repair counts each endpoint that it visits as a pass. With thousands of late SRAM and scan inputs, the
+# default of 10,000 ended the repair after the tree (RSZ-0064) with 2,000 endpoints still short.
+log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_passes 200000 -verbose
+read_sdc $::env(SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_passes 200000 -verbose
+read_sdc $::env(FUNCTIONAL_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# LEFTOVER HOLD MISSES
+# repair_timing can stop with a few endpoints still short (RSZ-0064). Each of those gets a delay cell on its
+# own pin, where setup leaves room for it.
+set delay_cell [lindex [get_lib_cells $::env(ECO_DELAY_CELL)] 0]
+set added 0
+foreach pass {1 2} {
+  if {[sta::worst_slack -min] >= 0} {
+    break
+  }
+  set added_before $added
+  foreach pin [sta::endpoints] {
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $hold] || $hold >= 0 || ![string is double -strict $setup] || $setup < 60} {
+      continue
+    }
+    if {$added >= $::env(ECO_MAX_DELAY_CELLS)} {
+      break
+    }
+    insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
+      -buffer_name eco_hold_delay_$added -net_name eco_hold_delay_net_$added
+    incr added
+  }
+  if {$added == $added_before} {
+    break
+  }
+}
+puts "Delay cells on leftover hold misses: $added"
+set_dont_use $hold_cells
+report_eco_timing repaired
+
+# LEGALIZATION
+# Cells that the repair left alone stay where they are, so only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGED NETS
+set added_cells 0
+set added_masters {}
+set resized_cells 0
+set moved_cells 0
+set changed_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr added_cells
+    dict incr added_masters [[$inst getMaster] getName]
+  } else {
+    lassign [dict get $cells_before $name] master location
+    if {$master ne [[$inst getMaster] getName]} {
+      incr resized_cells
+    } elseif {$location ne [$inst getLocation]} {
+      incr moved_cells
+    } else {
+      continue
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set changed_nets $name $net
+  }
+}
+set removed_cells [expr {[dict size $cells_before] + $added_cells - [llength [$block getInsts]]}]
+puts "ECO cells: $added_cells added, $resized_cells resized, $moved_cells moved, $removed_cells removed"
+dict for {master count} $added_masters {
+  puts "ECO added $master: $count"
+}
+puts "ECO nets rerouted: [dict size $changed_nets]"
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# INCREMENTAL ROUTING END
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+
+# The router can stop with DRT-1231 on a pin next to a new cell that lost its access point, on a net that
+# the repair did not touch. The wires of every net on that cell are then destroyed and the routing run again.
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+  -droute_end_iter 64 -verbose 1]
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+set log_file $::env(LOG_DIR)/5_4_eco.log
+set attempt 0
+while {[catch {log_cmd detailed_route {*}$route_args} message]} {
+  set log [open $log_file]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
+  close $log
+  if {$message ne "DRT-1231" || ![llength $pins] || [incr attempt] > $::env(ECO_ROUTE_ATTEMPTS)} {
+    error $message
+  }
+  foreach {line pin_name} $pins {
+    set inst [$block findInst [string map {\\ ""} [file dirname $pin_name]]]
+    if {$inst eq "NULL"} {
+      error "DRT-1231 on $pin_name, no such cell"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "Wires of [$net getName] destroyed for $pin_name"
+      }
+    }
+  }
+}
+
+# FILL
+if {[env_var_exists_and_non_empty FILL_CELLS]} {
+  log_cmd filler_placement $::env(FILL_CELLS)
+}
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
