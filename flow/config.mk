@@ -88,8 +88,10 @@ export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_layers.tcl
 export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_timing.tcl
 
 # ECO
-# In ps. The hold margin is the flow's, and the delay cells go only on pins with this much setup to spare.
-export ECO_HOLD_MARGIN = 15
+# In ps. The hold margin covers the estimate of the few rerouted nets only, since every other net keeps its
+# extracted parasitics; 15 ps more than doubled the endpoints to repair. Delay cells go only on pins with
+# this much setup to spare.
+export ECO_HOLD_MARGIN = 5
 export ECO_SETUP_ITERATIONS = 30
 export ECO_HOLD_CELLS = HB*xp67_ASAP7_75t_R
 export ECO_DELAY_CELL = HB4xp67_ASAP7_75t_R
