@@ -107,3 +107,14 @@ Yosys after synthesis. Hold, overflow and DRC wait for the clock tree and routin
      - 0
      - 0
      - 53%
+   * - signoff_r1
+     - d92bbad, cbd105b
+     - GDS, whole sign-off
+     - 36
+     - 101,382 synthesized, 117,787 placed
+     - -54.6
+     - -4.99
+     - -59.3 ps (FF), 2,017 endpoints
+     - 0
+     - 0 (79,680 stock markers)
+     - 52.5%
