@@ -7,26 +7,31 @@ pending-miss table merges overlapping misses so that each tile is read once over
 candidates releases windows in the order they complete, so that a miss never stalls a later hit. The block is
 built flat in ASAP7 and is to close at 960 MHz, then at 1.0 GHz by timing ECO on the routed database.
 
-![placed layout](runs/images/place_r4.png)
+![routed layout](runs/images/signoff_r1.png)
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the protocol models and the flow through placement
-stand; clock tree, routing, GDS and the full sign-off run are the next work (see Open items).
+The design is **not signed off**. The RTL is frozen at commit 455403a. One `make signoff` from a clean
+checkout (run signoff_r1) has reached GDS, the hand-off views and a full `signoff` verdict in both modes:
+SIGNOFF FAIL, with DRC, LVS, routing, the grid, the macros and the constraints clean, and timing, clock
+slew and the netlist checks open. The flat design is the only level, so there is no flat timing across a
+hierarchy to run.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| window throughput, all hits (bench_window_cycles) | at most 32 cycles | 32 | bench, commit c8063af |
-| first row after acceptance (bench_first_row_cycles) | at most 20 cycles | 20 | bench, commit c8063af |
-| core clock, setup at SS 0.63 V 100 C | 960 MHz (1041.6 ps) | -80.3 ps after placement, ideal clocks (missed) | runs/place_r4, commit c8063af |
+| window throughput, all hits (bench_window_cycles) | at most 32 cycles | 32 | signoff_r1, commit cbd105b |
+| first row after acceptance (bench_first_row_cycles) | at most 20 cycles | 20 | signoff_r1, commit cbd105b |
+| core clock setup at SS, placed, ideal clocks | within about 5% of 1041.6 ps | -26.0 ps (2.5%) | place_r7, commit d92bbad |
+| core clock setup at SS, routed, extracted | 960 MHz (1041.6 ps) | -54.6 ps, 443 endpoints (missed) | signoff_r1 |
+| hold at SS, TT and FF | 8 ps uncertainty | -59.3 ps at FF, 2,017 endpoints (missed) | signoff_r1 |
 | core clock after ECO | 1.0 GHz | not run | |
-| hold at SS and FF | 8 ps uncertainty | not run (no clock tree yet) | |
-| starting utilization, outline | 50%, about 1.3:1 | 49.7% placed, 50.8% with the SRAM hold buffers; core 266.8 x 205.2 um (1.30:1) | runs/place_r4 |
-| signal routing | M1 to M7 | M2 to M7 set, not routed yet | flow/config.mk |
-| SLVT share of cells | at most 25% | 0% (SLVT not in the libraries used) | flow/config.mk |
-| static IR drop | 2% a rail | not run | |
-| idle standard-cell power | at most 15% of full load | not run | |
-| standard cells (estimate) | about 50,000 | 102,148 after synthesis | runs/place_r4 |
+| starting utilization, outline | 50%, about 1.3:1 | core 266.8 x 205.2 um (1.30:1) sized for 50.0%; 49.4% placed, 52.5% routed | place_r7, signoff_r1 |
+| signal routing | M1 to M7 | M2 to M7, no router violation | signoff_r1 |
+| DRC, LVS | no class beyond a stock block's | 0 violations (79,680 stock markers); LVS clean | signoff_r1 |
+| SLVT share of cells | at most 25% | 0% | signoff_r1, scripts/check_targets.tcl |
+| static IR drop | 2% a rail | not measured (the netlist checks could not read the final netlist) | signoff_r1 |
+| idle standard-cell power | at most 15% of full load | 2.06% on the placed database of place_r7 (no clock tree); final not measured | scripts/idle_power.sh |
+| standard cells (estimate) | about 50,000 | 101,382 after synthesis | signoff_r1 |
 
 ## Tools
 
@@ -39,14 +44,24 @@ with OpenROAD and Yosys, Verilator 5, Icarus Verilog, KLayout and, for `make mod
 | command | what it does |
 | --- | --- |
 | `bash .ci/run` | the CI: `make ci` |
-| `make ci` | lock, design, bench and mutants through `signoff`, the flow through placement with its checks, the floorplan check, and `signoff --early` on the placed database |
+| `make ci` | lock, design, bench, coverage and mutants through `signoff`, the flow through placement with its checks, the floorplan and scan chain check, and `signoff --early` on the placed database |
 | `make lint` | Verilator lint of the RTL |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make model` | the two Murphi models and their fault runs (outside CI, about 12 minutes) |
-| `make synth floorplan place` | the flow stages, results under `build/flow` |
+| `make model` | the two Murphi models and their fault runs (outside CI, about 14 minutes) |
+| `make synth floorplan place cts route finish eco` | the flow stages, results under `build/flow` |
+| `make handoff` | GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC under `build/handoff` |
+| `make signoff` | every stage from a clean checkout, the hand-off views, `signoff run` and the own checks (about three hours) |
+| `make checks` | the own checks alone on the final database |
 
-`build/` may be a link to a cache folder. A stage reruns when its inputs change. A dry run of the CI from a
-fresh clone took 19 minutes on this machine (commit 6d2c03b) and repeated place_r4's timing exactly.
+`build/` may be a link to a cache folder. A dry run of the CI from a fresh clone took 19 minutes (commit
+6d2c03b).
+
+The own checks cover what `signoff` does not measure: `scripts/check_targets.tcl` (outline, utilization, SLVT
+share, pin sides and order), `scripts/reset_x.sh` (four-state Icarus simulation in which no control output is
+unknown after reset, on the RTL and the final netlist), `scripts/scan_shift.py` (shift through all 17 chains of
+the final netlist), `scripts/idle_power.sh` (idle against full-load standard-cell power from the workload's two
+phases) and `scripts/clock_report.tcl` (insertion delay and spread, a corner at a time). Each was seen to fail
+on a bad input kept in `tests/cases/`.
 
 ## Layout of the repository
 
@@ -56,35 +71,33 @@ fresh clone took 19 minutes on this machine (commit 6d2c03b) and repeated place_
 | tb/ | the top-level testbench, its AXI and register models, overwriting SRAM models |
 | model/ | the reference model used by the bench, and the Murphi models |
 | constraints/ | SDC for the modes `func` and `shift` |
-| flow/ | ORFS configuration and hook scripts: synthesis, scan swap, floorplan, pins, power grid, checks |
-| scripts/ | project checks that `signoff` does not make |
-| signoff/ | sign-off configuration, the specification's limits, pending items |
+| flow/ | ORFS configuration and hook scripts: synthesis, scan swap and stitching, floorplan, pins, power grid, clock tree, routing, ECO, hand-off, checks |
+| scripts/ | the own checks, the layout picture and the feed point generator |
+| tests/ | benches of the own checks, and the bad inputs that each was seen to fail on |
+| signoff/ | sign-off configuration, the specification's limits, feed points, pending items |
 | doc/ | specification, interface, design review |
 | runs/ | the table of runs and a record of each run that decided something |
 
-## Open items
+## Closed and open
 
-Closed so far: the RTL at full size, the bench (twelve runs, both figures met), mutants (26 of 30 over all
-modules and 14 of 20 in control logic, each exactly at its bar, CI dry run at commit 6d2c03b), coverage (100%
-of lines and branches), the two
-Murphi models, the constraints of both modes, and the flow through placement with its checks. The
-sign-off list stands in `signoff/pending`. Open:
+Closed: the RTL at full size and its freeze, the bench (twelve runs, both figures met), coverage (100% of lines
+and branches, in CI), mutants (27 of 30 over all modules and 19 of 20 in control logic at commit 43bd9b3), the
+two Murphi models with the pending-miss update stage, placed timing within 2.5% of the period (place_r7), scan
+stitching with its chain check, and in signoff_r1 GDS with DRC, LVS, routing, grid, macros, placement,
+corners and the constraint checks clean. The sign-off misses stand in `signoff/pending`. Open:
 
-- Setup at placement misses 960 MHz by 80.3 ps (TNS -0.7 ns, runs/place_r4), against the aim of about 5% of
-  the period (52 ps). The worst path is a high-fanout select flop of the reorder window's give-back; the next
-  ones fold this cycle's give-back and tile-row retire into the lock counts that the next quad reads.
-- The reset arc from `core_rst_n` to `axi_rready` misses its bound by 31.8 ps: the wire runs from the reset
-  pin on the south edge to the AXI pins on the north edge. A synchronizer of its own made it worse
-  (runs/place_r5) and was dropped.
-- Clock tree, routing, GDS, the hand-off views, the whole `signoff` run and the 1.0 GHz ECO are not started.
-- The design has 102,148 cells after synthesis against the plan's estimate of about 50,000. No pending-miss
-  depth in the legal range comes near it (doc/spec.rst, Pending-miss depth).
-- Scan flops are swapped in but the chains are not stitched, so the scan shift simulation does not exist yet.
-  The four-state reset simulation and the checks of SLVT share, idle power and pin order are not written.
-- Ten mutants survive, with no better test yet: a lock line's zero flag (entry 256), an older-than bit of
-  the table's quad, the assembler gate's test enable, the tag-error hit term of bank 2, the age of reorder
-  entry 0, two probably equivalent tag unit terms (r_valid reset, clear request), one table entry's error
-  bit, the table's waiting-none term and the reorder window's fast-release condition. Both mutant scores
-  sit exactly at their bars, so one more survivor fails the check.
-- The Murphi pipeline model still has the one-stage pending-miss loop; the update stage and its bypasses
-  added for timing are checked by the bench alone.
+- Netlist checks: the clock tree step named the balance buffers' output nets as the buffers, which the
+  netlist and SPEF readers refuse, so gatesim, equiv, rtl, structure, crossings, power and IR did not run in
+  signoff_r1, nor the own checks on the final netlist. The flow and the ECO stage now name them apart.
+- Hold: -59.3 ps at FF on SRAM write data, and scan links between gated branches. The repair after the
+  tree stopped at its pass limit with small buffers; the ECO stage (flow/eco.tcl) repairs hold with the HB
+  delay cells on the routed database.
+- Setup: -54.6 ps at SS after routing, on lock count updates and a clock gate enable.
+- Clock pin slew of 107 ps at TT (limit 60) on registers beside the SRAM clock buffers, which stand 21 um
+  from the SRAMs; data slew of 446 ps (limit 320) on two scan enable inverters.
+- The 1.0 GHz ECO is not started.
+- The design has 101,382 cells after synthesis against the plan's estimate of about 50,000. No pending-miss
+  depth in the legal range comes near it (Edisto-RFE specification, Pending-miss depth).
+- Three mutants over all modules survive and are argued equivalent without a proof (a hold branch of the
+  table's quad order, the assembler gate's test enable, one tag error term), and one in control logic
+  (r_valid's reset, covered by the stretched reset).
