@@ -53,8 +53,9 @@ with OpenROAD and Yosys, Verilator 5, Icarus Verilog, KLayout and, for `make mod
 | `make signoff` | every stage from a clean checkout, the hand-off views, `signoff run` and the own checks (about three hours) |
 | `make checks` | the own checks alone on the final database |
 
-`build/` may be a link to a cache folder. A dry run of the CI from a fresh clone took 19 minutes (commit
-6d2c03b).
+`build/` may be a link to a cache folder. A dry run of the CI from a fresh clone with an empty HOME took 17
+minutes at commit ffa3833 ("ci: 4 passed, 0 failed") and repeated place_r7's placement exactly (-26.0 ps,
+TNS -433.2 ps).
 
 The own checks cover what `signoff` does not measure: `scripts/check_targets.tcl` (outline, utilization, SLVT
 share, pin sides and order), `scripts/reset_x.sh` (four-state Icarus simulation in which no control output is
