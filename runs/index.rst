@@ -118,3 +118,14 @@ Yosys after synthesis. Hold, overflow and DRC wait for the clock tree and routin
      - 0
      - 0 (79,680 stock markers)
      - 52.5%
+   * - eco_r1
+     - 91a2872
+     - GDS, ECO round on signoff_r1
+     - 36
+     - 120,854 placed (3,067 added)
+     - -54.1
+     - -0.08
+     - -1.4 ps (1 endpoint, flow's report)
+     - congested cells allowed in incremental global route
+     - 0
+     - 53%
