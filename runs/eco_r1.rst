@@ -32,6 +32,36 @@ The worst setup endpoint is now the enable of one clock gate that synthesis infe
 sits above the leaf buffers, so its clock arrives about 300 ps ahead of the registers that launch its enable.
 Threshold and size swaps cannot buy that back.
 
-The whole sign-off run on this database follows in the record of the same name below, when it is done.
+Sign-off
+--------
+
+``signoff run signoff/edisto_rfe.toml -j 8 --record`` on this database (checkout 58c9133, 44 minutes) and
+``make checks`` beside it. Verdict SIGNOFF FAIL. Passed, some of them under rows of signoff/pending that no
+longer had anything to hold: lock, design, bench, coverage, mutants (27 of 30, 19 of 20), size, gatesim on
+the synthesized and the final netlist, equiv, structure, crossings, placement, macros, grid, routing, power
+(150.3 mW at the workload's full-load window), DRC (79,668 markers in 17 rules that stock blocks break too,
+none else), LVS, corners, parasitics, sdc, constrained, exceptions, goals. The kit has no antenna rules.
+runs/signoff.csv was written by this run.
+
+Misses::
+
+   rtl         34 of 19622 registers' next states differ from the RTL: u_pmt.p_reserved[0] ... and 29 more
+               16 of 1632 macro inputs differ from the RTL: u_tag.macro[7].sram.macro/wd_in[15] ...
+               1 registers of the RTL have no partner: u_tag.write_field_q[15]
+               2 registers of the final netlist have no partner: u_pmt.reserve_bank_q[2], u_pmt.reserve_bank_q[3]
+   slack       setup/func/SS  -58.9 ps, axi_rvalid to _177182_/ENA; 18 of 40844 endpoints miss
+               hold/func/FF   -2.5 ps, axi_rdata[129] to u_fill.beat_data_q[129]; 8 endpoints miss
+   ir          drop/VDD 2.81 %, drop/VSS 3.02 % (at most 2), at u_tag.macro[3].sram.macro (50.2, 109.104)
+   clocks      slew/TT 105.41 ps (at most 60), data_sram[14].u_sram.write_enable CLK; 22 of 19550 pins over
+   electrical  slew/SS 19 pins over; worst scan_enable_2_5/A 0.4461 ns (at most 0.32)
+
+The equivalence of the final netlist with the synthesized one passes, so the rtl misses lie between the RTL
+and synthesis, where synthesis merged u_tag.write_field_q[15] into another register and gave
+u_pmt.reserve_bank_q two more bits. Whether the differences can be reached from reset is not known yet.
+
+The own checks, all on this database: outline, utilization, SLVT (0%) and pins pass; the four-state reset
+simulation passes on the RTL and the final netlist; the scan shift passes through all 17 chains (19,544 scan
+flops, 1,670 shift cycles); idle standard-cell power is 0.95 mW, 3.29% of full load; the clock report
+passes.
 
 .. image:: images/eco_r1.png
