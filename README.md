@@ -15,10 +15,10 @@ The design is **not signed off**. The RTL is frozen at commit 455403a. One `make
 checkout (run signoff_r1) reached GDS, the hand-off views and a full `signoff` verdict in both modes. The ECO
 stage then repaired hold on that routed database (run eco_r1, commit 91a2872), and the whole sign-off and
 the own checks ran again on its GDS. In eco_r1, DRC, LVS, routing, placement, grid, macros, corners,
-parasitics, bench, gate simulation of the final netlist, equivalence, RTL match, structure, crossings and
-power pass, and all six own checks pass. Open: setup and hold at a few port endpoints, IR drop at the tag
-SRAMs, slew on two scan enable inverters and clock pin slew beside the SRAM clock buffers (see
-`signoff/pending`). The flat design is the only level, so there is no flat timing across a hierarchy to run.
+parasitics, bench, gate simulation of the final netlist, equivalence with the synthesized netlist,
+structure, crossings and power pass, and all six own checks pass. Open: the match of the final netlist with
+the RTL on 34 registers, setup and hold at a few port endpoints, IR drop at the tag SRAMs, slew on two scan
+enable inverters and clock pin slew beside the SRAM clock buffers (see `signoff/pending`). The flat design is the only level, so there is no flat timing across a hierarchy to run.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
@@ -30,7 +30,7 @@ SRAMs, slew on two scan enable inverters and clock pin slew beside the SRAM cloc
 | core clock after ECO | 1.0 GHz | not run | |
 | starting utilization, outline | 50%, about 1.3:1 | core 266.8 x 205.2 um (1.30:1) sized for 50.0%; 49.4% placed | place_r7, scripts/check_targets.tcl |
 | signal routing | M1 to M7 | M2 to M7, no router violation | eco_r1 |
-| DRC, LVS | no class beyond a stock block's | LVS clean; DRC 0 violations in signoff_r1, eco_r1 still running at this commit | signoff_r1, eco_r1 |
+| DRC, LVS | no class beyond a stock block's | no DRC violation beyond the 79,668 markers of 17 rules that stock blocks break; LVS clean | eco_r1 |
 | SLVT share of cells | at most 25% | 0% | eco_r1, scripts/check_targets.tcl |
 | static IR drop | 2% a rail | 2.81% VDD, 3.02% VSS at a tag SRAM (missed) | eco_r1 |
 | idle standard-cell power | at most 15% of full load | 3.29% (0.95 mW idle) | eco_r1, scripts/idle_power.sh |
@@ -92,6 +92,10 @@ with LVS, routing, grid, macros, placement, corners, parasitics, gate simulation
 crossings and power clean, idle power at 3.29% of full load. The sign-off misses stand in `signoff/pending`.
 Open:
 
+- RTL match: 34 of 19,622 registers (u_pmt.p_reserved and others) and 16 tag SRAM write-data inputs differ
+  from the RTL in the rtl check, where synthesis merged u_tag.write_field_q[15] into another register and gave
+  u_pmt.reserve_bank_q two more bits. The final netlist equals the synthesized one. Whether the differences
+  can be reached from reset is not known yet.
 - Setup: -58.9 ps at SS from axi_rvalid to the enable of the leaf clock gate of the AXI beat register. The
   gate is clocked about 300 ps ahead of the registers, which takes that out of the port's 45% share. The
   clock gate needs a later tap of the tree, or the enable a register of its own.
