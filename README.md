@@ -93,9 +93,11 @@ crossings and power clean, idle power at 3.29% of full load. The sign-off misses
 Open:
 
 - RTL match: 34 of 19,622 registers (u_pmt.p_reserved and others) and 16 tag SRAM write-data inputs differ
-  from the RTL in the rtl check, where synthesis merged u_tag.write_field_q[15] into another register and gave
-  u_pmt.reserve_bank_q two more bits. The final netlist equals the synthesized one. Whether the differences
-  can be reached from reset is not known yet.
+  from the RTL in the rtl check. Synthesis recoded u_pmt.reserve_bank_q as a state machine (four bits for
+  two) and replaced registers that only ever load a constant (u_tag.write_field_q[15], the valid bit of a tag
+  write, and the held valid bits), so the proof, which starts from arbitrary states, finds states that reset
+  never reaches. The final netlist equals the synthesized one. Synthesis without state machine recoding,
+  and the constant valid bit written as a constant in rfe_tag, are the next changes; neither has been run.
 - Setup: -58.9 ps at SS from axi_rvalid to the enable of the leaf clock gate of the AXI beat register. The
   gate is clocked about 300 ps ahead of the registers, which takes that out of the port's 45% share. The
   clock gate needs a later tap of the tree, or the enable a register of its own.
