@@ -56,8 +56,12 @@ Misses::
    electrical  slew/SS 19 pins over; worst scan_enable_2_5/A 0.4461 ns (at most 0.32)
 
 The equivalence of the final netlist with the synthesized one passes, so the rtl misses lie between the RTL
-and synthesis, where synthesis merged u_tag.write_field_q[15] into another register and gave
-u_pmt.reserve_bank_q two more bits. Whether the differences can be reached from reset is not known yet.
+and synthesis. Synthesis recoded u_pmt.reserve_bank_q as a state machine (the netlist has four bits for the
+RTL's two), and u_tag.write_field_q[15], the valid bit of a tag write, which only ever loads 1, became a
+constant; the held valid bits of the compare stage have no partner either. The proof starts from arbitrary
+states, so it sees differences in states that reset may never reach. That they are unreachable is our
+reading, not a result. The next changes are synthesis without state machine recoding and the valid bit
+written as a constant in rfe_tag; neither has been run.
 
 The own checks, all on this database: outline, utilization, SLVT (0%) and pins pass; the four-state reset
 simulation passes on the RTL and the final netlist; the scan shift passes through all 17 chains (19,544 scan
