@@ -109,6 +109,11 @@ Open:
   from the SRAMs (signoff_r1); data slew of 446 ps (limit 320) on two scan enable inverters.
 - The clock tree's mean insertion delay is 635 ps at SS, most of it in the tree builder's delay chains; the
   hold cells it calls for (12,571 after the tree, 3,066 in the ECO) cost area and power.
+- Power-on reset length: the four-state simulation with both resets pulsed for about 1.5 ns lets the core
+  leave reset before the register side's cleared request has crossed, and the request synchronizer, which
+  has no reset, then gives drain_q an unknown value (cand_ready unknown). The specification states no
+  minimum reset length yet; the own check holds reg_rst_n for 3 reg_clk edges and core_rst_n 12 core_clk
+  edges longer, where every control output is known.
 - The 1.0 GHz ECO is not started.
 - The design has 101,382 cells after synthesis against the plan's estimate of about 50,000. No pending-miss
   depth in the legal range comes near it (Edisto-RFE specification, Pending-miss depth).
