@@ -114,6 +114,9 @@ Open:
   has no reset, then gives drain_q an unknown value (cand_ready unknown). The specification states no
   minimum reset length yet; the own check holds reg_rst_n for 3 reg_clk edges and core_rst_n 12 core_clk
   edges longer, where every control output is known.
+- `make signoff` in its present form, with the ECO stage and the hand-off views taken from its variant,
+  has not run end to end from a clean checkout: signoff_r1 ran the form before the ECO stage, and eco_r1
+  ran the ECO target, the hand-off, the sign-off command and the own checks on signoff_r1's database.
 - The 1.0 GHz ECO is not started.
 - The design has 101,382 cells after synthesis against the plan's estimate of about 50,000. No pending-miss
   depth in the legal range comes near it (Edisto-RFE specification, Pending-miss depth).
