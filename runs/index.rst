@@ -129,3 +129,14 @@ Yosys after synthesis. Hold, overflow and DRC wait for the clock tree and routin
      - congested cells allowed in incremental global route
      - 0
      - 53%
+   * - rtl_match_r1
+     - 4537a11 with two uncommitted edits
+     - placement, rtl check only
+     - 36
+     - not counted
+     - -63.8
+     - -0.30
+     - not run
+     - not run
+     - not run
+     - not counted

@@ -95,10 +95,10 @@ Open:
 - RTL match: 34 of 19,622 registers (u_pmt.p_reserved and others) and 16 tag SRAM write-data inputs differ
   from the RTL in the rtl check. Synthesis recoded u_pmt.reserve_bank_q as a state machine (four bits for
   two) and replaced u_tag.write_field_q[15], the valid bit of a tag write, which only ever loads 1, by a
-  constant; the sixteen held valid bits of the compare stage have no partner either. The proof starts from
-  arbitrary states, so it finds differences in states that reset may never reach; that they are unreachable
-  is our reading, not a result. The final netlist equals the synthesized one. Synthesis without state machine recoding,
-  and the constant valid bit written as a constant in rfe_tag, are the next changes; neither has been run.
+  constant. The final netlist equals the synthesized one. In a scratch run (rtl_match_r1) with recoding off
+  and the valid bit written as a constant, the rtl check passed on the placed netlist, but placed slack fell
+  to -63.8 ps. The reservation bank held one-hot in the RTL, with the constant valid bit, is the next change;
+  it has not been run.
 - Setup: -58.9 ps at SS from axi_rvalid to the enable of the leaf clock gate of the AXI beat register. The
   gate is clocked about 300 ps ahead of the registers, which takes that out of the port's 45% share. The
   clock gate needs a later tap of the tree, or the enable a register of its own.
