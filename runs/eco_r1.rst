@@ -60,8 +60,8 @@ and synthesis. Synthesis recoded u_pmt.reserve_bank_q as a state machine (the ne
 RTL's two), and u_tag.write_field_q[15], the valid bit of a tag write, which only ever loads 1, became a
 constant; the held valid bits of the compare stage have no partner either. The proof starts from arbitrary
 states, so it sees differences in states that reset may never reach. That they are unreachable is our
-reading, not a result. The next changes are synthesis without state machine recoding and the valid bit
-written as a constant in rfe_tag; neither has been run.
+reading, not a result. The scratch run rtl_match_r1 then passed the rtl check with recoding off and the
+valid bit written as a constant.
 
 The own checks, all on this database: outline, utilization, SLVT (0%) and pins pass; the four-state reset
 simulation passes on the RTL and the final netlist; the scan shift passes through all 17 chains (19,544 scan
