@@ -100,7 +100,18 @@ export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_timing.tcl
 # extracted parasitics; 15 ps more than doubled the endpoints to repair. Delay cells go only on pins with
 # this much setup to spare.
 export ECO_HOLD_MARGIN = 5
-export ECO_SETUP_ITERATIONS = 30
+# Setup repair: margin in ps, share of the violating endpoints in %, moves.
+export ECO_SETUP_MARGIN = 5
+export ECO_SETUP_TNS = 10
+export ECO_SETUP_ITERATIONS = 100
+# Slew repair at the slow corner, in ps: the limit of Liberty and sign-off, the margin in % that the design
+# repair keeps below it, the clock pin limit (sign-off's 60 ps at the typical corner read 66 to 72 ps at the
+# slow one on signoff_r2's over-limit pins), the reach in um of a clock pin's group and the buffer it gets.
+export ECO_SLEW_LIMIT = 320
+export ECO_SLEW_MARGIN = 10
+export ECO_CLOCK_SLEW = 58
+export ECO_CLOCK_GROUP = 20
+export ECO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export ECO_HOLD_CELLS = HB*xp67_ASAP7_75t_R
 export ECO_DELAY_CELL = HB4xp67_ASAP7_75t_R
 export ECO_MAX_DELAY_CELLS = 500

@@ -109,6 +109,26 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
+# ELECTRICAL REPAIR
+# signoff_r2 missed the clock pin slew limit (60 ps at the typical corner, about 65 ps at the slow one on those
+# nets) on 24 registers: the tree builder's H-tree under the fill unit's gate stopped at one level, so one
+# buffer drove eleven leaf buffers and a register across 170 um, and a few upper nets of the tree reached
+# registers 60 um from their driver. It missed the slew limit of 320 ps at the slow corner on 20 pins: a port
+# buffer 173 um from its pin, and the net of a gate enable with 15 loads. The flow's extraction gave the same
+# slews as sign-off's on those pins. The clock pins are served first, then the port buffers move, then the
+# design repair buffers and sizes what is left over the limit less its margin, all before the timing repair.
+source $::env(DESIGN_DIR)/eco_electrical.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+puts "Slew before: clock pins over $::env(ECO_CLOCK_SLEW) ps [eco_count_slew $::env(ECO_CLOCK_SLEW) 1],\
+  pins over $::env(ECO_SLEW_LIMIT) ps [eco_count_slew $::env(ECO_SLEW_LIMIT) 0] (count, worst)"
+set clock_buffers [eco_clock_slew_repair $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_GROUP) $::env(ECO_CLOCK_BUFFER)]
+puts "Clock slew buffers added: $clock_buffers"
+set port_buffers [eco_port_buffer_repair [expr {$::env(ECO_SLEW_LIMIT) * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]]
+puts "Port buffers moved to their pins: $port_buffers"
+log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+puts "Slew after: clock pins over $::env(ECO_CLOCK_SLEW) ps [eco_count_slew $::env(ECO_CLOCK_SLEW) 1],\
+  pins over $::env(ECO_SLEW_LIMIT) ps [eco_count_slew $::env(ECO_SLEW_LIMIT) 0] (count, worst)"
+
 # CELL CHOICE
 # The platform bars the HB delay cells with every *xp* cell. Here they are allowed for hold repair alone: one
 # HB4 gives the delay of several buffers in one site, so a late SRAM or scan input needs fewer cells.
@@ -117,10 +137,12 @@ set hold_cells [get_lib_cells $::env(ECO_HOLD_CELLS)]
 unset_dont_use $hold_cells
 
 # SETUP REPAIR
-# A small budget of sizing and Vt swaps only, ahead of the hold repair, which then keeps what it gains.
-log_cmd repair_timing -setup -setup_margin 0 -repair_tns 5 -max_iterations $::env(ECO_SETUP_ITERATIONS) \
-  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering \
-  -verbose
+# Ahead of the hold repair, which then keeps what it gains. signoff_r2's repair, with sizing and threshold swaps
+# alone over 30 moves, stopped at -16.8 ps on the lock counts, whose path runs through a buffer of 38 loads and
+# a dozen RVT cells: buffering, cloning and pin swaps are open here, with a few ps of margin for the estimated
+# nets. Buffers are not removed, since the routed tree and port buffers stay as they are.
+log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_SETUP_TNS) \
+  -max_iterations $::env(ECO_SETUP_ITERATIONS) -skip_buffer_removal -verbose
 
 # HOLD REPAIR
 # The repair counts each endpoint that it visits as a pass. With thousands of late SRAM and scan inputs, the

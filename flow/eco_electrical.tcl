@@ -1,0 +1,189 @@
+# Electrical repairs of the ECO stage on the routed database, ahead of its setup and hold repair, so that those
+# time the result. Sourced by flow/eco.tcl once the extracted parasitics are loaded. Slews are read at the slow
+# corner, in ps, from the flow's extraction.
+
+proc eco_sta_pin {iterm} {
+  return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc eco_slew {iterm} {
+  set slew [get_property [eco_sta_pin $iterm] slew_max]
+  if {![string is double -strict $slew]} {
+    return 0
+  }
+  return $slew
+}
+
+proc eco_distance {x1 y1 x2 y2} {
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+# CLOCK PIN SLEW
+# Every clock pin of a register or clock gate whose slew passes the limit is served by a buffer of its
+# own near it. Over-limit pins are taken farthest from their net's driver first; each gathers the loads of
+# its net that lie within the group distance of it and nearer to it than to the driver, and a buffer at the
+# group's centre drives them. The tree's own buffer cell is used, so that the new stage scales across corners
+# as the rest of the tree does. Returns the number of buffers added.
+proc eco_clock_slew_repair {limit group_um master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$group_um * $dbu}]
+  set over {}
+  set pins 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $limit} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    dict lappend over [$net getName] $iterm
+    incr pins
+  }
+  puts "Clock pins over [format %.0f $limit] ps at the slow corner: $pins on [dict size $over] nets"
+
+  set added 0
+  dict for {net_name seeds} $over {
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      puts "Clock net $net_name: no cell drives it, left as it is"
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+    set ordered {}
+    foreach seed $seeds {
+      lassign [$seed getAvgXY] found x y
+      lappend ordered [list [eco_distance $x $y $dx $dy] $seed $x $y]
+    }
+    set assigned {}
+    foreach entry [lsort -integer -decreasing -index 0 $ordered] {
+      lassign $entry distance seed sx sy
+      if {[dict exists $assigned $seed]} {
+        continue
+      }
+      set group {}
+      set sum_x 0
+      set sum_y 0
+      foreach load $loads {
+        lassign $load iterm x y
+        if {[dict exists $assigned $iterm]} {
+          continue
+        }
+        set to_seed [eco_distance $x $y $sx $sy]
+        if {$to_seed <= $reach && $to_seed < [eco_distance $x $y $dx $dy]} {
+          lappend group $iterm
+          dict set assigned $iterm 1
+          incr sum_x $x
+          incr sum_y $y
+        }
+      }
+      if {![llength $group]} {
+        continue
+      }
+      set cx [expr {$sum_x / [llength $group]}]
+      set cy [expr {$sum_y / [llength $group]}]
+      set worst [tcl::mathfunc::max {*}[lmap iterm $group {eco_slew $iterm}]]
+      set name eco_clock_slew_$added
+      insert_buffer -buffer_cell $master -load_pins [lmap iterm $group {eco_sta_pin $iterm}] \
+        -buffer_name $name -net_name ${name}_net
+      # The command may append a number to the names that it is given: the buffer is found by its load.
+      set buffer [[[lindex $group 0] getNet] getFirstOutput]
+      if {$buffer eq "NULL"} {
+        error "Clock net $net_name: no buffer drives [[[lindex $group 0] getInst] getName] after insertion"
+      }
+      set buffer [$buffer getInst]
+      set width [[$buffer getMaster] getWidth]
+      $buffer setLocation [expr {$cx - $width / 2}] $cy
+      $buffer setPlacementStatus PLACED
+      [[$buffer findITerm Y] getNet] setSigType CLOCK
+      puts [format "Clock net %s: %s for %d loads %.1f um from the driver, worst slew %.1f ps" $net_name \
+        [$buffer getName] \
+        [llength $group] [expr {double($distance) / $dbu}] $worst]
+      incr added
+    }
+  }
+  return $added
+}
+
+# PORT BUFFERS
+# The placer pulls a port's buffer toward the port's loads. Where the port's wire reaches its buffer with more
+# slew than the limit, the buffer moves beside its pin, inside the core; its own output then drives the wire.
+# Returns the number of buffers moved.
+proc eco_port_buffer_repair {limit} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    set iterm [lindex $iterms 0]
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set slew [eco_slew $iterm]
+    if {$slew <= $limit} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set master [$inst getMaster]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    lassign [$inst getLocation] old_x old_y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    # The extracted parasitics of the buffer's two nets describe the old site: both are estimated again.
+    foreach pin_iterm [$inst getITerms] {
+      if {[$pin_iterm getNet] ne "NULL" && ![[$pin_iterm getNet] isSpecial]} {
+        est::estimate_parasitic_net [[eco_sta_pin $pin_iterm] net]
+      }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    puts [format "Port %s: buffer %s moved %.1f um to its pin, input slew was %.1f ps" [$bterm getName] \
+      [$inst getName] [expr {double([eco_distance $x $y $old_x $old_y]) / $dbu}] $slew]
+    incr moved
+  }
+  return $moved
+}
+
+# Pins over a slew limit at the slow corner: all pins, or the clock pins of registers and clock gates alone.
+# The worst pin is named.
+proc eco_count_slew {limit clock_only} {
+  if {$clock_only} {
+    set pins [get_pins -hierarchical */CLK]
+  } else {
+    set pins [get_pins -hierarchical *]
+  }
+  set count 0
+  set worst 0
+  set worst_pin ""
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $limit} {
+      incr count
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+  }
+  return [list $count [format %.1f $worst] $worst_pin]
+}
