@@ -23,19 +23,25 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_CORES) --out $(BUILD)/signoff_function
 
 # CI
-# The function checks and the flow through placement run side by side: the flow's placer uses about two
-# cores of its eight, and the bench and mutant runs take the rest.
+# The function checks and the flow through placement run side by side: the flow's placer uses about three
+# cores of its eight, and the bench and mutant runs take the rest. The three checks of the placed database
+# read it side by side once placement ends, since the flow through placement is the longer half.
 CI_SIGNOFF_CORES ?= 6
 PLACED_ODB = $(FLOW_WORK)/results/asap7/$(TOP)/$(FLOW_VARIANT)/3_place.odb
 
-.PHONY: ci ci-flow ci-early
+.PHONY: ci ci-flow ci-early ci-check-place ci-check-floorplan
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-flow
-	$(MAKE) --no-print-directory ci-early
 	@echo "ci: 4 passed, 0 failed"
 
 ci-flow:
-	$(MAKE) --no-print-directory -f flow/flow.mk place
+	$(MAKE) --no-print-directory -f flow/flow.mk place-only
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-check-place ci-check-floorplan ci-early
+
+ci-check-place:
+	$(MAKE) --no-print-directory -f flow/flow.mk check_place
+
+ci-check-floorplan:
 	$(MAKE) --no-print-directory -f flow/flow.mk check_floorplan
 
 ci-early:

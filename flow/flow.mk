@@ -24,7 +24,7 @@ clock_report = \
   CLOCK_REPORT_STAGE=$(1) CLOCK_REPORT_CORNER=fast $(2) $(ORFS) run RUN_SCRIPT=scripts/clock_report.tcl \
     RUN_LOG_NAME_STEM=$(1)_clock_fast
 
-.PHONY: synth floorplan place check_place check_floorplan cts route finish clock_report
+.PHONY: synth floorplan place place-only check_place check_floorplan cts route finish clock_report
 
 synth:
 	$(ORFS) synth
@@ -37,6 +37,10 @@ floorplan:
 place:
 	$(ORFS) place
 	$(CHECK_PLACE)
+
+# Placement without its checks, for CI, which runs them side by side.
+place-only:
+	$(ORFS) place
 
 check_place:
 	$(CHECK_PLACE)
