@@ -114,5 +114,8 @@ export ECO_CLOCK_GROUP = 20
 export ECO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export ECO_HOLD_CELLS = HB*xp67_ASAP7_75t_R
 export ECO_DELAY_CELL = HB4xp67_ASAP7_75t_R
+# The delay cells from the most delay to the least, for stepping down hold cells on setup misses.
+export ECO_HOLD_SIZES = HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R \
+                        BUFx2_ASAP7_75t_R
 export ECO_MAX_DELAY_CELLS = 500
 export ECO_ROUTE_ATTEMPTS = 3

@@ -183,6 +183,13 @@ foreach pass {1 2} {
 }
 puts "Delay cells on leftover hold misses: $added"
 set_dont_use $hold_cells
+set trimmed [eco_trim_hold_cells $::env(ECO_HOLD_SIZES) $::env(ECO_HOLD_MARGIN)]
+puts "Delay cells stepped down on setup misses: [dict size $trimmed]"
+read_sdc $::env(SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+puts "Delay cells stepped back for hold in shift: [eco_check_trimmed $trimmed $::env(ECO_HOLD_SIZES) $::env(ECO_HOLD_MARGIN)]"
+read_sdc $::env(FUNCTIONAL_SDC_FILE)
+set_propagated_clock [all_clocks]
 report_eco_timing repaired
 
 # LEGALIZATION

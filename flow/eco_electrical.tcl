@@ -117,6 +117,26 @@ proc eco_clock_slew_repair {limit group_um master} {
   return $added
 }
 
+# The row nearest a point, by its origin's height.
+proc eco_nearest_row {x y} {
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    lassign [$row getOrigin] row_x row_y
+    set bbox [$row getBBox]
+    if {$x < [$bbox xMin] || $x > [$bbox xMax]} {
+      continue
+    }
+    if {$best eq "" || abs($row_y - $y) < $best_distance} {
+      set best $row
+      set best_distance [expr {abs($row_y - $y)}]
+    }
+  }
+  if {$best eq ""} {
+    error "no row reaches x = $x"
+  }
+  return $best
+}
+
 # PORT BUFFERS
 # The placer pulls a port's buffer toward the port's loads. Where the port's wire reaches its buffer with more
 # slew than the limit, the buffer moves beside its pin, inside the core; its own output then drives the wire.
@@ -147,7 +167,15 @@ proc eco_port_buffer_repair {limit} {
     set master [$inst getMaster]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    # The site is that of the nearest row, in its orientation, for the legalizer to start from: it leaves a
+    # cell that is off the site grid where it stands.
+    set row [eco_nearest_row $x $y]
+    set site_width [[$row getSite] getWidth]
+    lassign [$row getOrigin] row_x row_y
+    set x [expr {$row_x + (($x - $row_x) / $site_width) * $site_width}]
+    set y $row_y
     lassign [$inst getLocation] old_x old_y
+    $inst setOrient [$row getOrient]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     # The extracted parasitics of the buffer's two nets describe the old site: both are estimated again.
@@ -186,4 +214,69 @@ proc eco_count_slew {limit clock_only} {
     }
   }
   return [list $count [format %.1f $worst] $worst_pin]
+}
+
+# HOLD CELLS ON SETUP MISSES
+# The hold repair takes the HB cell of the most delay for its area and judges the setup room by the fast
+# corner's delay, so a cell of 50 ps at the fast corner can take 117 ps at the slow one. On every endpoint
+# that misses setup afterwards, the delay cells on its path step down one size at a time, the largest first,
+# while the endpoint still misses setup and every path through the cell keeps the hold margin; a step that
+# breaks the margin is taken back. Returns the cells stepped down, each with its size before.
+proc eco_trim_hold_cells {sizes hold_margin} {
+  set trimmed {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+                      -slack_max 0 -sort_by_slack] {
+    set end_pin [$path_end pin]
+    set ranked {}
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+      if {$index >= 0 && [lsearch -exact -index 1 $ranked $inst] < 0} {
+        lappend ranked [list $index $inst]
+      }
+    }
+    foreach entry [lsort -integer -index 0 $ranked] {
+      set inst [lindex $entry 1]
+      set name [$inst getName]
+      while {[get_property $end_pin slack_max] < 0} {
+        set master [[$inst getMaster] getName]
+        set index [lsearch -exact $sizes $master]
+        if {$index + 1 >= [llength $sizes]} {
+          break
+        }
+        replace_cell $name [lindex $sizes [expr {$index + 1}]]
+        if {[get_property [sta::find_pin $name/Y] slack_min] < $hold_margin} {
+          replace_cell $name $master
+          break
+        }
+        if {![dict exists $trimmed $name]} {
+          dict set trimmed $name $master
+        }
+      }
+    }
+  }
+  return $trimmed
+}
+
+# A cell stepped down in one mode steps back up, one size at a time toward its size before, where it leaves
+# less than the hold margin in the mode now loaded. Returns the number of cells that stepped back.
+proc eco_check_trimmed {trimmed sizes hold_margin} {
+  set restored 0
+  dict for {name before} $trimmed {
+    set stepped 0
+    while {[get_property [sta::find_pin $name/Y] slack_min] < $hold_margin} {
+      set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+      if {$master eq $before} {
+        break
+      }
+      replace_cell $name [lindex $sizes [expr {[lsearch -exact $sizes $master] - 1}]]
+      set stepped 1
+    }
+    incr restored $stepped
+  }
+  return $restored
 }
