@@ -223,29 +223,40 @@ proc eco_count_slew {limit clock_only} {
 # while the endpoint still misses setup and every path through the cell keeps the hold margin; a step that
 # breaks the margin is taken back. Returns the cells stepped down, each with its size before.
 proc eco_trim_hold_cells {sizes hold_margin} {
-  set trimmed {}
+  # The paths are read first and then let go: a cell change makes the timer's path objects stale.
+  set work {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
                       -slack_max 0 -sort_by_slack] {
-    set end_pin [$path_end pin]
+    set end_iterm [sta::sta_to_db_pin [$path_end pin]]
+    if {$end_iterm eq "NULL"} {
+      continue
+    }
     set ranked {}
     foreach pin [[$path_end path] pins] {
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm eq "NULL"} {
         continue
       }
-      set inst [$iterm getInst]
-      set index [lsearch -exact $sizes [[$inst getMaster] getName]]
-      if {$index >= 0 && [lsearch -exact -index 1 $ranked $inst] < 0} {
-        lappend ranked [list $index $inst]
+      set name [[$iterm getInst] getName]
+      set index [lsearch -exact $sizes [[[$iterm getInst] getMaster] getName]]
+      if {$index >= 0 && [lsearch -exact -index 1 $ranked $name] < 0} {
+        lappend ranked [list $index $name]
       }
     }
-    foreach entry [lsort -integer -index 0 $ranked] {
-      set inst [lindex $entry 1]
-      set name [$inst getName]
-      while {[get_property $end_pin slack_max] < 0} {
-        set master [[$inst getMaster] getName]
+    if {[llength $ranked]} {
+      lappend work [list [[$end_iterm getInst] getName]/[[$end_iterm getMTerm] getName] \
+        [lmap entry [lsort -integer -index 0 $ranked] {lindex $entry 1}]]
+    }
+  }
+  set block [ord::get_db_block]
+  set trimmed {}
+  foreach item $work {
+    lassign $item end_name names
+    foreach name $names {
+      while {[get_property [sta::find_pin $end_name] slack_max] < 0} {
+        set master [[[$block findInst $name] getMaster] getName]
         set index [lsearch -exact $sizes $master]
-        if {$index + 1 >= [llength $sizes]} {
+        if {$index < 0 || $index + 1 >= [llength $sizes]} {
           break
         }
         replace_cell $name [lindex $sizes [expr {$index + 1}]]

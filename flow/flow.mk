@@ -15,7 +15,8 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(FLOW_CORES) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-CHECK_PLACE = $(ORFS) run RUN_SCRIPT=flow/check_place.tcl RUN_LOG_NAME_STEM=3_6_check_place
+# The placed timing is reported at the slow corner alone, so the check loads that corner's views alone.
+CHECK_PLACE = $(ORFS) run RUN_SCRIPT=flow/check_place.tcl RUN_LOG_NAME_STEM=3_6_check_place CORNERS=slow
 
 # Insertion delay and skew of a stage's database, each corner in a session of its own.
 clock_report = \
