@@ -687,6 +687,13 @@ steps.
   for a tag SRAM, whose inputs pass logic, its 16 nearest registers). Each SRAM is timed after its buffer goes
   in, and moves one tap up while it is more than 15 ps later than that.
 
+- The ECO stage on the routed database gives a register or clock gate whose clock pin slew passes 58 ps at
+  SS (sign-off's 60 ps at TT read 66 to 72 ps at SS on signoff_r2's over-limit pins) a BUFx12f of its own near
+  it, shared with the loads of its net within 20 um that lie nearer to it than to the net's driver. The tree
+  builder leaves such pins where its H-tree stops early: under the fill unit's gate it built one level, so one
+  buffer drove eleven leaf buffers and a register across 170 um, and a few upper nets of the tree reach
+  registers 60 to 95 um from their driver. signoff_r3 added 15 such buffers.
+
 Port budgets count from the registers' mean clock arrival at each corner. The constraints take it from the
 built tree (a reference pin at the mean arrival), so the insertion delay is not charged to the ports' shares,
 and the chip's tree allows for it at the block's clock pin.

@@ -69,15 +69,34 @@ clock_report_final:
 	$(call clock_report,6_final,CLOCK_REPORT_EXTRACT=1)
 
 # ECO
-# A timing round on the routed database of ECO_SOURCE_VARIANT, written as the routed stage of the variant eco,
-# which the stock finishing steps then take to 6_final and GDS.
+# Two rounds of the same script. The first works on the routed database of ECO_SOURCE_VARIANT with its
+# extraction and writes the variant eco1; the stock finishing steps take it to 6_final and its extraction. The
+# second works on eco1's finished database with that extraction, writes the variant eco, and goes on to GDS.
+# In signoff_r3 the first round's repair, which estimates the nets that it changes, read -0.8 ps of setup and
+# +3.7 ps of hold at FF, while eco1's own extraction gave -33.6 ps and -6.1 ps: the second round repairs from
+# the extraction, with a setup margin of ECO_LAST_SETUP_MARGIN ps for the nets that it changes in turn.
+# Each round is redone when its source database or the ECO scripts are newer than its result.
 ECO_SOURCE_VARIANT ?= base
+ECO_LAST_SETUP_MARGIN ?= 15
+ECO_RESULTS_DIR = $(FLOW_WORK)/results/asap7/edisto_rfe
+ECO_INPUTS = flow/eco.tcl flow/eco_electrical.tcl flow/name_nets.tcl flow/config.mk
 ECO_ORFS = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(ORFS))
+ECO1_ORFS = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco1,$(ORFS))
+
+# $(1): make command of the round's variant, $(2): source variant, $(3): settings for the round's script
+eco_round = \
+  ECO_SOURCE_DIR=$(abspath $(ECO_RESULTS_DIR)/$(2)) \
+    $(1) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(3) && \
+  $(1) run RUN_SCRIPT=flow/name_nets.tcl RUN_LOG_NAME_STEM=5_5_name_nets && \
+  $(1) do-finish
+
+$(ECO_RESULTS_DIR)/eco1/6_final.odb: $(ECO_RESULTS_DIR)/$(ECO_SOURCE_VARIANT)/6_final.odb $(ECO_INPUTS)
+	$(call eco_round,$(ECO1_ORFS),$(ECO_SOURCE_VARIANT))
+
+$(ECO_RESULTS_DIR)/eco/6_final.odb: $(ECO_RESULTS_DIR)/eco1/6_final.odb $(ECO_INPUTS)
+	$(call eco_round,$(ECO_ORFS),eco1,ECO_SETUP_MARGIN=$(ECO_LAST_SETUP_MARGIN))
+	$(ECO_ORFS) do-gds
 
 .PHONY: eco clock_report_final
 eco: finish
-	ECO_SOURCE_DIR=$(abspath $(FLOW_WORK)/results/asap7/edisto_rfe/$(ECO_SOURCE_VARIANT)) \
-	  $(ECO_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(ECO_ORFS) run RUN_SCRIPT=flow/name_nets.tcl RUN_LOG_NAME_STEM=5_5_name_nets
-	$(ECO_ORFS) do-finish
-	$(ECO_ORFS) do-gds
+	$(MAKE) --no-print-directory -f flow/flow.mk $(ECO_RESULTS_DIR)/eco/6_final.odb
