@@ -74,7 +74,9 @@ clock_report_final:
 # second works on eco1's finished database with that extraction, writes the variant eco, and goes on to GDS.
 # In signoff_r3 the first round's repair, which estimates the nets that it changes, read -0.8 ps of setup and
 # +3.7 ps of hold at FF, while eco1's own extraction gave -33.6 ps and -6.1 ps: the second round repairs from
-# the extraction, with a setup margin of ECO_LAST_SETUP_MARGIN ps for the nets that it changes in turn.
+# the extraction, with a setup margin of ECO_LAST_SETUP_MARGIN ps for the nets that it changes in turn. Its
+# finished database then gets threshold swaps alone on what still misses, timed on its own extraction
+# (flow/eco_vt.tcl), which change no wire.
 # Each round is redone when its source database or the ECO scripts are newer than its result.
 ECO_SOURCE_VARIANT ?= base
 ECO_LAST_SETUP_MARGIN ?= 15
@@ -95,8 +97,15 @@ $(ECO_RESULTS_DIR)/eco1/6_final.odb: $(ECO_RESULTS_DIR)/$(ECO_SOURCE_VARIANT)/6_
 
 $(ECO_RESULTS_DIR)/eco/6_final.odb: $(ECO_RESULTS_DIR)/eco1/6_final.odb $(ECO_INPUTS)
 	$(call eco_round,$(ECO_ORFS),eco1,ECO_SETUP_MARGIN=$(ECO_LAST_SETUP_MARGIN))
+
+# The threshold swaps write the round's 6_final database, DEF and netlist again in place; a stamp marks them
+# done, and the GDS follows.
+ECO_VT_SETUP_MARGIN ?= 3
+$(ECO_RESULTS_DIR)/eco/6_2_eco_vt.done: $(ECO_RESULTS_DIR)/eco/6_final.odb flow/eco_vt.tcl
+	ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) $(ECO_ORFS) run RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_2_eco_vt
 	$(ECO_ORFS) do-gds
+	touch $@
 
 .PHONY: eco clock_report_final
 eco: finish
-	$(MAKE) --no-print-directory -f flow/flow.mk $(ECO_RESULTS_DIR)/eco/6_final.odb
+	$(MAKE) --no-print-directory -f flow/flow.mk $(ECO_RESULTS_DIR)/eco/6_2_eco_vt.done
