@@ -69,40 +69,54 @@ clock_report_final:
 	$(call clock_report,6_final,CLOCK_REPORT_EXTRACT=1)
 
 # ECO
-# Two rounds of the same script. The first works on the routed database of ECO_SOURCE_VARIANT with its
-# extraction and writes the variant eco1; the stock finishing steps take it to 6_final and its extraction. The
-# second works on eco1's finished database with that extraction, writes the variant eco, and goes on to GDS.
-# In signoff_r3 the first round's repair, which estimates the nets that it changes, read -0.8 ps of setup and
-# +3.7 ps of hold at FF, while eco1's own extraction gave -33.6 ps and -6.1 ps: the second round repairs from
-# the extraction, with a setup margin of ECO_LAST_SETUP_MARGIN ps for the nets that it changes in turn. Its
-# finished database then gets threshold swaps alone on what still misses, timed on its own extraction
-# (flow/eco_vt.tcl), which change no wire.
-# Each round is redone when its source database or the ECO scripts are newer than its result.
+# Rounds of the same script (flow/eco.tcl), each on a routed database with that database's extraction, each
+# taken to 6_final and its extraction by the stock finishing steps, and each but the first followed by
+# threshold swaps alone (flow/eco_vt.tcl) on what still misses setup, timed on that extraction: an RVT cell and
+# its LVT twin share a layout, so the swaps change no wire and the extraction stays exact.
+# - eco1 from ECO_SOURCE_VARIANT (base): the electrical repairs, setup at a 5 ps margin, hold.
+# - eco2 from eco1's extraction, at a setup margin of ECO_2_SETUP_MARGIN ps, then the swaps. In signoff_r3
+#   the first round, which times the nets that it changes by estimate, read -0.8 ps of setup where eco1's own
+#   extraction gave -33.6 ps; the second read +1.3 ps where its extraction gave -41.3 ps, and the swaps then
+#   reached +3.0 ps with hold at FF still -1.4 ps on two data SRAM write registers.
+# - eco from eco2's swapped database, for hold, with no setup margin so that setup repair touches nothing
+#   that already meets, then the swaps again and GDS.
+# A round is redone when its source or the ECO scripts are newer than its result; a stamp marks the swaps done.
 ECO_SOURCE_VARIANT ?= base
-ECO_LAST_SETUP_MARGIN ?= 15
+ECO_2_SETUP_MARGIN ?= 15
+ECO_VT_SETUP_MARGIN ?= 3
 ECO_RESULTS_DIR = $(FLOW_WORK)/results/asap7/edisto_rfe
 ECO_INPUTS = flow/eco.tcl flow/eco_electrical.tcl flow/name_nets.tcl flow/config.mk
-ECO_ORFS = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(ORFS))
-ECO1_ORFS = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco1,$(ORFS))
+eco_orfs = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(1),$(ORFS))
+ECO_ORFS = $(call eco_orfs,eco)
 
-# $(1): make command of the round's variant, $(2): source variant, $(3): settings for the round's script
+# $(1): the round's variant, $(2): the folder of its source database and extraction, $(3): settings
 eco_round = \
-  ECO_SOURCE_DIR=$(abspath $(ECO_RESULTS_DIR)/$(2)) \
-    $(1) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(3) && \
-  $(1) run RUN_SCRIPT=flow/name_nets.tcl RUN_LOG_NAME_STEM=5_5_name_nets && \
-  $(1) do-finish
+  ECO_SOURCE_DIR=$(abspath $(2)) \
+    $(call eco_orfs,$(1)) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(3) && \
+  $(call eco_orfs,$(1)) run RUN_SCRIPT=flow/name_nets.tcl RUN_LOG_NAME_STEM=5_5_name_nets && \
+  $(call eco_orfs,$(1)) do-finish
+
+eco_swaps = \
+  ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) \
+    $(call eco_orfs,$(1)) run RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_2_eco_vt
 
 $(ECO_RESULTS_DIR)/eco1/6_final.odb: $(ECO_RESULTS_DIR)/$(ECO_SOURCE_VARIANT)/6_final.odb $(ECO_INPUTS)
-	$(call eco_round,$(ECO1_ORFS),$(ECO_SOURCE_VARIANT))
+	$(call eco_round,eco1,$(ECO_RESULTS_DIR)/$(ECO_SOURCE_VARIANT))
 
-$(ECO_RESULTS_DIR)/eco/6_final.odb: $(ECO_RESULTS_DIR)/eco1/6_final.odb $(ECO_INPUTS)
-	$(call eco_round,$(ECO_ORFS),eco1,ECO_SETUP_MARGIN=$(ECO_LAST_SETUP_MARGIN))
+$(ECO_RESULTS_DIR)/eco2/6_2_eco_vt.done: $(ECO_RESULTS_DIR)/eco1/6_final.odb $(ECO_INPUTS) flow/eco_vt.tcl
+	$(call eco_round,eco2,$(ECO_RESULTS_DIR)/eco1,ECO_SETUP_MARGIN=$(ECO_2_SETUP_MARGIN))
+	$(call eco_swaps,eco2)
+	touch $@
 
-# The threshold swaps write the round's 6_final database, DEF and netlist again in place; a stamp marks them
-# done, and the GDS follows.
-ECO_VT_SETUP_MARGIN ?= 3
-$(ECO_RESULTS_DIR)/eco/6_2_eco_vt.done: $(ECO_RESULTS_DIR)/eco/6_final.odb flow/eco_vt.tcl
-	ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) $(ECO_ORFS) run RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_2_eco_vt
+# The script reads its source as 5_route.odb, so the swapped final database is staged under that name with
+# its extraction, which the swaps left valid.
+ECO_2_SWAPPED = $(ECO_RESULTS_DIR)/eco2_swapped
+$(ECO_RESULTS_DIR)/eco/6_2_eco_vt.done: $(ECO_RESULTS_DIR)/eco2/6_2_eco_vt.done $(ECO_INPUTS) flow/eco_vt.tcl
+	mkdir -p $(ECO_2_SWAPPED)
+	cp $(ECO_RESULTS_DIR)/eco2/6_final.odb $(ECO_2_SWAPPED)/5_route.odb
+	cp $(ECO_RESULTS_DIR)/eco2/6_final.spef $(ECO_2_SWAPPED)/6_final.spef
+	$(call eco_round,eco,$(ECO_2_SWAPPED),ECO_SETUP_MARGIN=0)
+	$(call eco_swaps,eco)
 	$(ECO_ORFS) do-gds
 	touch $@
 
