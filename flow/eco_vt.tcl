@@ -107,6 +107,59 @@ proc eco_check_swapped {swapped hold_margin} {
   return $restored
 }
 
+# HOLD BY THE LAUNCH CLOCK
+# A hold miss whose data path is already RVT and whose capture flop only holds worse as LVT or larger (seen
+# on signoff_r3's data SRAM write registers) is mended without a cell: the LVT leaf buffer that clocks the
+# launching register becomes its RVT twin, which clocks that leaf's registers a few ps later. The swap stays
+# only where the worst setup slack keeps above the lesser of its value before and the margin, and the worst
+# hold slack gets better. Returns the leaf buffers swapped, each with its master before.
+proc eco_hold_clock_swap {setup_margin} {
+  set block [ord::get_db_block]
+  set swapped {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+                      -slack_max 0 -sort_by_slack] {
+    set start [[$path_end path] pins]
+    set launch [sta::sta_to_db_pin [lindex $start end]]
+    if {$launch eq "NULL"} {
+      continue
+    }
+    set clock_pin [[$launch getInst] findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lappend leaves [[$driver getInst] getName]
+  }
+  if {![info exists leaves]} {
+    return $swapped
+  }
+  foreach name [lsort -unique $leaves] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF*_ASAP7_75t_L $master]} {
+      continue
+    }
+    set setup_before [sta::worst_slack -max]
+    set hold_before [sta::worst_slack -min]
+    replace_cell $name [string range $master 0 end-1]R
+    set setup_after [sta::worst_slack -max]
+    set hold_after [sta::worst_slack -min]
+    if {$setup_after < min($setup_before, $setup_margin) || $hold_after <= $hold_before} {
+      replace_cell $name $master
+      puts [format "Leaf %s kept as %s: setup %.1f to %.1f ps, hold %.1f to %.1f ps" $name $master \
+        $setup_before $setup_after $hold_before $hold_after]
+      continue
+    }
+    puts [format "Leaf %s to RVT: setup %.1f to %.1f ps, hold %.1f to %.1f ps" $name \
+      $setup_before $setup_after $hold_before $hold_after]
+    dict set swapped $name $master
+  }
+  return $swapped
+}
+
 proc report_vt_timing {stage} {
   foreach corner $::env(CORNERS) {
     puts "$stage $corner: setup [sta::worst_slack -max -corner $corner]\
@@ -118,9 +171,25 @@ report_vt_timing before
 
 set swapped [eco_vt_swap $::env(ECO_VT_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)]
 puts "Cells swapped to LVT: [dict size $swapped]"
+set leaves [eco_hold_clock_swap $::env(ECO_VT_SETUP_MARGIN)]
+puts "Leaf clock buffers swapped to RVT for hold: [dict size $leaves]"
 read_sdc $::env(SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
 puts "Cells taken back for hold in shift: [eco_check_swapped $swapped $::env(ECO_HOLD_MARGIN)]"
+# A leaf swap goes back where the shift mode then misses hold and the swap's undoing improves it.
+dict for {name before} $leaves {
+  set hold_swapped [sta::worst_slack -min]
+  if {$hold_swapped >= 0} {
+    break
+  }
+  set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+  replace_cell $name $before
+  if {[sta::worst_slack -min] > $hold_swapped} {
+    puts "Leaf $name taken back for hold in shift"
+  } else {
+    replace_cell $name $master
+  }
+}
 read_sdc $::env(FUNCTIONAL_SDC_FILE)
 set_propagated_clock [all_clocks]
 report_vt_timing after
