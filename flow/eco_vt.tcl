@@ -171,8 +171,12 @@ report_vt_timing before
 
 set swapped [eco_vt_swap $::env(ECO_VT_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)]
 puts "Cells swapped to LVT: [dict size $swapped]"
-set leaves [eco_hold_clock_swap $::env(ECO_VT_SETUP_MARGIN)]
-puts "Leaf clock buffers swapped to RVT for hold: [dict size $leaves]"
+# The leaf swaps serve the last round alone (ECO_VT_HOLD_CLOCK=1), whose hold misses no later round repairs.
+set leaves {}
+if {[info exists ::env(ECO_VT_HOLD_CLOCK)] && $::env(ECO_VT_HOLD_CLOCK)} {
+  set leaves [eco_hold_clock_swap $::env(ECO_VT_SETUP_MARGIN)]
+  puts "Leaf clock buffers swapped to RVT for hold: [dict size $leaves]"
+}
 read_sdc $::env(SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
 puts "Cells taken back for hold in shift: [eco_check_swapped $swapped $::env(ECO_HOLD_MARGIN)]"

@@ -79,7 +79,7 @@ clock_report_final:
 #   extraction gave -33.6 ps; the second read +1.3 ps where its extraction gave -41.3 ps, and the swaps then
 #   reached +3.0 ps with hold at FF still -1.4 ps on two data SRAM write registers.
 # - eco from eco2's swapped database, for hold, with no setup margin so that setup repair touches nothing
-#   that already meets, then the swaps again and GDS.
+#   that already meets, then the swaps again, here also a leaf clock buffer's for hold, and GDS.
 # A round is redone when its source or the ECO scripts are newer than its result; a stamp marks the swaps done.
 ECO_SOURCE_VARIANT ?= base
 ECO_2_SETUP_MARGIN ?= 15
@@ -96,8 +96,9 @@ eco_round = \
   $(call eco_orfs,$(1)) run RUN_SCRIPT=flow/name_nets.tcl RUN_LOG_NAME_STEM=5_5_name_nets && \
   $(call eco_orfs,$(1)) do-finish
 
+# $(1): the round's variant, $(2): 1 where the swaps may also mend hold by a leaf clock buffer (last round)
 eco_swaps = \
-  ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) \
+  ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_VT_HOLD_CLOCK=$(2) \
     $(call eco_orfs,$(1)) run RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_2_eco_vt
 
 $(ECO_RESULTS_DIR)/eco1/6_final.odb: $(ECO_RESULTS_DIR)/$(ECO_SOURCE_VARIANT)/6_final.odb $(ECO_INPUTS)
@@ -105,18 +106,20 @@ $(ECO_RESULTS_DIR)/eco1/6_final.odb: $(ECO_RESULTS_DIR)/$(ECO_SOURCE_VARIANT)/6_
 
 $(ECO_RESULTS_DIR)/eco2/6_2_eco_vt.done: $(ECO_RESULTS_DIR)/eco1/6_final.odb $(ECO_INPUTS) flow/eco_vt.tcl
 	$(call eco_round,eco2,$(ECO_RESULTS_DIR)/eco1,ECO_SETUP_MARGIN=$(ECO_2_SETUP_MARGIN))
-	$(call eco_swaps,eco2)
+	$(call eco_swaps,eco2,0)
 	touch $@
 
 # The script reads its source as 5_route.odb, so the swapped final database is staged under that name with
 # its extraction, which the swaps left valid.
 ECO_2_SWAPPED = $(ECO_RESULTS_DIR)/eco2_swapped
-$(ECO_RESULTS_DIR)/eco/6_2_eco_vt.done: $(ECO_RESULTS_DIR)/eco2/6_2_eco_vt.done $(ECO_INPUTS) flow/eco_vt.tcl
+$(ECO_RESULTS_DIR)/eco/6_final.odb: $(ECO_RESULTS_DIR)/eco2/6_2_eco_vt.done $(ECO_INPUTS)
 	mkdir -p $(ECO_2_SWAPPED)
 	cp $(ECO_RESULTS_DIR)/eco2/6_final.odb $(ECO_2_SWAPPED)/5_route.odb
 	cp $(ECO_RESULTS_DIR)/eco2/6_final.spef $(ECO_2_SWAPPED)/6_final.spef
 	$(call eco_round,eco,$(ECO_2_SWAPPED),ECO_SETUP_MARGIN=0)
-	$(call eco_swaps,eco)
+
+$(ECO_RESULTS_DIR)/eco/6_2_eco_vt.done: $(ECO_RESULTS_DIR)/eco/6_final.odb flow/eco_vt.tcl
+	$(call eco_swaps,eco,1)
 	$(ECO_ORFS) do-gds
 	touch $@
 
