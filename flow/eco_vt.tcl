@@ -118,9 +118,16 @@ proc eco_hold_clock_swap {setup_margin} {
   set swapped {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
                       -slack_max 0 -sort_by_slack] {
-    set start [[$path_end path] pins]
-    set launch [sta::sta_to_db_pin [lindex $start end]]
-    if {$launch eq "NULL"} {
+    # The path's pins run from the endpoint back, through the launching register to its clock's source.
+    set launch ""
+    foreach pin [lreverse [[$path_end path] pins]] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        set launch $iterm
+        break
+      }
+    }
+    if {$launch eq ""} {
       continue
     }
     set clock_pin [[$launch getInst] findITerm CLK]
