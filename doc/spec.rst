@@ -692,7 +692,9 @@ steps.
   it, shared with the loads of its net within 20 um that lie nearer to it than to the net's driver. The tree
   builder leaves such pins where its H-tree stops early: under the fill unit's gate it built one level, so one
   buffer drove eleven leaf buffers and a register across 170 um, and a few upper nets of the tree reach
-  registers 60 to 95 um from their driver. signoff_r3 added 15 such buffers.
+  registers 60 to 95 um from their driver. signoff_r3's rounds added 16 such buffers. The repair weighs slew
+  alone: in signoff_r3 one such group took six port registers of the fill unit past the port skew window
+  (64.6 ps from the mean at SS against 52.08), which is open.
 
 Port budgets count from the registers' mean clock arrival at each corner. The constraints take it from the
 built tree (a reference pin at the mean arrival), so the insertion delay is not charged to the ports' shares,

@@ -272,3 +272,14 @@ Yosys after synthesis. Hold, overflow and DRC wait for the clock tree and routin
      - 0
      - 0 (sign-off's drc and routing)
      - not counted
+   * - signoff_r3
+     - signoff_r2's build through the routed base; ECO at bf55e9d to 7a1fec1 (record)
+     - GDS, three ECO rounds and threshold swaps, sign-off: FAIL (clocks: port register skew)
+     - 36
+     - 103,699 synthesized, 129,161 standard cells after the ECO
+     - +3.05 (extraction, SS)
+     - 0
+     - +0.80 ps at FF (extraction); 1,399, 44 and 8 HB cells in the three rounds
+     - 0
+     - 0 in the last round's router; sign-off's drc, lvs and routing pass
+     - not counted

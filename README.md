@@ -7,41 +7,41 @@ pending-miss table merges overlapping misses so that each tile is read once over
 candidates releases windows in the order they complete, so that a miss never stalls a later hit. The block is
 built flat in ASAP7 and is to close at 960 MHz, then at 1.0 GHz by timing ECO on the routed database.
 
-![routed layout of signoff_r2, cells coloured by unit](runs/images/signoff_r2.png)
+![routed layout of signoff_r3, cells coloured by unit](runs/images/signoff_r3.png)
 
 ## Status
 
-The design is **not signed off**. The clean sign-off run of the present design, signoff_r2
-(runs/signoff_r2.rst, commits 6951391 to 8e2bb9c), went from an empty build folder to GDS through the ECO
-stage: SIGNOFF FAIL, 25 checks passed and 3 failed. It passes rtl, equiv, gatesim, crossings, structure,
-power, IR drop, DRC, LVS, routing, placement, grid, macros, corners, parasitics, sdc, constrained,
-exceptions, goals, bench, coverage and mutants, and hold at every corner. It misses setup by 12.0 ps on 61
-endpoints, data slew on 20 pins and clock pin slew (138 ps at TT against 60) on 24 pins (`signoff/pending`).
-All six own checks pass on it. Since eco_r1 the RTL changed after its freeze (specification, Revisions), the core reset pin moved to the north edge with its
-synchronizer fixed beside it, the scan enable tree is bounded in loads and span, scan chains are stitched
-branch by branch, the clock tree follows a written and reviewed plan (specification, Clocking, Clock tree;
-design review C1 to C7), the tag SRAMs have a grid of their own, the placement density is 0.52, and the
-minimum reset lengths are specified. The flat design is the only level, so there is no flat timing across a
-hierarchy to run.
+The design is **not signed off**. signoff_r3 (runs/signoff_r3.rst; ECO commits bf55e9d to 7a1fec1, sign-off at
+7a1fec1) redid the ECO stage on signoff_r2's routed database in three rounds with threshold swaps on the
+last, then GDS, the hand-off views and `signoff run`: SIGNOFF FAIL, 27 checks passed and one failed. It passes
+setup (+3.0 ps at SS) and hold (+0.8 ps at FF) in every mode and corner, slew (electrical), clock pin slew
+(46.6 ps at TT against 60), rtl, equiv, gatesim, crossings, structure, power, IR drop, DRC, LVS, routing,
+placement, grid, macros, corners, parasitics, sdc, constrained, exceptions, goals, bench, coverage and
+mutants. It misses the port register skew of the clocks check: 10 of 670 port registers lie up to 64.6 ps
+from the mean at SS (52.08 allowed), since the ECO's clock pin slew buffer on their net clocks them later
+(`signoff/pending`). signoff_r3 is not one uninterrupted `make signoff`: it kept signoff_r2's build through
+the routed base, and its ECO ran as seven attempts from clean clones, moved forward commit by commit (the
+record says how). Own checks on it: targets, the four-state reset check on the RTL and the final netlist and the scan shift pass; idle power and the clock report were still running at this commit. The flat design is the only level, so there is no flat timing
+across a hierarchy to run.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| window throughput, all hits (bench_window_cycles) | at most 32 cycles | 32 | signoff_r2, sign-off's bench |
-| first row after acceptance (bench_first_row_cycles) | at most 20 cycles | 20 | signoff_r2, sign-off's bench |
-| core clock setup at SS, placed, ideal clocks | within about 5% of 1041.6 ps | -22.8 ps (2.2%) | place_r13, signoff_r2 |
-| core clock setup at SS, routed, extracted | 960 MHz (1041.6 ps) | -12.0 ps, 61 endpoints (missed; eco_r1 -58.9) | signoff_r2, sign-off's slack check |
-| hold at SS, TT and FF | 8 ps uncertainty | met in every mode and corner (eco_r1 -2.5 ps) | signoff_r2, sign-off's slack check |
-| slew, capacitance, fanout | Liberty's and the SDC's | slew up to 385 ps against 320 on 20 pins (missed) | signoff_r2, sign-off's electrical check |
-| clock insertion at SS, extracted | plan: about 500 ps | 545 ps mean on the final database (635 in signoff_r1) | signoff_r2, scripts/clock_report.tcl |
-| clock pin slew at TT | at most 60 ps | 138 ps on 24 pins (missed) | signoff_r2, sign-off's clocks check |
-| core clock after ECO | 1.0 GHz | no round on the base; the base at 1.0 ns: -52.3 ps, 925 endpoints, SLVT 0% | signoff_r2, make eco1g0-margin |
+| window throughput, all hits (bench_window_cycles) | at most 32 cycles | 32 | signoff_r3, sign-off's bench |
+| first row after acceptance (bench_first_row_cycles) | at most 20 cycles | 20 | signoff_r3, sign-off's bench |
+| core clock setup at SS, placed, ideal clocks | within about 5% of 1041.6 ps | -22.8 ps (2.2%) | place_r13, signoff_r2's placement, kept by signoff_r3 |
+| core clock setup at SS, routed, extracted | 960 MHz (1041.6 ps) | +3.0 ps at SS (signoff_r2: -12.0 ps on 61 endpoints) | signoff_r3, sign-off's slack check |
+| hold at SS, TT and FF | 8 ps uncertainty | met in every mode and corner, +0.8 ps at FF | signoff_r3, sign-off's slack check |
+| slew, capacitance, fanout | Liberty's and the SDC's | met at every corner (signoff_r2: 385 ps against 320 on 20 pins) | signoff_r3, sign-off's electrical check |
+| clock insertion at SS, extracted | plan: about 500 ps | not yet read for signoff_r3 (signoff_r2: 545 ps mean) | signoff_r3, scripts/clock_report.tcl |
+| clock pin slew at TT | at most 60 ps | 46.6 ps, no pin over (signoff_r2: 138 ps on 24 pins) | signoff_r3, sign-off's clocks check |
+| core clock after ECO | 1.0 GHz | no round on the base; the base at 1.0 ns: -37.3 ps, 893 endpoints, SLVT 0% | signoff_r3, make eco1g0-margin |
 | starting utilization, outline | 50%, about 1.3:1, die at most 55,800 um2 | core 266.8 x 205.2 um (1.30:1), die 268.974 x 207.36 um (55,774 um2) | scripts/check_targets.tcl, flow/config.mk |
-| signal routing | M1 to M7 | M2 to M7, no overflow, no router violation | signoff_r2 |
-| DRC, LVS | no class beyond a stock block's | drc and lvs pass | signoff_r2 |
-| SLVT share of cells | at most 25% | 0% (0 of 129,075 cells) | signoff_r2, eco/margin.tcl's count |
-| static IR drop | 2% a rail | ir passes (eco_r1: 2.81% VDD, 3.02% VSS); the flow's own final report 1.26% VDD, 0.91% VSS | signoff_r2 |
-| idle standard-cell power | at most 15% of full load | 6.82% (1.97 mW idle of 28.94 mW; eco_r1 3.29%) | signoff_r2, scripts/idle_power.sh |
-| standard cells (estimate) | about 50,000 | 103,675 after synthesis (sign-off's count) | signoff_r2 |
+| signal routing | M1 to M7 | M2 to M7, no overflow, no router violation after the last ECO round | signoff_r3 |
+| DRC, LVS | no class beyond a stock block's | drc and lvs pass; the last ECO round's router ended with no violation | signoff_r3 |
+| SLVT share of cells | at most 25% | 0% (0 of 129,161 cells; 12,224 LVT) | signoff_r3, eco/margin.tcl's count |
+| static IR drop | 2% a rail | 1.46% VDD, 1.15% VSS (ir passes) | signoff_r3 |
+| idle standard-cell power | at most 15% of full load | not yet read for signoff_r3 (signoff_r2: 6.82%) | signoff_r3, scripts/idle_power.sh |
+| standard cells (estimate) | about 50,000 | 103,675 after synthesis (sign-off's count), 129,161 after the ECO | signoff_r2 synthesis, signoff_r3 |
 
 ## Tools
 
@@ -66,9 +66,12 @@ with OpenROAD and Yosys, Verilator 5, Icarus Verilog, KLayout and, for `make mod
 | `make eco1g0-round-1 eco1g0-signoff eco1g0-timing eco1g0-checks eco1g0-handoff` | the 1.0 GHz revision: ECO round 1 on a copy of the base's final database, its sign-off (`signoff/edisto_rfe_1g0.toml`), its timing, its own checks and its hand-off views under `build/handoff_1g0` |
 | `make picture` | the layout picture of the placed database (or of `PICTURE_ODB`) in `PICTURE`, with cells coloured by unit, macros named and fill left out |
 
-`build/` may be a link to a cache folder. A dry run of the CI from a fresh clone with an empty HOME took 17
-minutes at commit ffa3833 ("ci: 4 passed, 0 failed") and repeated place_r7's placement exactly (-26.0 ps,
-TNS -433.2 ps).
+`build/` may be a link to a cache folder. The last CI on record (stop 10) took 1,392 s against the bound of 20
+minutes. The placed database's three checks now run side by side and the placement check loads the slow
+corner alone: a dry run of `.ci/run` from a fresh clone with an empty HOME at commit bc9f2de took 1,178 s
+("ci: 4 passed, 0 failed"; synthesis 4:46, floorplan and placement 11:26, the checks 3:22, the function half
+done well before), with one core of the machine busy elsewhere. The placement check alone at 398e648 took
+165 s against 202 s. That is under the bound here with little room; CI's own machine has been slower.
 
 The own checks cover what `signoff` does not measure: `scripts/check_targets.tcl` (outline, utilization, SLVT
 share, pin sides and order), `scripts/reset_x.sh` (four-state Icarus simulation in which no control output is
@@ -98,40 +101,41 @@ to fail on a bad input kept in `tests/cases/`.
 ## Closed and open
 
 Closed: the RTL at full size, the bench (both figures met), coverage (100% of lines and branches, in CI),
-mutants (26 of 30 over all modules, at the bar, and 19 of 20 in control logic), the two Murphi models with the
-pending-miss update stage, placed timing within 2.2% of the period with the reset arcs at +124 and +177 ps
-(place_r13, signoff_r2), the minimum reset lengths (Edisto-RFE interface, Reset) with the bench and the
-four-state check held to them on the RTL and the final netlist, the scan shift through all 17 chains, and in
-signoff_r2: the rtl match, equivalence, gate simulation, crossings,
-structure, power, static IR drop, DRC, LVS, routing, hold at every corner, and the scan enable tree's slew.
+mutants (at the bar over all modules and in control logic), the two Murphi models with the pending-miss update
+stage, placed timing within 2.2% of the period with the reset arcs at +124 and +177 ps (place_r13), the
+minimum reset lengths (Edisto-RFE interface, Reset) with the bench and the four-state check held to them on
+the RTL and the final netlist, the scan shift through all 17 chains, and in signoff_r3: setup and hold at
+every corner, slew, clock pin slew, the rtl match, equivalence, gate simulation, crossings, structure, power,
+static IR drop, DRC, LVS and routing.
 Open:
 
-- Setup: -12.0 ps at SS on 61 endpoints, the lock counts fed by the give-back line (signoff_r2).
-- Slew: up to 385 ps against 320 at SS on 20 pins, the pin buffer of ``axi_rdata[104]`` placed 173 um from
-  its pin and a leaf gate's enable with 15 loads (signoff_r2).
-- Clock pin slew: 138 ps at TT against 60 on 24 registers whose leaf nets carry the SRAM clock buffers'
-  taps (eco_r1: 105 ps).
-- The own checks on signoff_r2: targets (outline, utilization, SLVT, pins), the four-state reset check on the
-  RTL and on the final netlist at the minimum reset lengths, and the scan shift through all 17 chains
-  (19,544 flops), idle power (6.82% of full load) and the clock report pass: all six own checks pass, and
-  `make signoff` ended with exit 2 from the sign-off verdict alone.
-- Clock tree: the mean insertion came down from 635 to 551 ps at SS, against the plan's 500. The SRAMs are
-  not clocked ahead of their registers as planned: the data SRAMs come 40 to 170 ps after them, so the tree
-  step left 21,052 hold cells (12,571 in signoff_r1), most on the data SRAM write inputs. Three attempts at
-  the SRAM taps are recorded (cts_r1, cts_r4 and cts_r5, signoff_r2). The ECO stage then needed 68 hold cells
-  (3,066 in eco_r1).
-- The ECO stage's detailed route in signoff_r2 logged 5,341 violations in its own count after two retries on
-  pins without access, where sign-off's router check and DRC found none. This is not explained.
-- The 1.0 GHz revision: the round scripts, its sign-off configuration, its own check and its make targets
-  exist, and round 1 ran only as a trial on a clock tree database (eco1g0_trial). No round has run on the
-  base, which is not closed. At 1.0 ns the base misses by 52.3 ps on 925 endpoints, with no SLVT used.
-- The design has about 103,700 cells after synthesis against the plan's estimate of about 50,000. No
-  pending-miss depth in the legal range comes near it (Edisto-RFE specification, Pending-miss depth).
-- Mutants over all modules sit at the bar (26 of 30). The kill that was lost, ``u_cand.room_next`` stuck at 1,
-  was caught before only by a run of ``test=mixed`` that raised a false error. Some seeds of ``test=mixed``
-  (6, 37 and 38, and 39 before the reset changes) fail with a false "ARID outside that bank's pending-miss
-  entries": a candidate accepted while a geometry or base write is still unacknowledged can use either frame,
-  and the bench keeps one tag set per tile address. The seeds that CI runs (2 and 3) pass.
+- Port register skew: 10 of 670 port registers up to 64.6 ps from the mean at SS and 55.9 at TT (52.08
+  allowed), led by ``fill_lookup_entry[2]``. The ECO's clock pin slew repair gave six registers of
+  ``clknet_3_7_0_core_clk_regs`` (slew 55.5 ps at SS, under the limit itself) a buffer of their own, because
+  a register over the limit on that net gathered them; the repair does not weigh port registers' latency.
+- One uninterrupted `make signoff` at the final commit: signoff_r3 reached its figures through seven attempts
+  on kept stages (runs/signoff_r3.rst). Its third round's swap step ran three times on one database, so a
+  single run could differ from it by a cell.
+- Each ECO round times the nets that it changes by estimate: the first two rounds met setup in their own view
+  and missed by 34 and 41 ps in their extraction, and the third round judged met two hold misses that it
+  left. Threshold swaps on the extraction (no wire changes) and a leaf clock buffer swap closed them.
+- The ECO's first-round detailed route stopped twice with DRT-1231 on the same two lock count pins as in
+  signoff_r2 and then stayed at 3,611 violations of its own count; the second and third rounds' routes ended
+  with none, and sign-off's routing, DRC and LVS pass. The first round's count is not explained.
+- Clock tree: the mean insertion is about 550 ps at SS against the plan's 500, and the data SRAMs are clocked
+  40 to 170 ps after their registers instead of 90 ps before, after three attempts (cts_r1, cts_r4 and
+  cts_r5, signoff_r2); the tree step leaves about 21,000 hold cells. The data SRAM clock pins read 100 to
+  260 ps of slew at SS; sign-off does not judge macro clock pins, and the ECO leaves them as they are.
+- The 1.0 GHz revision: no round has run on the base, which is not closed. At 1.0 ns the signoff_r3 database
+  misses by 37.3 ps on 893 endpoints (TNS -12.7 ns), with no SLVT used.
+- The design has about 103,700 cells after synthesis against the plan's estimate of about 50,000 (Edisto-RFE
+  specification, Pending-miss depth).
+- CI took 1,392 s on its own machine at its last run; the dry run here after the change to side-by-side
+  checks took 1,178 s, close to the bound.
+- Mutants over all modules sit at the bar. Some seeds of ``test=mixed`` (6, 37 and 38) fail with a false
+  "ARID outside that bank's pending-miss entries": a candidate accepted while a geometry or base write is
+  still unacknowledged can use either frame, and the bench keeps one tag set per tile address. The seeds
+  that CI runs (2 and 3) pass.
 - Three mutants over all modules survive and are argued equivalent without a proof (a hold branch of the
   table's quad order, the assembler gate's test enable, one tag error term), and one in control logic
   (r_valid's reset, covered by the stretched reset).
