@@ -205,4 +205,20 @@ endpoints. SLVT stays at 0%.
 Own checks
 ----------
 
-Targets (outline, utilization, SLVT, pins), the four-state reset check on the RTL and on the final netlist, and the scan shift through 17 chains (19,544 flops) passed; idle power and the clock report were still running when this was written.
+``make signoff`` went on to the own checks after the sign-off verdict; all six passed ("checks: all 6
+passed"), and make ended with its error from the verdict alone::
+
+   PASS outline, utilization, slvt, pins
+   RESET_X PASS (RTL) and RESET_X PASS (final netlist, eco/6_final.odb)
+   SCAN SHIFT PASS: 17 chains, 19544 scan flops, 1670 shift cycles
+   idle_mw 2.0136, load_mw 28.9963, idle_share_pct 6.94, PASS idle_power
+
+Clock latency of the registers, extracted, from the clock report of the final database (count, min, mean,
+max, spread)::
+
+   Clock latency at the slow corner, ps (extracted)
+   core_clk   registers  late    19466   482.0   548.2   634.5   152.5
+   core_clk   srams      late       24   515.9   563.9   654.9   139.0
+   Clock latency at the fast corner, ps (extracted)
+   core_clk   registers  late    19466   282.5   322.9   405.2   122.7
+   core_clk   srams      late       24   306.8   356.2   437.7   130.9

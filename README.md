@@ -21,7 +21,7 @@ mutants. It misses the port register skew of the clocks check: 10 of 670 port re
 from the mean at SS (52.08 allowed), since the ECO's clock pin slew buffer on their net clocks them later
 (`signoff/pending`). signoff_r3 is not one uninterrupted `make signoff`: it kept signoff_r2's build through
 the routed base, and its ECO ran as seven attempts from clean clones, moved forward commit by commit (the
-record says how). Own checks on it: targets, the four-state reset check on the RTL and the final netlist and the scan shift pass; idle power and the clock report were still running at this commit. The flat design is the only level, so there is no flat timing
+record says how). All six own checks pass on it: targets, the four-state reset check on the RTL and the final netlist, the scan shift through 17 chains, idle power (6.94%) and the clock report. The flat design is the only level, so there is no flat timing
 across a hierarchy to run.
 
 | target | limit | measured | source |
@@ -32,7 +32,7 @@ across a hierarchy to run.
 | core clock setup at SS, routed, extracted | 960 MHz (1041.6 ps) | +3.0 ps at SS (signoff_r2: -12.0 ps on 61 endpoints) | signoff_r3, sign-off's slack check |
 | hold at SS, TT and FF | 8 ps uncertainty | met in every mode and corner, +0.8 ps at FF | signoff_r3, sign-off's slack check |
 | slew, capacitance, fanout | Liberty's and the SDC's | met at every corner (signoff_r2: 385 ps against 320 on 20 pins) | signoff_r3, sign-off's electrical check |
-| clock insertion at SS, extracted | plan: about 500 ps | not yet read for signoff_r3 (signoff_r2: 545 ps mean) | signoff_r3, scripts/clock_report.tcl |
+| clock insertion at SS, extracted | plan: about 500 ps | 548 ps mean for the registers at SS, 323 at FF, on the final database (signoff_r1 635) | signoff_r3, scripts/clock_report.tcl |
 | clock pin slew at TT | at most 60 ps | 46.6 ps, no pin over (signoff_r2: 138 ps on 24 pins) | signoff_r3, sign-off's clocks check |
 | core clock after ECO | 1.0 GHz | no round on the base; the base at 1.0 ns: -37.3 ps, 893 endpoints, SLVT 0% | signoff_r3, make eco1g0-margin |
 | starting utilization, outline | 50%, about 1.3:1, die at most 55,800 um2 | core 266.8 x 205.2 um (1.30:1), die 268.974 x 207.36 um (55,774 um2) | scripts/check_targets.tcl, flow/config.mk |
@@ -40,7 +40,7 @@ across a hierarchy to run.
 | DRC, LVS | no class beyond a stock block's | drc and lvs pass; the last ECO round's router ended with no violation | signoff_r3 |
 | SLVT share of cells | at most 25% | 0% (0 of 129,161 cells; 12,224 LVT) | signoff_r3, eco/margin.tcl's count |
 | static IR drop | 2% a rail | 1.46% VDD, 1.15% VSS (ir passes) | signoff_r3 |
-| idle standard-cell power | at most 15% of full load | not yet read for signoff_r3 (signoff_r2: 6.82%) | signoff_r3, scripts/idle_power.sh |
+| idle standard-cell power | at most 15% of full load | 6.94% (2.01 mW idle of 29.00 mW) | signoff_r3, scripts/idle_power.sh |
 | standard cells (estimate) | about 50,000 | 103,675 after synthesis (sign-off's count), 129,161 after the ECO | signoff_r2 synthesis, signoff_r3 |
 
 ## Tools
