@@ -8,7 +8,8 @@ the ECO stage and everything after it.
 How it was run
 --------------
 
-A clean clone of each commit below in /work/final3, with the build folder of signoff_r2 copied beside it
+One clean clone in /work/final3, made at the first commit below and pulled forward to each later one, with
+the build folder of signoff_r2 copied beside it
 (synthesis to the routed and finished base database, kept because none of their inputs changed: the commits
 since signoff_r2's 8e2bb9c change only the ECO scripts, the ECO settings at the end of flow/config.mk, the
 CI targets, documents and signoff/pending). The files' dates were set back so that make kept those stages,

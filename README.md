@@ -20,7 +20,7 @@ placement, grid, macros, corners, parasitics, sdc, constrained, exceptions, goal
 mutants. It misses the port register skew of the clocks check: 10 of 670 port registers lie up to 64.6 ps
 from the mean at SS (52.08 allowed), since the ECO's clock pin slew buffer on their net clocks them later
 (`signoff/pending`). signoff_r3 is not one uninterrupted `make signoff`: it kept signoff_r2's build through
-the routed base, and its ECO ran as seven attempts from clean clones, moved forward commit by commit (the
+the routed base, and its ECO ran as seven attempts in one clean clone pulled forward commit by commit (the
 record says how). All six own checks pass on it: targets, the four-state reset check on the RTL and the final netlist, the scan shift through 17 chains, idle power (6.94%) and the clock report. The flat design is the only level, so there is no flat timing
 across a hierarchy to run.
 
