@@ -51,7 +51,9 @@ and each attempt ran ``make signoff FLOW_CORES=12 SIGNOFF_CORES=12 SIGNOFF_RECOR
      - the swap step with a pass that mends hold by the launching register's leaf clock buffer, run on the
        third round's database three times: at 0b9c9c5 it swapped one more cell (its session read the worst
        setup at 2.99 ps) and found no leaf, since the pass looked for the register at the wrong end of the
-       path; at 7a1fec1 it swapped the leaf. Then GDS, the hand-off views, sign-off and the own checks (below)
+       path; at 7a1fec1 it swapped the leaf. Then GDS, the hand-off views, sign-off and the own checks (below).
+       eco2's swaps ran at 8af570b; the later swap script adds only the leaf pass, which is off for eco2
+       (ECO_VT_HOLD_CLOCK=0), so eco2 was kept rather than swapped again
 
 First ECO round (eco1, attempt c)
 ---------------------------------
