@@ -689,12 +689,20 @@ steps.
 
 - The ECO stage on the routed database gives a register or clock gate whose clock pin slew passes 58 ps at
   SS (sign-off's 60 ps at TT read 66 to 72 ps at SS on signoff_r2's over-limit pins) a BUFx12f of its own near
-  it, shared with the loads of its net within 20 um that lie nearer to it than to the net's driver. The tree
-  builder leaves such pins where its H-tree stops early: under the fill unit's gate it built one level, so one
-  buffer drove eleven leaf buffers and a register across 170 um, and a few upper nets of the tree reach
-  registers 60 to 95 um from their driver. signoff_r3's rounds added 16 such buffers. The repair weighs slew
-  alone: in signoff_r3 one such group took six port registers of the fill unit past the port skew window
-  (64.6 ps from the mean at SS against 52.08), which is open.
+  it, shared with the register and gate clock pins of its net within 20 um that lie nearer to it than to the
+  net's driver. The tree builder leaves such pins where its H-tree stops early: under the fill unit's gate it
+  built one level, so one buffer drove eleven leaf buffers and a register across 170 um, and a few upper nets
+  of the tree reach registers 60 to 95 um from their driver. Where the net's driver is a buffer, the new
+  buffer is its twin on the same input net, so the group keeps its level of the tree; a pin that an earlier
+  group has already brought under the limit is passed over. signoff_r3 put these buffers in series, and a
+  later round put one of them behind another: six port registers of the fill unit came two buffers late
+  (64.6 ps from the mean at SS against sign-off's 52.08).
+
+- Registers on port paths stay within 52.08 ps (5% of the period) of the registers' mean clock latency at
+  every corner. signoff_r2's tree left them from 49.8 ps early (``axi_arvalid``, on a short branch of the fill
+  unit's tree) to 44.9 ps late. The ECO stage gives each port register clocked more than 40 ps early (its own
+  reading at SS or FF) a series BUFx12f, about 23 ps at SS, and reports the earliest and latest at each
+  corner.
 
 Port budgets count from the registers' mean clock arrival at each corner. The constraints take it from the
 built tree (a reference pin at the mean arrival), so the insertion delay is not charged to the ports' shares,

@@ -112,6 +112,9 @@ export ECO_SLEW_MARGIN = 10
 export ECO_CLOCK_SLEW = 58
 export ECO_CLOCK_GROUP = 20
 export ECO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+# Port registers clocked earlier than this (ps from the mean, this session's reading at any loaded corner) get a
+# series clock buffer; sign-off's window is 52.08 ps either side.
+export ECO_PORT_EARLY = -40
 export ECO_HOLD_CELLS = HB*xp67_ASAP7_75t_R
 export ECO_DELAY_CELL = HB4xp67_ASAP7_75t_R
 # The delay cells from the most delay to the least, for stepping down hold cells on setup misses.

@@ -115,14 +115,20 @@ foreach corner $::env(CORNERS) {
 # buffer drove eleven leaf buffers and a register across 170 um, and a few upper nets of the tree reached
 # registers 60 um from their driver. It missed the slew limit of 320 ps at the slow corner on 20 pins: a port
 # buffer 173 um from its pin, and the net of a gate enable with 15 loads. The flow's extraction gave the same
-# slews as sign-off's on those pins. The clock pins are served first, then the port buffers move, then the
-# design repair buffers and sizes what is left over the limit less its margin, all before the timing repair.
+# slews as sign-off's on those pins. The clock pins are served first, then the port registers clocked too
+# early get a buffer (signoff_r3 missed the port register window on both sides), then the port buffers move,
+# then the design repair buffers and sizes what is left over the limit less its margin, all before the timing
+# repair.
 source $::env(DESIGN_DIR)/eco_electrical.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 puts "Slew before: clock pins over $::env(ECO_CLOCK_SLEW) ps [eco_count_slew $::env(ECO_CLOCK_SLEW) 1],\
   pins over $::env(ECO_SLEW_LIMIT) ps [eco_count_slew $::env(ECO_SLEW_LIMIT) 0] (count, worst)"
+puts "Port register offset before: [format %.1f [eco_port_register_offset core_clk]] ps"
 set clock_buffers [eco_clock_slew_repair $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_GROUP) $::env(ECO_CLOCK_BUFFER)]
 puts "Clock slew buffers added: $clock_buffers"
+set port_clock_buffers [eco_port_register_balance core_clk $::env(ECO_PORT_EARLY) $::env(ECO_CLOCK_BUFFER)]
+puts "Port register clock buffers added: $port_clock_buffers"
+puts "Port register offset after: [format %.1f [eco_port_register_offset core_clk]] ps"
 set port_buffers [eco_port_buffer_repair [expr {$::env(ECO_SLEW_LIMIT) * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]]
 puts "Port buffers moved to their pins: $port_buffers"
 log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose

@@ -19,15 +19,28 @@ proc eco_distance {x1 y1 x2 y2} {
 }
 
 # CLOCK PIN SLEW
-# Every clock pin of a register or clock gate whose slew passes the limit is served by a buffer of its
-# own near it. Over-limit pins are taken farthest from their net's driver first; each gathers the loads of
-# its net that lie within the group distance of it and nearer to it than to the driver, and a buffer at the
-# group's centre drives them. The tree's own buffer cell is used, so that the new stage scales across corners
-# as the rest of the tree does. Returns the number of buffers added.
+# Every clock pin of a register or clock gate whose slew passes the limit is served by a buffer near it.
+# Over-limit pins are taken farthest from their net's driver first; each gathers the register and gate clock
+# pins of its net that lie within the group distance of it and nearer to it than to the driver. A pin that
+# earlier groups have brought under the limit is passed over.
+#
+# Where the net's driver is a buffer, the new buffer is its twin: it hangs on the driver's input net, at the
+# same level of the tree, so the group is clocked about when it was. signoff_r3 put the new buffer in series
+# instead, which clocked its group about 40 ps later at the slow corner, and a second round then gathered
+# the first round's buffer into a group of its own: the fill unit's port registers came two buffers late and
+# passed the port register window (64.6 ps from the mean against 52.08). Where a clock gate or an inverter
+# drives the net, the buffer goes in series, as there.
+#
+# The tree's own buffer cell is used, so that the new stage scales across corners as the rest of the tree
+# does. Returns the number of buffers added.
 proc eco_clock_slew_repair {limit group_um master} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {$group_um * $dbu}]
+  set buffer_master [[ord::get_db] findMaster $master]
+  if {$buffer_master eq "NULL"} {
+    error "no cell $master for the clock slew repair"
+  }
   set over {}
   set pins 0
   foreach pin [get_pins -hierarchical */CLK] {
@@ -53,10 +66,15 @@ proc eco_clock_slew_repair {limit group_um master} {
       puts "Clock net $net_name: no cell drives it, left as it is"
       continue
     }
+    set driver_inst [$driver getInst]
+    set driver_input [$driver_inst findITerm A]
+    set twin [expr {[string match BUF* [[$driver_inst getMaster] getName]] && $driver_input ne "NULL"
+                    && [$driver_input getNet] ne "NULL"}]
     lassign [$driver getAvgXY] found dx dy
+    # Register and clock gate clock pins alone: a buffer that an earlier round added is never gathered.
     set loads {}
     foreach iterm [$net getITerms] {
-      if {$iterm eq $driver} {
+      if {$iterm eq $driver || [[$iterm getMTerm] getName] ne "CLK"} {
         continue
       }
       lassign [$iterm getAvgXY] found x y
@@ -71,6 +89,12 @@ proc eco_clock_slew_repair {limit group_um master} {
     foreach entry [lsort -integer -decreasing -index 0 $ordered] {
       lassign $entry distance seed sx sy
       if {[dict exists $assigned $seed]} {
+        continue
+      }
+      set now [eco_slew $seed]
+      if {$now <= $limit} {
+        puts [format "Clock net %s: %s now at %.1f ps, passed over" $net_name \
+          [[$seed getInst] getName] $now]
         continue
       }
       set group {}
@@ -96,23 +120,151 @@ proc eco_clock_slew_repair {limit group_um master} {
       set cy [expr {$sum_y / [llength $group]}]
       set worst [tcl::mathfunc::max {*}[lmap iterm $group {eco_slew $iterm}]]
       set name eco_clock_slew_$added
-      insert_buffer -buffer_cell $master -load_pins [lmap iterm $group {eco_sta_pin $iterm}] \
-        -buffer_name $name -net_name ${name}_net
-      # The command may append a number to the names that it is given: the buffer is found by its load.
-      set buffer [[[lindex $group 0] getNet] getFirstOutput]
-      if {$buffer eq "NULL"} {
-        error "Clock net $net_name: no buffer drives [[[lindex $group 0] getInst] getName] after insertion"
+      # Made by hand rather than by the resizer's insert_buffer, which leaves the estimator's state
+      # inconsistent for the nets estimated below (EST-0104).
+      set buffer [odb::dbInst_create $block $buffer_master $name]
+      set out_net [odb::dbNet_create $block ${name}_net]
+      if {$buffer eq "NULL" || $out_net eq "NULL"} {
+        error "Clock net $net_name: $name could not be made"
       }
-      set buffer [$buffer getInst]
+      if {$twin} {
+        [$buffer findITerm A] connect [$driver_input getNet]
+        set how "beside [$driver_inst getName]"
+      } else {
+        [$buffer findITerm A] connect $net
+        set how "in series"
+      }
+      [$buffer findITerm Y] connect $out_net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $out_net
+      }
       set width [[$buffer getMaster] getWidth]
       $buffer setLocation [expr {$cx - $width / 2}] $cy
       $buffer setPlacementStatus PLACED
       [[$buffer findITerm Y] getNet] setSigType CLOCK
-      puts [format "Clock net %s: %s for %d loads %.1f um from the driver, worst slew %.1f ps" $net_name \
-        [$buffer getName] \
-        [llength $group] [expr {double($distance) / $dbu}] $worst]
+      # The nets that the buffer joins are estimated from its site, in place of their extracted values.
+      foreach pin_iterm [$buffer getITerms] {
+        if {[$pin_iterm getNet] ne "NULL" && ![[$pin_iterm getNet] isSpecial]} {
+          est::estimate_parasitic_net [[eco_sta_pin $pin_iterm] net]
+        }
+      }
+      est::estimate_parasitic_net [[eco_sta_pin $driver] net]
+      puts [format "Clock net %s: %s %s for %d loads %.1f um from the driver, worst slew %.1f ps" $net_name \
+        [$buffer getName] $how [llength $group] [expr {double($distance) / $dbu}] $worst]
       incr added
     }
+  }
+  return $added
+}
+
+# PORT REGISTER LATENCY
+# Sign-off holds the clock latency of each register on a port path within 5% of the period (52.08 ps) of the
+# mean latency of all registers, at every corner. The port registers are those that a data port reaches or
+# that reach one; the scan enable and the clocks are left out. signoff_r2's tree left them from 49.8 ps early
+# (axi_arvalid, on a short branch of the fill unit's tree) to 44.9 ps late at the slow and fast corners, and
+# signoff_r3's ECO pushed both ends out. This session's two-corner timer reads the slow mean about 5 ps later
+# than sign-off's one-corner session does, and each register's latency alike.
+#
+# Returns {offsets means}: offsets maps each port register's clock pin to {corner offset_ps}.
+proc eco_port_register_offsets {clock} {
+  set data_in {}
+  foreach port [get_ports -filter "direction == input"] {
+    if {![regexp {^(core_clk|reg_clk|scan_en)$} [get_full_name $port]]} {
+      lappend data_in $port
+    }
+  }
+  set registers {}
+  foreach inst [get_fanout -from $data_in -endpoints_only -flat -only_cells] {
+    dict set registers [get_full_name $inst] 1
+  }
+  foreach inst [get_fanin -to [get_ports -filter "direction == output"] -startpoints_only -flat -only_cells] {
+    dict set registers [get_full_name $inst] 1
+  }
+  lassign [::clock_arrival::measure $clock] name pins means
+  set offsets {}
+  dict for {pin corners} $pins {
+    if {![dict exists $registers [get_full_name [$pin instance]]]} {
+      continue
+    }
+    dict for {corner time} $corners {
+      dict set offsets $pin $corner [expr {($time - [dict get $means $corner]) * 1e12}]
+    }
+  }
+  return [list $offsets $means]
+}
+
+# Prints the earliest and latest port register at each loaded corner and returns the widest offset in ps.
+proc eco_port_register_offset {clock} {
+  lassign [eco_port_register_offsets $clock] offsets means
+  set widest 0
+  dict for {corner mean} $means {
+    set early {0 ""}
+    set late {0 ""}
+    dict for {pin corners} $offsets {
+      set offset [dict get $corners $corner]
+      if {$offset < [lindex $early 0]} {
+        set early [list $offset [get_full_name $pin]]
+      }
+      if {$offset > [lindex $late 0]} {
+        set late [list $offset [get_full_name $pin]]
+      }
+    }
+    puts [format "Port registers of %s at %s: %d, mean latency %.1f ps, earliest %.1f ps (%s), latest %.1f ps (%s)" \
+      $clock $corner [dict size $offsets] [expr {$mean * 1e12}] {*}$early {*}$late]
+    set widest [expr {max($widest, -[lindex $early 0], [lindex $late 0])}]
+  }
+  return $widest
+}
+
+# Port registers clocked earlier than the bound (ps, negative) at some loaded corner get one buffer of the
+# tree's cell in series ahead of their clock pins, one for those of each net, which clocks them about 23 ps
+# later (signoff_r3's series buffers at the slow corner). Returns the number of buffers added.
+proc eco_port_register_balance {clock bound master} {
+  lassign [eco_port_register_offsets $clock] offsets means
+  set early {}
+  dict for {pin corners} $offsets {
+    set offset [tcl::mathfunc::min {*}[dict values $corners]]
+    if {$offset < $bound} {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend early [[$iterm getNet] getName] $iterm
+      puts [format "Port register %s: %.1f ps early" [get_full_name $pin] $offset]
+    }
+  }
+  set added 0
+  dict for {net_name group} $early {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set name eco_port_clock_$added
+    # Made by hand, as the twins are: the resizer's insert_buffer leaves the estimator's state inconsistent
+    # after those (EST-0104).
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    set out_net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+    if {$buffer eq "NULL" || $out_net eq "NULL"} {
+      error "Clock net $net_name: $name could not be made"
+    }
+    [$buffer findITerm A] connect [[lindex $group 0] getNet]
+    [$buffer findITerm Y] connect $out_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $out_net
+    }
+    set width [[$buffer getMaster] getWidth]
+    $buffer setLocation [expr {$sum_x / [llength $group] - $width / 2}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    foreach pin_iterm [$buffer getITerms] {
+      if {[$pin_iterm getNet] ne "NULL" && ![[$pin_iterm getNet] isSpecial]} {
+        est::estimate_parasitic_net [[eco_sta_pin $pin_iterm] net]
+      }
+    }
+    puts "Clock net $net_name: [$buffer getName] in series for [llength $group] early port registers"
+    incr added
   }
   return $added
 }
