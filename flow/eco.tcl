@@ -119,15 +119,27 @@ foreach corner $::env(CORNERS) {
 # early get a buffer (signoff_r3 missed the port register window on both sides), then the port buffers move,
 # then the design repair buffers and sizes what is left over the limit less its margin, all before the timing
 # repair.
+#
+# The clock buffers are made by odb, and each net that they change is estimated at once. The resizer then
+# refuses to run while those nets stand on the estimator's list of changed nets (EST-0104); estimating every
+# net from placement clears the list, so that is done again once the clock buffers are in, followed by the
+# extraction and the changed clock nets' estimates.
 source $::env(DESIGN_DIR)/eco_electrical.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 puts "Slew before: clock pins over $::env(ECO_CLOCK_SLEW) ps [eco_count_slew $::env(ECO_CLOCK_SLEW) 1],\
   pins over $::env(ECO_SLEW_LIMIT) ps [eco_count_slew $::env(ECO_SLEW_LIMIT) 0] (count, worst)"
 puts "Port register offset before: [format %.1f [eco_port_register_offset core_clk]] ps"
+set ::eco_clock_nets {}
 set clock_buffers [eco_clock_slew_repair $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_GROUP) $::env(ECO_CLOCK_BUFFER)]
 puts "Clock slew buffers added: $clock_buffers"
 set port_clock_buffers [eco_port_register_balance core_clk $::env(ECO_PORT_EARLY) $::env(ECO_CLOCK_BUFFER)]
 puts "Port register clock buffers added: $port_clock_buffers"
+
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+eco_estimate_nets $::eco_clock_nets
 puts "Port register offset after: [format %.1f [eco_port_register_offset core_clk]] ps"
 set port_buffers [eco_port_buffer_repair [expr {$::env(ECO_SLEW_LIMIT) * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]]
 puts "Port buffers moved to their pins: $port_buffers"

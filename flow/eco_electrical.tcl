@@ -127,8 +127,10 @@ proc eco_clock_slew_repair {limit group_um master} {
       if {$buffer eq "NULL" || $out_net eq "NULL"} {
         error "Clock net $net_name: $name could not be made"
       }
+      lappend ::eco_clock_nets $net_name ${name}_net
       if {$twin} {
         [$buffer findITerm A] connect [$driver_input getNet]
+        lappend ::eco_clock_nets [[$driver_input getNet] getName]
         set how "beside [$driver_inst getName]"
       } else {
         [$buffer findITerm A] connect $net
@@ -250,6 +252,7 @@ proc eco_port_register_balance {clock bound master} {
     }
     [$buffer findITerm A] connect [[lindex $group 0] getNet]
     [$buffer findITerm Y] connect $out_net
+    lappend ::eco_clock_nets $net_name ${name}_net
     foreach iterm $group {
       $iterm disconnect
       $iterm connect $out_net
@@ -267,6 +270,23 @@ proc eco_port_register_balance {clock bound master} {
     incr added
   }
   return $added
+}
+
+# The named nets estimated again from placement, in place of whatever extraction was read for them.
+proc eco_estimate_nets {names} {
+  set block [ord::get_db_block]
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "net $name to estimate is gone"
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "net $name to estimate has no driver"
+    }
+    est::estimate_parasitic_net [[eco_sta_pin $driver] net]
+  }
+  puts "Clock nets estimated again: [llength [lsort -unique $names]]"
 }
 
 # The row nearest a point, by its origin's height.
