@@ -18,6 +18,17 @@ proc eco_distance {x1 y1 x2 y2} {
   return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
 }
 
+# A name PREFIX_N for a new buffer, with PREFIX_N_net for its output net, that no cell or net holds yet: a
+# later ECO round finds the earlier rounds' buffers.
+proc eco_free_name {prefix} {
+  set block [ord::get_db_block]
+  set n 0
+  while {[$block findInst ${prefix}_$n] ne "NULL" || [$block findNet ${prefix}_${n}_net] ne "NULL"} {
+    incr n
+  }
+  return ${prefix}_$n
+}
+
 # CLOCK PIN SLEW
 # Every clock pin of a register or clock gate whose slew passes the limit is served by a buffer near it.
 # Over-limit pins are taken farthest from their net's driver first; each gathers the register and gate clock
@@ -119,7 +130,7 @@ proc eco_clock_slew_repair {limit group_um master} {
       set cx [expr {$sum_x / [llength $group]}]
       set cy [expr {$sum_y / [llength $group]}]
       set worst [tcl::mathfunc::max {*}[lmap iterm $group {eco_slew $iterm}]]
-      set name eco_clock_slew_$added
+      set name [eco_free_name eco_clock_slew]
       # Made by hand rather than by the resizer's insert_buffer, which leaves the estimator's state
       # inconsistent for the nets estimated below (EST-0104).
       set buffer [odb::dbInst_create $block $buffer_master $name]
@@ -242,7 +253,7 @@ proc eco_port_register_balance {clock bound master} {
       incr sum_x $x
       incr sum_y $y
     }
-    set name eco_port_clock_$added
+    set name [eco_free_name eco_port_clock]
     # Made by hand, as the twins are: the resizer's insert_buffer leaves the estimator's state inconsistent
     # after those (EST-0104).
     set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
