@@ -5,6 +5,24 @@ source $::env(SCRIPTS_DIR)/util.tcl
 set source_dir $::env(ECO_SOURCE_DIR)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $source_dir/5_route.odb
+
+# CLOCK NETWORK KEPT
+# The repairs leave the clock network as the tree built it. In signoff_r4's second round the clock gate of the
+# lock table went from RVT to LVT, which clocked about 9,000 registers 17.5 ps earlier at SS and moved the
+# registers' mean latency 8 ps; the fill unit's port registers were then 52.1 ps after the mean. A clock gate
+# that an earlier round made LVT is RVT again here (the two share a layout), and the repairs below do not
+# touch clock gates or the buffers that drive clock nets.
+set clock_gates_restored 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG*_ASAP7_75t_L $master] || [string match ICG*_ASAP7_75t_SL $master]} {
+    regsub {_ASAP7_75t_S?L$} $master _ASAP7_75t_R rvt
+    $inst swapMaster [[ord::get_db] findMaster $rvt]
+    puts "Clock gate [$inst getName]: $master back to $rvt"
+    incr clock_gates_restored
+  }
+}
+puts "Clock gates restored to RVT: $clock_gates_restored"
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
@@ -154,6 +172,17 @@ set_dont_use $::env(DONT_USE_CELLS)
 set hold_cells [get_lib_cells $::env(ECO_HOLD_CELLS)]
 unset_dont_use $hold_cells
 
+set clock_cells {}
+foreach inst [$block getInsts] {
+  set output [$inst getFirstOutput]
+  if {[string match ICG* [[$inst getMaster] getName]]
+      || ($output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK")} {
+    lappend clock_cells [$inst getName]
+  }
+}
+set_dont_touch [get_cells $clock_cells]
+puts "Clock gates and clock buffers kept from the repairs: [llength $clock_cells]"
+
 # SETUP REPAIR
 # Ahead of the hold repair, which then keeps what it gains. signoff_r2's repair, with sizing and threshold swaps
 # alone over 30 moves, stopped at -16.8 ps on the lock counts, whose path runs through a buffer of 38 loads and
@@ -231,6 +260,7 @@ check_placement -verbose
 set added_cells 0
 set added_masters {}
 set resized_cells 0
+set threshold_swaps 0
 set moved_cells 0
 set changed_nets {}
 foreach inst [$block getInsts] {
@@ -242,6 +272,14 @@ foreach inst [$block getInsts] {
     lassign [dict get $cells_before $name] master location
     if {$master ne [[$inst getMaster] getName]} {
       incr resized_cells
+      # An RVT cell and its LVT twin share one layout: where the cell stands where it stood, its wires stay.
+      # signoff_r4's second round rerouted clock nets for threshold swaps of the registers on them.
+      regsub {_ASAP7_75t_(R|L|SL)$} $master "" before_footprint
+      regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] "" after_footprint
+      if {$before_footprint eq $after_footprint && $location eq [$inst getLocation]} {
+        incr threshold_swaps
+        continue
+      }
     } elseif {$location ne [$inst getLocation]} {
       incr moved_cells
     } else {
@@ -265,7 +303,7 @@ foreach net [$block getNets] {
   }
 }
 set removed_cells [expr {[dict size $cells_before] + $added_cells - [llength [$block getInsts]]}]
-puts "ECO cells: $added_cells added, $resized_cells resized, $moved_cells moved, $removed_cells removed"
+puts "ECO cells: $added_cells added, $resized_cells resized ($threshold_swaps threshold swaps in place, wires kept), $moved_cells moved, $removed_cells removed"
 dict for {master count} $added_masters {
   puts "ECO added $master: $count"
 }

@@ -49,6 +49,13 @@ proc eco_vt_swap {setup_margin hold_margin} {
         continue
       }
       set name [[$iterm getInst] getName]
+      # The path from the clock source runs through the tree: clock gates and the buffers that drive clock
+      # nets are left as they are (signoff_r4, where a clock gate swapped to LVT moved the mean latency).
+      set output [[$iterm getInst] getFirstOutput]
+      if {[string match ICG* [[[$iterm getInst] getMaster] getName]]
+          || ($output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK")} {
+        continue
+      }
       if {[string match *_ASAP7_75t_R [[[$iterm getInst] getMaster] getName]] && $name ni $names} {
         lappend names $name
       }
