@@ -704,6 +704,12 @@ steps.
   reading at SS or FF) a series BUFx12f, about 23 ps at SS, and reports the earliest and latest at each
   corner.
 
+- The ECO's timing repairs leave the clock network as built. Clock gates stay RVT, as synthesized: in
+  signoff_r4 a repair round made the lock table's gate LVT, which clocked about 9,000 registers 17.5 ps
+  earlier at SS and moved the registers' mean latency by 8 ps, against which every port register is judged.
+  Clock gates and the buffers that drive clock nets are kept from the repairs and the threshold swaps, and a
+  threshold swap in place keeps its wires, so that no clock net is rerouted for it.
+
 Port budgets count from the registers' mean clock arrival at each corner. The constraints take it from the
 built tree (a reference pin at the mean arrival), so the insertion delay is not charged to the ports' shares,
 and the chip's tree allows for it at the block's clock pin.

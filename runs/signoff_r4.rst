@@ -1,0 +1,135 @@
+signoff_r4: ECO clock repairs that keep the port registers inside their window
+==========================================================================
+
+signoff_r3 failed sign-off on one item, the port register skew of the clocks check (64.6 ps from the mean at
+SS and 55.9 at TT against 52.08). Its ECO's clock pin slew repair had put a buffer in series ahead of each
+group of over-limit registers, and its second round gathered the first round's buffer into a group of its
+own, so six port registers of the fill unit came two buffers late; ``axi_arvalid`` and
+``u_axi.skid_valid_q``, 49.8 ps early in signoff_r2's tree, came 57.2 ps early. This run keeps signoff_r2's
+synthesis, placement, clock tree and route (the base), and redoes the ECO stage and everything after it with:
+
+- twin clock buffers: where a buffer drives the over-limit registers' net, the new buffer hangs on that
+  buffer's input net at the same level of the tree; only register and clock gate pins are gathered, never
+  a buffer; a register that earlier groups have brought under the limit is passed over;
+- a series buffer for each port register clocked more than 40 ps early in the stage's own reading
+  (ECO_PORT_EARLY);
+- the clock buffers made by odb, the estimator's list of changed nets cleared by a full placement estimate
+  before the resizer runs, and the extraction read back (861d199).
+
+How it was run
+--------------
+
+One clean clone in /work/final4 at each commit below, with a copy of signoff_r3's build folder from which
+every ECO variant, the hand-off views and the sign-off output were deleted, so that synthesis to the routed
+and finished base were kept (none of their inputs changed since signoff_r2's 8e2bb9c: the commits since
+change the ECO scripts, the ECO settings at the end of flow/config.mk, CI targets, documents and
+signoff/pending). The files' dates were set back so that make kept those stages, and each attempt ran
+``make signoff FLOW_CORES=12 SIGNOFF_CORES=12 SIGNOFF_RECORD=--record -o finish``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - commit
+     - what happened
+   * - a
+     - aeb8a8b
+     - the first ECO round stopped at its design repair with EST-0104 (inconsistent parasitics state): the
+       nets that the odb-made clock buffers changed stood on the estimator's list of changed nets
+   * - b
+     - 861d199
+     - the first round to its finished database (kept below); the second round stopped at its clock slew
+       repair, where odb refused a buffer name that the first round had used
+   * - c
+     - 67c37bb
+     - eco1 kept; the second round, its finishing steps and its threshold swaps; stopped at the start of the
+       third round once that round read the fill unit's port registers 52.1 ps after the mean (below)
+   * - d
+     - d594196
+     - eco1 and eco2 kept from attempts b and c, which ran the ECO scripts of 861d199 and 67c37bb: under
+       d594196's script they would have left the clock gates RVT and kept the wires of threshold swaps, so
+       the database differs from what one run at d594196 would give. The third round set the gates back to
+       RVT; then its swaps, GDS, the hand-off views, sign-off and the own checks. So signoff_r4, too, is not
+       one uninterrupted ``make signoff``
+
+First ECO round (eco1, attempt b)
+---------------------------------
+
+From signoff_r2's routed database and its extraction, in the round's two-corner session: setup -68.3 ps at
+SS, hold -84.4 ps at FF; port registers from -55.3 ps (``axi_arvalid``) to +43.0 ps
+(``u_fill.beat_data_q[7]`` at FF) of the mean.
+
+- Clock pin slew: 38 clock pins over 58 ps at SS on 11 nets; 12 twin buffers (signoff_r3: 15 in series).
+  Seven over-limit registers on ``clknet_3_7_0_core_clk_regs`` fell to 38 to 40 ps once the twin for the two
+  far ``u_fill.beat_resp_q`` registers took its load, and were passed over; three on
+  ``clknet_2_2_0__097685_`` likewise (57 ps). No clock pin over 58 ps after.
+- Early port registers: ``axi_arvalid`` and ``u_axi.skid_valid_q`` (-54.0 ps), ``u_fill.stage_place[1].data_q[90]``
+  (-54.3), ``u_fill.slot_rows_q[1][124]`` (-48.5) and ``u_fill.slot_word_q[1][2]`` (-45.4) got four series
+  buffers. Port registers after: -35.7 to +43.0 ps in the session's reading.
+- Port buffers ``input60`` and ``input308`` moved to their pins; design repair at a 10% margin, 26 buffers on
+  17 nets; no pin over 320 ps after.
+- Setup repair at a 5 ps margin: 512 cells resized (497 threshold swaps), 2 buffers. Hold repair: 368
+  buffers as the repair counts them; 1,421 HB4 and 2 HB3 cells added in all, 3 delay cells on leftovers.
+- In the round's own view: setup -0.97 ps, hold +7.7 ps at SS and +2.4 ps at FF; 1,467 cells added, 509
+  resized, 2 moved; 4,240 nets rerouted. The detailed route stopped twice with DRT-1231 on the same lock count
+  pins as before (``u_lock.entry[466].count_q[1]`` SI, ``u_lock.entry[130].count_q[4]`` SE) and then stayed at
+  5,062 violations of its own count from the fifth iteration on (signoff_r3's first round: 3,611).
+- Its extraction, one corner a session with sign-off's Liberty files: setup -8.09 ps at SS; port registers at
+  most 43.9 ps from the mean at SS, 43.7 at TT, 43.3 at FF (643 registers that a data port reaches or that
+  reach one).
+
+Second ECO round (eco2, attempts b and c)
+-----------------------------------------
+
+Attempt b stopped at this round's clock slew repair: odb refused the name ``eco_clock_slew_0``, which eco1
+had used (67c37bb gives each buffer a free name; eco1 made no name twice, so its result was kept).
+
+From eco1's extraction: setup -8.1 ps, hold -2.2 ps at FF.
+
+- One twin buffer (``clknet_leaf_12__097680_``, two registers 84 um away at 67.3 ps), no port register
+  buffer.
+- Setup repair at a 15 ps margin: 475 cells resized (468 threshold swaps). Hold repair: 11 HB4 cells.
+- In the round's own view: setup -3.06 ps, hold +2.1 ps at SS and +0.26 ps at FF; 12 cells added, 474 resized;
+  1,096 nets rerouted; the detailed route ended with no violation (2,114, 136, 24, 0).
+- Its extraction: setup -1.93 ps at SS, hold -8.4 ps at FF (two-corner reading). Threshold swaps: 3 cells,
+  setup +3.46 ps at SS, hold -0.77 ps at FF.
+
+The third round's first start read this database at a mean register latency of 501.7 ps at SS against eco1's
+509.9, with ``fill_lookup_entry[2]`` 52.1 ps after it. Per-register latency from eco1's and eco2's
+extractions, one corner a session: every leaf of ``lookup_clk_regs`` (the lock table, behind
+``u_lookup_gate.icg``) came 17.5 ps earlier, and the only cell on that path that changed was the gate, RVT to
+LVT. Three clock gates were LVT by then (lookup, fill, assembler). The run was stopped there (attempt c) and
+the ECO changed at d594196: gates back to RVT, clock gates and clock net drivers dont_touch for the repairs,
+passed over by the swaps, and no reroute for a threshold swap in place.
+
+Third ECO round and swaps (eco, attempt d)
+------------------------------------------
+
+From eco2's swapped database and its extraction, after the three clock gates went back to RVT (two-corner
+reading): setup -2.16 ps at SS, hold +6.9 ps at SS and -0.99 ps at FF; mean register latency 514.9 ps at SS;
+port registers from -35.6 ps (``win_data[140]``) to +38.9 ps (``fill_lookup_entry[2]``) at SS and +41.8 ps
+(``u_fill.beat_data_q[7]``) at FF.
+
+- No clock slew buffer, no port register buffer, no port buffer to move.
+- 2,305 clock gates and clock net drivers kept from the repairs.
+- Setup repair, no margin: 2 threshold swaps, +7.70 ps. Hold repair: 23 HB4 cells.
+- In the round's own view: setup +7.7 ps, hold +11.7 ps at SS and +3.7 ps at FF; 23 cells added, 2 resized
+  (threshold swaps in place, wires kept), 46 nets rerouted; its detailed route ended with no violation
+  (41, 1, 0).
+- Swaps: none needed, no leaf clock buffer swapped.
+
+The final database timed on its extraction with sign-off's Liberty files and the functional constraints, one
+corner a session::
+
+   SS  setup +7.93 ps, port registers at most 38.9 ps from the mean (514.9 ps)
+   TT  setup +125.1 ps, port registers at most 41.0 ps from the mean (377.5 ps)
+   FF  setup +188.3 ps, port registers at most 41.8 ps from the mean (302.9 ps)
+
+The routed database after the last round, drawn by ``make picture``:
+
+.. image:: images/signoff_r4.png
+
+Sign-off
+--------
+
+SIGNOFF_PENDING

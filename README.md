@@ -11,6 +11,13 @@ built flat in ASAP7 and is to close at 960 MHz, then at 1.0 GHz by timing ECO on
 
 ## Status
 
+signoff_r4 (runs/signoff_r4.rst; ECO at d594196) redid the ECO's clock repairs so that the port registers stay
+inside sign-off's window, on signoff_r2's routed base. Its ECO rounds, GDS and hand-off views are done; the
+final extraction, timed one corner a session with sign-off's Liberty files, gives setup +7.93 ps at SS and
+port registers at most 38.9, 41.0 and 41.8 ps from the mean at SS, TT and FF (52.08 allowed). Its
+`signoff run` had not ended at this commit: the verdict and the table below are still signoff_r3's until the
+record says otherwise.
+
 The design is **not signed off**. signoff_r3 (runs/signoff_r3.rst; ECO commits bf55e9d to 7a1fec1, sign-off at
 7a1fec1) redid the ECO stage on signoff_r2's routed database in three rounds with threshold swaps on the
 last, then GDS, the hand-off views and `signoff run`: SIGNOFF FAIL, 27 checks passed and one failed. It passes
