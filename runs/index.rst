@@ -283,3 +283,14 @@ Yosys after synthesis. Hold, overflow and DRC wait for the clock tree and routin
      - 0
      - 0 in the last round's router; sign-off's drc, lvs and routing pass
      - not counted
+   * - signoff_r4
+     - signoff_r2's build through the routed base; ECO at 861d199, 67c37bb and d594196 (record)
+     - GDS, three ECO rounds and threshold swaps, sign-off: PASS
+     - 36
+     - 103,699 synthesized, 129,147 standard cells after the ECO
+     - +7.93 (sign-off, SS)
+     - 0
+     - +2.90 ps at FF (sign-off); 1,423, 11 and 23 HB cells in the three rounds
+     - 0
+     - 0 in the last round's router; sign-off's drc, lvs and routing pass
+     - 54.3% (sign-off)

@@ -132,4 +132,67 @@ The routed database after the last round, drawn by ``make picture``:
 Sign-off
 --------
 
-SIGNOFF_PENDING
+``signoff run`` at d594196 (``--record``; runs/signoff.csv holds its figures), from ``make signoff``::
+
+   PASS  lock, design, coverage, size, bench, placement, structure, grid, crossings, equiv
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics, lvs, corners, macros, gatesim, power, mutants, drc, rtl, ir, routing
+   PASS  slack        42 of 42 items passed
+   PASS  constrained, exceptions, sdc, goals
+   PASS  clocks       16 of 16 items passed
+   SIGNOFF PASS edisto_rfe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: signoff_r3's misses and margins against signoff_r4
+   :header-rows: 1
+
+   * - check
+     - signoff_r3
+     - signoff_r4
+   * - clocks, port register skew at SS
+     - 64.6 ps (``fill_lookup_entry[2]``), 10 of 670 over: fail
+     - 38.9 ps (``fill_lookup_entry[2]`` at 553.8, mean 514.9), none over
+   * - clocks, port register skew at TT
+     - 55.9 ps, 8 of 670 over: fail
+     - 41.1 ps, none over
+   * - clocks, port register skew at FF
+     - 49.3 ps
+     - 41.8 ps (``u_fill.beat_data_q[7]``)
+   * - clocks, clock pin slew at TT
+     - 46.6 ps
+     - 48.7 ps (``fill_lookup_entry[2]``), none over 60
+   * - slack, setup at SS
+     - +3.05 ps
+     - +7.93 ps (``fill_done_entry[2]`` to ``u_rob.entry[11].error_q``)
+   * - slack, hold
+     - +0.80 ps at FF
+     - +2.90 ps at FF (``u_fill.beat_data_q[199]`` to ``u_fill.stage_place[0].data_q[199]``), +12.2 ps at SS
+   * - electrical, slew at SS
+     - 312 ps
+     - 310 ps (``clkbuf_leaf_8__097668_/A``), none over 320
+
+Other figures: power 150.6 mW at TT on the workload; IR drop 1.46% on VDD and 1.15% on VSS at the tag SRAMs;
+mutants 26 of 30 over all modules and 19 of 20 in control logic; rtl 375 of 375 outputs and 19,602 of 19,618
+registers proved equal to the RTL; 129,147 placed cells, utilization 54.3%; drc, lvs and routing with no
+violation.
+
+Margin at 1.0 GHz
+-----------------
+
+``make eco1g0-margin`` on the final database with the parasitics that this sign-off extracted::
+
+   base_1g0 setup slow core_clk     wns    -32.4 tns    -4684.8 failing 484
+   base_1g0 setup slow reg_clk      wns   4809.2 tns        0.0 failing 0
+   base_1g0 setup slow path_delay   wns    182.1 tns        0.0 failing 0
+   base_1g0 hold slow wns      6.9 tns        0.0
+   base_1g0 hold fast wns      1.1 tns        0.0
+   base cells 129147 RVT 116692 LVT 12455 SLVT 0 (0.00%)
+
+The worst endpoints are ``u_rob.entry[11].error_q`` (-32.4 ps), ``result_error`` (-27.6) and the gate enable
+``_181768_/ENA`` (-26.3); signoff_r3's database missed by 37.3 ps on 893 endpoints (TNS -12.7 ns). SLVT
+stays at 0%.
+
+Own checks
+----------
+
+``make signoff`` went on to the own checks after the verdict; they had not ended when this record was first
+landed.
