@@ -194,5 +194,24 @@ stays at 0%.
 Own checks
 ----------
 
-``make signoff`` went on to the own checks after the verdict; they had not ended when this record was first
-landed.
+``make signoff`` went on to the own checks after the verdict; all six passed ("checks: all 6 passed") and
+make ended without error::
+
+   PASS outline, utilization, slvt, pins
+   RESET_X PASS (RTL) and RESET_X PASS (final netlist, eco/6_final.odb)
+   SCAN SHIFT PASS: 17 chains, 19544 scan flops, 1670 shift cycles
+   idle_mw 2.0032, load_mw 28.9714, idle_share_pct 6.91, PASS idle_power
+
+Clock latency of the registers, extracted, from the clock report of the final database (count, min, mean,
+max, spread)::
+
+   Clock latency at the slow corner, ps (extracted)
+   core_clk   registers  late    19466   433.9   557.4   649.2   215.3
+   core_clk   srams      late       24   527.4   574.6   669.7   142.3
+   Clock latency at the fast corner, ps (extracted)
+   core_clk   registers  late    19466   251.7   325.8   409.5   157.8
+   core_clk   srams      late       24   307.7   359.4   442.1   134.4
+
+The registers' spread grew from 152.5 ps (signoff_r3) to 215.3 ps at SS; the earliest register is now 433.9
+ps against 482.0. Not read further here: sign-off's clocks check judges port registers and clock pin slew,
+and both pass.

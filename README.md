@@ -19,7 +19,7 @@ slew buffers are twins of their net's driver instead of a stage in series, early
 buffer, and clock gates stay RVT. Setup +7.93 ps at SS, hold +2.90 ps at FF, clock pin slew 48.7 ps at TT.
 signoff_r4 is not one uninterrupted `make signoff`: its first two ECO rounds were kept from earlier attempts
 at 861d199 and 67c37bb, whose scripts left three clock gates LVT (the third round set them back) and
-rerouted the wires of threshold swaps (the record lists the four attempts). The own checks ran after the verdict and had not ended at this commit; the record gives them once they have. The flat design
+rerouted the wires of threshold swaps (the record lists the four attempts). All six own checks pass on it: targets, the four-state reset check on the RTL and the final netlist, the scan shift through 17 chains, idle power (6.91%) and the clock report. The flat design
 is the only level, so there is no flat timing across a hierarchy to run.
 
 | target | limit | measured | source |
@@ -30,7 +30,7 @@ is the only level, so there is no flat timing across a hierarchy to run.
 | core clock setup at SS, routed, extracted | 960 MHz (1041.6 ps) | +7.93 ps at SS (signoff_r2: -12.0 ps on 61 endpoints) | signoff_r4, sign-off's slack check |
 | hold at SS, TT and FF | 8 ps uncertainty | met in every mode and corner, +2.90 ps at FF | signoff_r4, sign-off's slack check |
 | slew, capacitance, fanout | Liberty's and the SDC's | met at every corner, worst 310 ps against 320 (signoff_r2: 385 ps on 20 pins) | signoff_r4, sign-off's electrical check |
-| clock insertion at SS, extracted | plan: about 500 ps | 548 ps mean for the registers at SS, 323 at FF, on the final database (signoff_r1 635) | signoff_r3, scripts/clock_report.tcl |
+| clock insertion at SS, extracted | plan: about 500 ps | 557 ps mean for the registers at SS, 326 at FF, on the final database (signoff_r1 635) | signoff_r4, scripts/clock_report.tcl |
 | clock pin slew at TT | at most 60 ps | 48.7 ps, no pin over (signoff_r2: 138 ps on 24 pins) | signoff_r4, sign-off's clocks check |
 | core clock after ECO | 1.0 GHz | no round on the base; the base at 1.0 ns: -32.4 ps, 484 endpoints, SLVT 0% | signoff_r4, make eco1g0-margin |
 | starting utilization, outline | 50%, about 1.3:1, die at most 55,800 um2 | core 266.8 x 205.2 um (1.30:1), die 268.974 x 207.36 um (55,774 um2) | scripts/check_targets.tcl, flow/config.mk |
@@ -38,7 +38,7 @@ is the only level, so there is no flat timing across a hierarchy to run.
 | DRC, LVS | no class beyond a stock block's | drc and lvs pass; the last ECO round's router ended with no violation | signoff_r4 |
 | SLVT share of cells | at most 25% | 0% (0 of 129,147 cells; 12,455 LVT) | signoff_r4, eco/margin.tcl's count |
 | static IR drop | 2% a rail | 1.46% VDD, 1.15% VSS (ir passes) | signoff_r4 |
-| idle standard-cell power | at most 15% of full load | 6.94% (2.01 mW idle of 29.00 mW) | signoff_r3, scripts/idle_power.sh |
+| idle standard-cell power | at most 15% of full load | 6.91% (2.00 mW idle of 28.97 mW) | signoff_r4, scripts/idle_power.sh |
 | standard cells (estimate) | about 50,000 | 103,675 after synthesis (sign-off's count), 129,147 after the ECO | signoff_r2 synthesis, signoff_r4 |
 
 ## Tools
