@@ -1,5 +1,5 @@
 signoff_r4: ECO clock repairs that keep the port registers inside their window
-==========================================================================
+==============================================================================
 
 signoff_r3 failed sign-off on one item, the port register skew of the clocks check (64.6 ps from the mean at
 SS and 55.9 at TT against 52.08). Its ECO's clock pin slew repair had put a buffer in series ahead of each

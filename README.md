@@ -11,8 +11,9 @@ built flat in ASAP7 and is to close at 960 MHz, then at 1.0 GHz by timing ECO on
 
 ## Status
 
-The design is **signed off at 960 MHz**: signoff_r4 (runs/signoff_r4.rst; sign-off at d594196) gave SIGNOFF PASS,
-28 checks passed and none open. It kept signoff_r2's synthesis, placement, clock tree and route, and redid
+The database of signoff_r4 is **signed off at 960 MHz**: its `signoff run` (runs/signoff_r4.rst; sign-off at
+d594196) gave SIGNOFF PASS, 28 checks passed and none open. A single `make signoff` at the final commit has not
+yet rebuilt it (below, and Open). It kept signoff_r2's synthesis, placement, clock tree and route, and redid
 the ECO stage in three rounds so that the clock repairs keep the port registers inside sign-off's window
 (38.9 ps from the mean at SS, 41.1 at TT, 41.8 at FF against 52.08; signoff_r3 missed at 64.6): the clock
 slew buffers are twins of their net's driver instead of a stage in series, early port registers get a series
