@@ -118,6 +118,12 @@ port registers from -35.6 ps (``win_data[140]``) to +38.9 ps (``fill_lookup_entr
   (41, 1, 0).
 - Swaps: none needed, no leaf clock buffer swapped.
 
+Before the gates went back to RVT, a scratch run of a late-side rule on the same database moved the nine
+port registers of ``clknet_3_7_0_core_clk_regs`` that read more than 46 ps late to their buffer's input net.
+In that session's estimate the upper net then gave them 185 ps of clock pin slew and put the two
+``u_fill.beat_resp_q`` registers on the twin below it 81.7 ps late, so the rule was not landed; a late port
+register is reported and not repaired.
+
 The final database timed on its extraction with sign-off's Liberty files and the functional constraints, one
 corner a session::
 
