@@ -70,7 +70,8 @@ minutes; the one before it 1,392 s. The placed database's three checks now run s
 corner alone: a dry run of `.ci/run` from a fresh clone with an empty HOME at commit bc9f2de took 1,178 s
 ("ci: 4 passed, 0 failed"; synthesis 4:46, floorplan and placement 11:26, the checks 3:22, the function half
 done well before), with one core of the machine busy elsewhere. The placement check alone at 398e648 took
-165 s against 202 s. That is under the bound here with little room; CI's own machine has been slower.
+165 s against 202 s. A dry run the same way at 2263ac9, with the machine otherwise idle, took 957 s ("ci: 4
+passed, 0 failed"). That is under the bound here; CI's own machine has been slower.
 
 The own checks cover what `signoff` does not measure: `scripts/check_targets.tcl` (outline, utilization, SLVT
 share, pin sides and order), `scripts/reset_x.sh` (four-state Icarus simulation in which no control output is
