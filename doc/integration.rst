@@ -36,8 +36,12 @@ Each revision is handed over as one set of views. ``make handoff`` writes the ba
      - constraints of the two modes. The 1.0 GHz revision's functional SDC sets ``CORE_PERIOD`` to 1000 ps
        in its first line
 
-The timing models are written with zero input slew in place of the SDC's driving cell, because the model
-would otherwise add that cell's delay to every arc.
+The timing models are written from a copy of the functional SDC without its ``set_driving_cell`` line, and
+with zero input slew, because the model would otherwise add the driving cell's delay on the clock port to
+every arc. A zero input slew set over the driving cell did not remove it: on signoff_r4's database the fast
+model so written gave ``axi_arvalid`` a clock-to-output of 439.0 ps against 426.4 ps without the driving
+cell, and ``axi_arready`` a hold constraint of 226.6 ps against 219.2 ps, so a top would have read hold at
+the block's outputs about 12 ps better than it is. Models handed over before signoff_r5 carry that error.
 
 Pins
 ----
