@@ -79,7 +79,8 @@ clock_report_final:
 #   extraction gave -33.6 ps; the second read +1.3 ps where its extraction gave -41.3 ps, and the swaps then
 #   reached +3.0 ps with hold at FF still -1.4 ps on two data SRAM write registers.
 # - eco from eco2's swapped database, for hold, with no setup margin so that setup repair touches nothing
-#   that already meets, then the swaps again, here also a leaf clock buffer's for hold, and GDS.
+#   that already meets, then the swaps again and GDS. The swaps leave the clock network as the rounds do:
+#   no leaf clock buffer is swapped for hold (below).
 # A round is redone when its source or the ECO scripts are newer than its result; a stamp marks the swaps done.
 ECO_SOURCE_VARIANT ?= base
 ECO_2_SETUP_MARGIN ?= 15
@@ -118,8 +119,12 @@ $(ECO_RESULTS_DIR)/eco/6_final.odb: $(ECO_RESULTS_DIR)/eco2/6_2_eco_vt.done $(EC
 	cp $(ECO_RESULTS_DIR)/eco2/6_final.spef $(ECO_2_SWAPPED)/6_final.spef
 	$(call eco_round,eco,$(ECO_2_SWAPPED),ECO_SETUP_MARGIN=0)
 
+# The leaf clock buffer swap for hold (ECO_VT_HOLD_CLOCK=1) is off: the rounds leave the clock gates and the
+# clock net drivers dont_touch in the database, and the swap then stopped with ODB-0368 (signoff_r5). It acted
+# on the swaps' two-corner hold reading, which gave -4.33 ps at FF on signoff_r5's last round where one corner
+# alone, as sign-off reads it, gave +3.88 ps.
 $(ECO_RESULTS_DIR)/eco/6_2_eco_vt.done: $(ECO_RESULTS_DIR)/eco/6_final.odb flow/eco_vt.tcl
-	$(call eco_swaps,eco,1)
+	$(call eco_swaps,eco,0)
 	$(ECO_ORFS) do-gds
 	touch $@
 
