@@ -123,8 +123,10 @@ $(ECO_RESULTS_DIR)/eco/6_final.odb: $(ECO_RESULTS_DIR)/eco2/6_2_eco_vt.done $(EC
 # clock net drivers dont_touch in the database, and the swap then stopped with ODB-0368 (signoff_r5). It acted
 # on the swaps' two-corner hold reading, which gave -4.33 ps at FF on signoff_r5's last round where one corner
 # alone, as sign-off reads it, gave +3.88 ps.
-$(ECO_RESULTS_DIR)/eco/6_2_eco_vt.done: $(ECO_RESULTS_DIR)/eco/6_final.odb flow/eco_vt.tcl
+# Then the clock cells are released from dont_touch and every supply pin connected (flow/eco_connect.tcl).
+$(ECO_RESULTS_DIR)/eco/6_2_eco_vt.done: $(ECO_RESULTS_DIR)/eco/6_final.odb flow/eco_vt.tcl flow/eco_connect.tcl
 	$(call eco_swaps,eco,0)
+	$(ECO_ORFS) run RUN_SCRIPT=flow/eco_connect.tcl RUN_LOG_NAME_STEM=6_3_eco_connect
 	$(ECO_ORFS) do-gds
 	touch $@
 
