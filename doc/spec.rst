@@ -708,7 +708,10 @@ steps.
   signoff_r4 a repair round made the lock table's gate LVT, which clocked about 9,000 registers 17.5 ps
   earlier at SS and moved the registers' mean latency by 8 ps, against which every port register is judged.
   Clock gates and the buffers that drive clock nets are kept from the repairs and the threshold swaps, and a
-  threshold swap in place keeps its wires, so that no clock net is rerouted for it.
+  threshold swap in place keeps its wires, so that no clock net is rerouted for it. No leaf clock buffer is
+  swapped for hold. After the last swaps the clock cells are released, and every supply pin is connected:
+  global_connect passes over kept cells, and in signoff_r5 the supply pins of 2,160 clock buffers, which the
+  routed base leaves open, stayed open through all three rounds.
 
 Port budgets count from the registers' mean clock arrival at each corner. The constraints take it from the
 built tree (a reference pin at the mean arrival), so the insertion delay is not charged to the ports' shares,

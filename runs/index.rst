@@ -294,3 +294,16 @@ Yosys after synthesis. Hold, overflow and DRC wait for the clock tree and routin
      - 0
      - 0 in the last round's router; sign-off's drc, lvs and routing pass
      - 54.3% (sign-off)
+   * - signoff_r5
+     - signoff_r2's build through the routed base; make signoff at 6d00bf9, resumed at 98fae00 and 65a3181
+       (record)
+     - GDS, three ECO rounds, threshold swaps, supply pins connected, hand-off views, sign-off: PASS; own
+       checks pass
+     - 36
+     - 103,675 synthesized (sign-off's count), 129,139 standard cells after the ECO
+     - +3.55 (sign-off, SS)
+     - 0
+     - +3.88 ps at FF (sign-off); 1,404, 44 and 4 HB cells in the three rounds
+     - 0
+     - 0 in the last round's router; sign-off's drc, lvs and routing pass
+     - 54.3% (sign-off)
