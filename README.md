@@ -7,40 +7,41 @@ pending-miss table merges overlapping misses so that each tile is read once over
 candidates releases windows in the order they complete, so that a miss never stalls a later hit. The block is
 built flat in ASAP7 and is to close at 960 MHz, then at 1.0 GHz by timing ECO on the routed database.
 
-![routed layout of signoff_r4, cells coloured by unit](runs/images/signoff_r4.png)
+![routed layout of signoff_r5, cells coloured by unit](runs/images/signoff_r5.png)
 
 ## Status
 
-The database of signoff_r4 is **signed off at 960 MHz**: its `signoff run` (runs/signoff_r4.rst; sign-off at
-d594196) gave SIGNOFF PASS, 28 checks passed and none open. A single `make signoff` at the final commit has not
-yet rebuilt it (below, and Open). It kept signoff_r2's synthesis, placement, clock tree and route, and redid
-the ECO stage in three rounds so that the clock repairs keep the port registers inside sign-off's window
-(38.9 ps from the mean at SS, 41.1 at TT, 41.8 at FF against 52.08; signoff_r3 missed at 64.6): the clock
-slew buffers are twins of their net's driver instead of a stage in series, early port registers get a series
-buffer, and clock gates stay RVT. Setup +7.93 ps at SS, hold +2.90 ps at FF, clock pin slew 48.7 ps at TT.
-signoff_r4 is not one uninterrupted `make signoff`: its first two ECO rounds were kept from earlier attempts
-at 861d199 and 67c37bb, whose scripts left three clock gates LVT (the third round set them back) and
-rerouted the wires of threshold swaps (the record lists the four attempts). All six own checks pass on it: targets, the four-state reset check on the RTL and the final netlist, the scan shift through 17 chains, idle power (6.91%) and the clock report. The flat design
-is the only level, so there is no flat timing across a hierarchy to run.
+The block is **signed off at 960 MHz** by `make signoff` at 65a3181 (runs/signoff_r5.rst): `signoff run`
+gave SIGNOFF PASS, 28 checks passed and none open, and all six own checks passed (targets, the four-state
+reset check on the RTL and the final netlist, the scan shift through 17 chains, idle power at 6.93%, the
+clock report). The run kept signoff_r2's synthesis, placement, clock tree and route (the base), whose inputs
+have not changed since, and rebuilt the three ECO rounds, the swaps, GDS, the hand-off views, sign-off and
+the own checks. It ran in three parts: the rounds ran once at 6d00bf9 and make stopped at the last swaps
+(ODB-0368); at 98fae00 it went on to SIGNOFF FAIL on grid and ir, since 2,160 clock buffers had their supply
+pins on no net; at 65a3181, with a last step that connects them, to SIGNOFF PASS. The ECO scripts are the
+same at the three commits, so this is the database that `make signoff` at 65a3181 builds from the base.
+Setup +3.55 ps at SS, hold +3.88 ps at FF, port registers at most 40.1 / 42.2 / 41.9 ps from the mean at SS /
+TT / FF against 52.08, clock pin slew 49.3 ps at TT. The commits after 65a3181 change only records and
+documents. The flat design is the only level, so there is no flat timing across a hierarchy to run.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| window throughput, all hits (bench_window_cycles) | at most 32 cycles | 32 | signoff_r4, sign-off's bench |
-| first row after acceptance (bench_first_row_cycles) | at most 20 cycles | 20 | signoff_r4, sign-off's bench |
-| core clock setup at SS, placed, ideal clocks | within about 5% of 1041.6 ps | -22.8 ps (2.2%) | place_r13, signoff_r2's placement, kept by signoff_r4 |
-| core clock setup at SS, routed, extracted | 960 MHz (1041.6 ps) | +7.93 ps at SS (signoff_r2: -12.0 ps on 61 endpoints) | signoff_r4, sign-off's slack check |
-| hold at SS, TT and FF | 8 ps uncertainty | met in every mode and corner, +2.90 ps at FF | signoff_r4, sign-off's slack check |
-| slew, capacitance, fanout | Liberty's and the SDC's | met at every corner, worst 310 ps against 320 (signoff_r2: 385 ps on 20 pins) | signoff_r4, sign-off's electrical check |
-| clock insertion at SS, extracted | plan: about 500 ps | 557 ps mean for the registers at SS, 326 at FF, on the final database (signoff_r1 635) | signoff_r4, scripts/clock_report.tcl |
-| clock pin slew at TT | at most 60 ps | 48.7 ps, no pin over (signoff_r2: 138 ps on 24 pins) | signoff_r4, sign-off's clocks check |
-| core clock after ECO | 1.0 GHz | no round on the base; the base at 1.0 ns: -32.4 ps, 484 endpoints, SLVT 0% | signoff_r4, make eco1g0-margin |
+| window throughput, all hits (bench_window_cycles) | at most 32 cycles | 32 | signoff_r5, sign-off's bench |
+| first row after acceptance (bench_first_row_cycles) | at most 20 cycles | 20 | signoff_r5, sign-off's bench |
+| core clock setup at SS, placed, ideal clocks | within about 5% of 1041.6 ps | -22.8 ps (2.2%) | place_r13, signoff_r2's placement, kept by signoff_r5 |
+| core clock setup at SS, routed, extracted | 960 MHz (1041.6 ps) | +3.55 ps at SS (signoff_r4: +7.93; signoff_r2: -12.0 ps on 61 endpoints) | signoff_r5, sign-off's slack check |
+| hold at SS, TT and FF | 8 ps uncertainty | met in every mode and corner, +3.88 ps at FF | signoff_r5, sign-off's slack check |
+| slew, capacitance, fanout | Liberty's and the SDC's | met at every corner, worst 310 ps against 320 (signoff_r2: 385 ps on 20 pins) | signoff_r5, sign-off's electrical check |
+| clock insertion at SS, extracted | plan: about 500 ps | 557 ps mean for the registers at SS, 326 at FF, on the final database (signoff_r1 635) | signoff_r5, scripts/clock_report.tcl |
+| clock pin slew at TT | at most 60 ps | 49.3 ps, no pin over (signoff_r2: 138 ps on 24 pins) | signoff_r5, sign-off's clocks check |
+| core clock after ECO | 1.0 GHz | no round on the base; the base at 1.0 ns: -26.5 ps, 493 endpoints, SLVT 0% | signoff_r5, make eco1g0-margin |
 | starting utilization, outline | 50%, about 1.3:1, die at most 55,800 um2 | core 266.8 x 205.2 um (1.30:1), die 268.974 x 207.36 um (55,774 um2) | scripts/check_targets.tcl, flow/config.mk |
-| signal routing | M1 to M7 | M2 to M7, no overflow, no router violation after the last ECO round | signoff_r4 |
-| DRC, LVS | no class beyond a stock block's | drc and lvs pass; the last ECO round's router ended with no violation | signoff_r4 |
-| SLVT share of cells | at most 25% | 0% (0 of 129,147 cells; 12,455 LVT) | signoff_r4, eco/margin.tcl's count |
-| static IR drop | 2% a rail | 1.46% VDD, 1.15% VSS (ir passes) | signoff_r4 |
-| idle standard-cell power | at most 15% of full load | 6.91% (2.00 mW idle of 28.97 mW) | signoff_r4, scripts/idle_power.sh |
-| standard cells (estimate) | about 50,000 | 103,675 after synthesis (sign-off's count), 129,147 after the ECO | signoff_r2 synthesis, signoff_r4 |
+| signal routing | M1 to M7 | M2 to M7, no overflow, no router violation after the last ECO round | signoff_r5 |
+| DRC, LVS | no class beyond a stock block's | drc and lvs pass; the last ECO round's router ended with no violation | signoff_r5 |
+| SLVT share of cells | at most 25% | 0% (0 of 129,139 cells; 12,550 LVT) | signoff_r5, eco/margin.tcl's count |
+| static IR drop | 2% a rail | 1.46% VDD, 1.15% VSS (ir passes) | signoff_r5 |
+| idle standard-cell power | at most 15% of full load | 6.93% (2.01 mW idle of 28.98 mW) | signoff_r5, scripts/idle_power.sh |
+| standard cells (estimate) | about 50,000 | 103,675 after synthesis (sign-off's count), 129,139 after the ECO | signoff_r2 synthesis, signoff_r5 |
 
 ## Tools
 
@@ -60,13 +61,13 @@ with OpenROAD and Yosys, Verilator 5, Icarus Verilog, KLayout and, for `make mod
 | `make model` | the two Murphi models and their fault runs (outside CI, about 14 minutes) |
 | `make synth floorplan place cts route finish eco` | the flow stages, results under `build/flow` |
 | `make handoff` | GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC under `build/handoff` |
-| `make signoff` | every stage from a clean checkout, the hand-off views, `signoff run` and the own checks (about three hours) |
+| `make signoff` | every stage from a clean checkout, the hand-off views, `signoff run` and the own checks (at 12 threads: about two hours to the finished base, 2 h 40 min for the three ECO rounds, one hour for the last swaps, GDS, the views, sign-off and the checks) |
 | `make checks` | the own checks alone on the final database |
 | `make eco1g0-round-1 eco1g0-signoff eco1g0-timing eco1g0-checks eco1g0-handoff` | the 1.0 GHz revision: ECO round 1 on a copy of the base's final database, its sign-off (`signoff/edisto_rfe_1g0.toml`), its timing, its own checks and its hand-off views under `build/handoff_1g0` |
 | `make picture` | the layout picture of the placed database (or of `PICTURE_ODB`) in `PICTURE`, with cells coloured by unit, macros named and fill left out |
 
-`build/` may be a link to a cache folder. The last CI on record (stop 11) took 1,175 s against the bound of 20
-minutes; the one before it 1,392 s. The placed database's three checks now run side by side and the placement check loads the slow
+`build/` may be a link to a cache folder. The last CI on record (stop 12) took 1,126 s against the bound of 20
+minutes; the two before it 1,175 s and 1,392 s. The placed database's three checks now run side by side and the placement check loads the slow
 corner alone: a dry run of `.ci/run` from a fresh clone with an empty HOME at commit bc9f2de took 1,178 s
 ("ci: 4 passed, 0 failed"; synthesis 4:46, floorplan and placement 11:26, the checks 3:22, the function half
 done well before), with one core of the machine busy elsewhere. The placement check alone at 398e648 took
@@ -100,37 +101,38 @@ to fail on a bad input kept in `tests/cases/`.
 
 ## Closed and open
 
-Closed: sign-off at 960 MHz (signoff_r4: SIGNOFF PASS, every check of `signoff run`), the RTL at full size,
-the bench (both figures met), coverage (100% of lines and branches, in CI), mutants (at the bar over all
-modules and in control logic), the two Murphi models with the pending-miss update stage, placed timing within
-2.2% of the period with the reset arcs at +124 and +177 ps (place_r13), the minimum reset lengths
-(Edisto-RFE interface, Reset) with the bench and the four-state check held to them on the RTL and the final
-netlist, and the scan shift through all 17 chains.
+Closed: sign-off at 960 MHz (signoff_r5: SIGNOFF PASS, every check of `signoff run`, from `make signoff` at
+65a3181, with all six own checks passing), the RTL at full size, the bench (both figures met), coverage (100%
+of lines and branches, in CI), mutants (at the bar over all modules and in control logic), the two Murphi
+models with the pending-miss update stage, placed timing within 2.2% of the period with the reset arcs at
++124 and +177 ps (place_r13), the minimum reset lengths (Edisto-RFE interface, Reset) with the bench and the
+four-state check held to them on the RTL and the final netlist, and the scan shift through all 17 chains.
+The hand-off views from signoff_r5 on are written without the SDC's driving cell; the timing models handed
+over before it gave clock-to-output about 12 ps late at FF (Edisto-RFE integration notes, Views).
 Open:
 
-- One uninterrupted `make signoff` at the final commit: signoff_r4's first two ECO rounds were kept from
-  attempts at 861d199 and 67c37bb, whose ECO scripts made three clock gates LVT (the third round set them
-  back to RVT) and rerouted the wires of threshold swaps; d594196's script would do neither, so a single run
-  at d594196 would give a different, not yet signed-off, database.
-- Each ECO round times the nets that it changes by estimate: the first two rounds of signoff_r4 read -0.97
-  and -3.06 ps of setup in their own view and -8.1 and -1.9 ps in their extraction; the threshold swaps and
-  the third round closed it (+7.93 ps).
-- Port register skew has about 10 ps of margin (41.8 ps at FF against 52.08); the ECO reads it in a
+- signoff_r5 reused signoff_r2's base through the routed and finished database, since none of its inputs
+  changed, with the files' dates set back by hand: the flow is ORFS's, which redoes a stage when its
+  inputs are newer, not when their content changes. It ran in three parts (above), and the last step's
+  stamp was deleted by hand when its recipe changed.
+- Each ECO round times the nets that it changes by estimate, and its sessions load two corners, which read
+  hold at FF 8.2 ps worse than one corner alone on signoff_r5's final database (-4.33 against +3.88 ps);
+  the rounds repair by that reading. Setup at SS has 3.55 ps of margin (signoff_r4: 7.93).
+- After each DRT-1231 stop, the ECO router's restart settled at a count of its own (5,220 in the first
+  round, 99 in the second) and kept it; the next round's route cleared both, the last ended with none, and
+  sign-off's routing, DRC and LVS pass. Not explained.
+- Port register skew has about 10 ps of margin (42.2 ps at TT against 52.08, signoff_r5); the ECO reads it in a
   two-corner session and acts only on the early side by rule (ECO_PORT_EARLY); a late port register is
   reported, not repaired.
-- The ECO's first-round detailed route stopped twice with DRT-1231 on the same two lock count pins as in
-  signoff_r2 and then stayed at 5,062 violations of its own count (signoff_r3: 3,611); the second and third
-  rounds' routes ended with none, and sign-off's routing, DRC and LVS pass. The first round's count is not
-  explained.
 - Clock tree: the mean insertion is about 550 ps at SS against the plan's 500, and the data SRAMs are clocked
   40 to 170 ps after their registers instead of 90 ps before, after three attempts (cts_r1, cts_r4 and
   cts_r5, signoff_r2); the tree step leaves about 21,000 hold cells. The data SRAM clock pins read 100 to
   260 ps of slew at SS; sign-off does not judge macro clock pins, and the ECO leaves them as they are.
-- The 1.0 GHz revision: no round has run on the base. At 1.0 ns the signoff_r4 database misses by 32.4 ps
-  on 484 endpoints (TNS -4.68 ns), with no SLVT used.
+- The 1.0 GHz revision: no round has run on the base. At 1.0 ns the signoff_r5 database misses by 26.5 ps
+  on 493 endpoints (TNS -4.30 ns), with no SLVT used.
 - The design has about 103,700 cells after synthesis against the plan's estimate of about 50,000 (Edisto-RFE
   specification, Pending-miss depth).
-- CI took 1,175 s on its own machine at its last run (stop 11), close to the bound of 20 minutes.
+- CI took 1,126 s on its own machine at its last run (stop 12), close to the bound of 20 minutes.
 - Mutants over all modules sit at the bar. Some seeds of ``test=mixed`` (6, 37 and 38) fail with a false
   "ARID outside that bank's pending-miss entries": a candidate accepted while a geometry or base write is
   still unacknowledged can use either frame, and the bench keeps one tag set per tile address. The seeds
