@@ -95,7 +95,9 @@ reading); 3 data and 2 scan hold misses.
   cells. In signoff_r4 only the third round kept them, and rounds 1 and 2 had connected them. 65a3181 adds
   the last step flow/eco_connect.tcl: clock cells released from dont_touch, global_connect, and a failure
   if any supply pin is still open (on a copy of part b's database: 2,302 cells released, 4,320 open pins
-  before, 0 after).
+  before, 0 after). On the bad input that tests/cases/eco_connect_open_supply.tcl makes of part c's final
+  database (one logic cell, ``_097760_``, with its VDD pin disconnected and set dont_touch), the step stopped
+  as it should: "ECO: 1 supply pins are not on a supply net of their kind", exit status 1.
 
 The routed database after the last step, drawn by ``make picture``:
 
