@@ -21,8 +21,8 @@ the own checks. It ran in three parts: the rounds ran once at 6d00bf9 and make s
 pins on no net; at 65a3181, with a last step that connects them, to SIGNOFF PASS. The ECO scripts are the
 same at the three commits, so this is the database that `make signoff` at 65a3181 builds from the base.
 Setup +3.55 ps at SS, hold +3.88 ps at FF, port registers at most 40.1 / 42.2 / 41.9 ps from the mean at SS /
-TT / FF against 52.08, clock pin slew 49.3 ps at TT. The commits after 65a3181 change only records and
-documents. The flat design is the only level, so there is no flat timing across a hierarchy to run.
+TT / FF against 52.08, clock pin slew 49.3 ps at TT. The commits after 65a3181 change only records, documents and a test
+input (tests/cases/). The flat design is the only level, so there is no flat timing across a hierarchy to run.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
