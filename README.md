@@ -81,7 +81,8 @@ the final netlist), `scripts/idle_power.sh` (idle against full-load standard-cel
 phases), `scripts/clock_report.tcl` (insertion delay and spread, a corner at a time) and, for the 1.0 GHz
 revision, `scripts/check_eco.tcl` (cells added or moved by the ECO rounds within 3%, macros and power grid
 unchanged). The floorplan check in CI also bounds the scan enable tree's loads and span a driver. Each was seen
-to fail on a bad input kept in `tests/cases/`.
+to fail on a bad input kept in `tests/cases/`. The ECO's last step (`flow/eco_connect.tcl`), which fails if a supply pin is on no supply
+net, was seen to fail on the copy that `tests/cases/eco_connect_open_supply.tcl` damages.
 
 ## Layout of the repository
 
