@@ -148,13 +148,26 @@ if {[sta::worst_slack -max -corner slow] < $margin} {
 
 # HOLD REPAIR
 # Lower thresholds shorten the early paths too. The HB delay cells are allowed here as in the base's hold
-# ECO. Both modes are repaired, shift with its own constraints.
+# ECO. Both modes are repaired, shift with its own constraints. The hold margin covers the estimated nets,
+# so a round that has added or resized no cell by now repairs to zero slack.
 set hold_cells [get_lib_cells $::env(ECO_HOLD_CELLS)]
 unset_dont_use $hold_cells
-log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_passes 200000 -verbose
-read_sdc $::env(SHIFT_SDC_FILE)
-set_propagated_clock [all_clocks]
-log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_passes 200000 -verbose
+set hold_margin 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]
+      || [regsub {_ASAP7_75t_(R|L|SL)$} [lindex [dict get $cells_before $name] 0] {}]
+         ne [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}]} {
+    set hold_margin $::env(ECO_HOLD_MARGIN)
+    break
+  }
+}
+puts "Hold margin: $hold_margin ps"
+foreach sdc [list $::env(FUNCTIONAL_SDC_FILE) $::env(SHIFT_SDC_FILE)] {
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_passes 200000 -verbose
+}
 read_sdc $::env(FUNCTIONAL_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $hold_cells
@@ -262,31 +275,37 @@ dict for {name net} $changed_nets {
 }
 
 # INCREMENTAL ROUTING END
+# Threshold swaps alone change no wire, so a round without other changes keeps its routing as it is.
 log_cmd global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-
-# The router can stop with DRT-1231 on a pin beside a new cell that lost its access point. The wires of every
-# net on that cell are then destroyed and the routing run again, as in the base's hold ECO.
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -droute_end_iter 64 -verbose 1]
-set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-set attempt 0
-while {[catch {log_cmd detailed_route {*}$route_args} message]} {
-  set log [open $log_file]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
-  close $log
-  if {$message ne "DRT-1231" || ![llength $pins] || [incr attempt] > $::env(ECO_ROUTE_ATTEMPTS)} {
-    error $message
-  }
-  foreach {line pin_name} $pins {
-    set inst [$block findInst [string map {\\ ""} [file dirname $pin_name]]]
-    if {$inst eq "NULL"} {
-      error "DRT-1231 on $pin_name, no such cell"
+if {[dict size $changed_nets]} {
+  # The router can stop with DRT-1231 on a pin beside a new cell that lost its access point. The wires of every
+  # net on that cell are then destroyed and the routing run again, as in the base's hold ECO.
+  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+    -droute_end_iter 64 -verbose 1]
+  set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  set attempt 0
+  while {[catch {log_cmd detailed_route {*}$route_args} message]} {
+    set log [open $log_file]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
+    close $log
+    if {$message ne "DRT-1231" || ![llength $pins] || [incr attempt] > $::env(ECO_ROUTE_ATTEMPTS)} {
+      error $message
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        puts "Wires of [$net getName] destroyed for $pin_name"
+    foreach {line pin_name} $pins {
+      # The message gives the name as the database holds it, with its brackets escaped.
+      set inst [$block findInst [file dirname $pin_name]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} [file dirname $pin_name]]]
+      }
+      if {$inst eq "NULL"} {
+        error "DRT-1231 on $pin_name, no such cell"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          puts "Wires of [$net getName] destroyed for $pin_name"
+        }
       }
     }
   }
