@@ -55,16 +55,16 @@ include eco/eco.mk
 all: place
 
 # SIGN-OFF
-# Every stage from a clean checkout to GDS, the hand-off views, the sign-off command and the project's own
-# checks. It runs outside CI; its failures are the next work. Both halves run whatever the other gives, and
-# the target fails if either failed.
+# Every stage from synthesis to GDS, the hand-off views and the sign-off command, each where its digest changed
+# (flow/flow.mk), then the project's own checks. It runs outside CI; its failures are the next work. Both
+# halves run whatever the other gives, and the target fails if either failed.
 SIGNOFF_CORES ?= 8
 # The ECO round's variant holds the final database.
 RESULTS = $(FLOW_WORK)/results/asap7/$(TOP)/eco
 FINAL_ODB = $(RESULTS)/6_final.odb
 FINAL_SPEF = $(RESULTS)/6_final.spef
 
-.PHONY: signoff signoff-run checks
+.PHONY: signoff checks
 signoff: eco handoff
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
@@ -74,12 +74,33 @@ signoff: eco handoff
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from this run, after a change that moves the figures.
 SIGNOFF_RECORD ?=
 
-signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
+# The run is a stage. It reads the sources that the configuration and design.json name, and the base's final
+# database and netlist through the eco stage. runs/signoff.csv is left out, although the record check reads
+# it, because a run with SIGNOFF_RECORD=--record rewrites it and would then be redone for its own record.
+SIGNOFF_VERSION = $(shell signoff --version)
+SIGNOFF_SOURCES = design.json signoff/pending doc/spec.rst $(RTL) \
+  $(wildcard signoff/*.toml constraints/*.sdc tb/*.v tb/*.sv model/*.sv)
+signoff-run.inputs = $(SIGNOFF_SOURCES)
+signoff-run.settings = SIGNOFF_VERSION
+signoff-run.results = $(BUILD)/signoff/$(TOP)/report.json
+define signoff-run.recipe
+signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
+endef
+$(eval $(call stage,signoff-run,eco))
+
+# ADOPTING A BUILD FOLDER
+# Meant for a build folder made before the stages kept digests, whose results are known to come from this
+# commit's sources and from the settings given with the target. It writes the digest of every stage through
+# the base's sign-off and hand-off views without running any, and fails on a stage whose results are missing.
+.PHONY: adopt
+adopt:
+	$(MAKE) --no-print-directory STAGE_ADOPT=1 signoff-run handoff
 
 # OWN CHECKS
 # What the sign-off command does not measure: targets of the specification, the four-state reset
-# simulation on the RTL and the final netlist, the scan shift through every chain, idle power.
+# simulation on the RTL and the final netlist, the scan shift through every chain, idle power. They run every
+# time, since each reads benches, models and kit files beyond the stages' inputs, and a verdict kept from an
+# earlier run could hide a change there.
 CHECKS = targets reset-rtl reset-netlist scan-shift idle-power clock-report
 
 checks:
@@ -115,13 +136,18 @@ check-clock-report:
 # GDS, abstract LEF, Liberty at the slow and fast corners (each written in a session of its own), netlist,
 # SPEF and the SDC of both modes, under build/handoff.
 HANDOFF = $(BUILD)/handoff
-.PHONY: handoff
-handoff: eco
-	$(ECO_ORFS) run RUN_SCRIPT=flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_slow CORNERS=slow \
-	  HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_SDC=$(abspath constraints/edisto_rfe_func.sdc)
-	$(ECO_ORFS) run RUN_SCRIPT=flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_fast CORNERS=fast \
-	  HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_SDC=$(abspath constraints/edisto_rfe_func.sdc)
-	cp constraints/edisto_rfe_func.sdc constraints/edisto_rfe_shift.sdc $(HANDOFF)/
+HANDOFF_INPUTS = flow/config.mk flow/handoff.tcl constraints/edisto_rfe_func.sdc constraints/edisto_rfe_shift.sdc
+HANDOFF_VIEWS = .gds .lef .v .spef _slow.lib _fast.lib _func.sdc _shift.sdc
+handoff.inputs = $(HANDOFF_INPUTS)
+handoff.results = $(addprefix $(HANDOFF)/$(TOP),$(HANDOFF_VIEWS))
+define handoff.recipe
+$(ECO_ORFS) run RUN_SCRIPT=flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_slow CORNERS=slow \
+  HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_SDC=$(abspath constraints/edisto_rfe_func.sdc)
+$(ECO_ORFS) run RUN_SCRIPT=flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_fast CORNERS=fast \
+  HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_SDC=$(abspath constraints/edisto_rfe_func.sdc)
+cp constraints/edisto_rfe_func.sdc constraints/edisto_rfe_shift.sdc $(HANDOFF)/
+endef
+$(eval $(call stage,handoff,eco))
 
 # LAYOUT PICTURE
 # Generated: runs/images/NAME.png from a placed or routed database by scripts/layout_picture.py, with

@@ -38,28 +38,45 @@ export ECO_BUFFER_LIMIT_PCT = 1
 
 # ROUNDS
 # Round 1 starts from the base; a later round N would start from round N-1's 6_final and its sign-off
-# parasitics.
+# parasitics. Each round is a stage (flow/flow.mk). The sign-off parasitics that round 1 reads are the base's
+# final database extracted by the signoff version at the corners that the locked limits set, so the round
+# counts these three and not the digest of the whole sign-off run, whose documents and bench would redo it.
+ECO_1G0_INPUTS = flow/config.mk eco/common.tcl flow/global_route.tcl flow/name_nets.tcl flow/final_layers.tcl \
+  flow/final_timing.tcl constraints/edisto_rfe_func.sdc constraints/edisto_rfe_shift.sdc signoff/$(TOP).limits.toml
+ECO_1G0_SETTINGS = ECO_SETUP_MARGIN ECO_VT_PASSES ECO_SLVT_LIMIT_PCT ECO_TOUCH_LIMIT_PCT ECO_SIZING_ITERATIONS \
+  ECO_BUFFER_LIMIT_PCT SIGNOFF_VERSION
 ECO_1G0_R1 = $(ECO_1G0_RESULTS)/eco1g0_r1
 
-.PHONY: eco1g0 eco1g0-round-1
+.PHONY: eco1g0
 eco1g0: eco1g0-round-1
 
-eco1g0-round-1:
-	mkdir -p $(ECO_1G0_R1)
-	cp $(ECO_1G0_BASE_DIR)/6_final.odb $(ECO_1G0_R1)/eco_start.odb
-	cp $(ECO_1G0_BASE_PARASITICS)/SS.spef $(ECO_1G0_R1)/eco_start_slow.spef
-	cp $(ECO_1G0_BASE_PARASITICS)/FF.spef $(ECO_1G0_R1)/eco_start_fast.spef
-	ECO_NETLIST=$(abspath $(ECO_1G0_BASE_NETLIST)) \
-	  $(call eco_1g0_orfs,eco1g0_r1) run RUN_SCRIPT=eco/round_1.tcl RUN_LOG_NAME_STEM=5_4_round_1
-	$(call eco_1g0_orfs,eco1g0_r1) run RUN_SCRIPT=flow/name_nets.tcl RUN_LOG_NAME_STEM=5_5_name_nets
-	$(call eco_1g0_orfs,eco1g0_r1) do-finish
-	$(call eco_1g0_orfs,eco1g0_r1) do-gds
+eco1g0-round-1.inputs = $(ECO_1G0_INPUTS) eco/round_1.tcl
+eco1g0-round-1.settings = $(ECO_1G0_SETTINGS)
+eco1g0-round-1.results = $(addprefix $(ECO_1G0_R1)/6_final,.odb .gds .spef)
+define eco1g0-round-1.recipe
+mkdir -p $(ECO_1G0_R1)
+cp $(ECO_1G0_BASE_DIR)/6_final.odb $(ECO_1G0_R1)/eco_start.odb
+cp $(ECO_1G0_BASE_PARASITICS)/SS.spef $(ECO_1G0_R1)/eco_start_slow.spef
+cp $(ECO_1G0_BASE_PARASITICS)/FF.spef $(ECO_1G0_R1)/eco_start_fast.spef
+ECO_NETLIST=$(abspath $(ECO_1G0_BASE_NETLIST)) \
+  $(call eco_1g0_orfs,eco1g0_r1) run RUN_SCRIPT=eco/round_1.tcl RUN_LOG_NAME_STEM=5_4_round_1
+$(call eco_1g0_orfs,eco1g0_r1) run RUN_SCRIPT=flow/name_nets.tcl RUN_LOG_NAME_STEM=5_5_name_nets
+$(call eco_1g0_orfs,eco1g0_r1) do-finish
+$(call eco_1g0_orfs,eco1g0_r1) do-gds
+endef
+$(eval $(call stage,eco1g0-round-1,eco))
+eco1g0-round-1: signoff-run
 
 # SIGN-OFF
 ECO_1G0_SIGNOFF_CORES ?= 4
-.PHONY: eco1g0-signoff
-eco1g0-signoff:
-	signoff run $(ECO_1G0_CONFIG) -j $(ECO_1G0_SIGNOFF_CORES)
+ECO_1G0_LAST_STAGE = eco1g0-round-$(lastword $(ECO_1G0_ROUNDS))
+eco1g0-signoff.inputs = $(SIGNOFF_SOURCES) designs/$(TOP)_1g0.json
+eco1g0-signoff.settings = SIGNOFF_VERSION
+eco1g0-signoff.results = $(BUILD)/signoff/$(TOP)_1g0/report.json
+define eco1g0-signoff.recipe
+signoff run $(ECO_1G0_CONFIG) -j $(ECO_1G0_SIGNOFF_CORES)
+endef
+$(eval $(call stage,eco1g0-signoff,$(ECO_1G0_LAST_STAGE)))
 
 # TIMING AFTER A ROUND
 # The last round's database with the parasitics of its own sign-off run, in the figures of the round's start.
@@ -114,14 +131,17 @@ eco1g0-check-idle-power:
 # same extraction.
 ECO_1G0_HANDOFF = $(BUILD)/handoff_1g0
 
-.PHONY: eco1g0-handoff
-eco1g0-handoff:
-	$(call eco_1g0_orfs,$(ECO_1G0_LAST)) run RUN_SCRIPT=flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_slow \
-	  CORNERS=slow HANDOFF_DIR=$(abspath $(ECO_1G0_HANDOFF)) HANDOFF_SDC=$(abspath constraints/edisto_rfe_func.sdc)
-	$(call eco_1g0_orfs,$(ECO_1G0_LAST)) run RUN_SCRIPT=flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_fast \
-	  CORNERS=fast HANDOFF_DIR=$(abspath $(ECO_1G0_HANDOFF)) HANDOFF_SDC=$(abspath constraints/edisto_rfe_func.sdc)
-	mv $(ECO_1G0_HANDOFF)/edisto_rfe.spef $(ECO_1G0_HANDOFF)/edisto_rfe_slow.spef
-	cp $(ECO_1G0_HANDOFF)/edisto_rfe_slow.spef $(ECO_1G0_HANDOFF)/edisto_rfe_fast.spef
-	{ echo "set ::env(CORE_PERIOD) $(ECO_1G0_PERIOD)"; cat constraints/edisto_rfe_func.sdc; } \
-	  > $(ECO_1G0_HANDOFF)/edisto_rfe_func.sdc
-	cp constraints/edisto_rfe_shift.sdc $(ECO_1G0_HANDOFF)/
+eco1g0-handoff.inputs = $(HANDOFF_INPUTS)
+eco1g0-handoff.results = $(addprefix $(ECO_1G0_HANDOFF)/$(TOP),$(subst .spef,_slow.spef _fast.spef,$(HANDOFF_VIEWS)))
+define eco1g0-handoff.recipe
+$(call eco_1g0_orfs,$(ECO_1G0_LAST)) run RUN_SCRIPT=flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_slow \
+  CORNERS=slow HANDOFF_DIR=$(abspath $(ECO_1G0_HANDOFF)) HANDOFF_SDC=$(abspath constraints/edisto_rfe_func.sdc)
+$(call eco_1g0_orfs,$(ECO_1G0_LAST)) run RUN_SCRIPT=flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_fast \
+  CORNERS=fast HANDOFF_DIR=$(abspath $(ECO_1G0_HANDOFF)) HANDOFF_SDC=$(abspath constraints/edisto_rfe_func.sdc)
+mv $(ECO_1G0_HANDOFF)/edisto_rfe.spef $(ECO_1G0_HANDOFF)/edisto_rfe_slow.spef
+cp $(ECO_1G0_HANDOFF)/edisto_rfe_slow.spef $(ECO_1G0_HANDOFF)/edisto_rfe_fast.spef
+{ echo "set ::env(CORE_PERIOD) $(ECO_1G0_PERIOD)"; cat constraints/edisto_rfe_func.sdc; } \
+  > $(ECO_1G0_HANDOFF)/edisto_rfe_func.sdc
+cp constraints/edisto_rfe_shift.sdc $(ECO_1G0_HANDOFF)/
+endef
+$(eval $(call stage,eco1g0-handoff,$(ECO_1G0_LAST_STAGE)))

@@ -2,6 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= build/flow
 FLOW_VARIANT ?= base
 FLOW_CORES ?= 8
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/edisto_rfe/$(FLOW_VARIANT)
 
 # The platform sets DONT_USE_CELLS after the design's settings, so the list goes on the command line. DFFHQx4
 # has no scan twin; ICGs stay usable for clock gates and SDFH for resizing scan flops.
@@ -25,42 +26,101 @@ clock_report = \
   CLOCK_REPORT_STAGE=$(1) CLOCK_REPORT_CORNER=fast $(2) $(ORFS) run RUN_SCRIPT=scripts/clock_report.tcl \
     RUN_LOG_NAME_STEM=$(1)_clock_fast
 
-.PHONY: synth floorplan place place-only check_place check_floorplan cts route finish clock_report
+# STAGES
+# A stage is redone exactly when its digest changes or one of its results is missing, whatever the dates of
+# its files. The digest covers the recipe as make expands it (thread counts, variants and margins given to the
+# tools), the files and folders that the stage reads, the digests of the stages before it, the exported
+# settings that it reads, ORFS with its platform, and the tool versions. flow/stage.sh keeps these lines in
+# build/flow/stages/NAME, prints which of them changed, and writes the file only after the recipe succeeded.
+# Under make -n it prints what would be redone. do-NAME runs the recipe whatever the digest says, and drops it.
+# A stage NAME is declared by NAME.recipe, NAME.inputs, NAME.settings (names of exported variables) and
+# NAME.results, then $(eval $(call stage,NAME,stages before it)). Inputs name each hook script that the
+# stage's ORFS steps read, and flow/config.mk, which ORFS reads whole in every step.
+STAGE_DIR = $(FLOW_WORK)/stages
+# ORFS, its platform, and the file that the constraints source
+STAGE_TOOLS = $(FLOW_HOME)/Makefile $(FLOW_HOME)/scripts $(FLOW_HOME)/util $(FLOW_HOME)/platforms/asap7 \
+  $(FLOW_HOME)/platforms/common /opt/signoff/sdc.tcl
+TOOL_VERSIONS = $(shell openroad -version; yosys -V; klayout -v)
 
-synth:
-	$(ORFS) synth
+define stage
+.PHONY: $(1) do-$(1)
+$(1): $(2)
+	@flow/stage.sh $(1) $$(STAGE_DIR) \
+	  $$(addprefix -i ,$$($(1).inputs) $$(STAGE_TOOLS) $$(addprefix $$(STAGE_DIR)/,$(2))) \
+	  $$(foreach name,$$($(1).settings) TOOL_VERSIONS,-s '$$(name)=$$($$(name))') \
+	  $$(addprefix -o ,$$($(1).results)) \
+	  -- $$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) do-$(1)
+$(1): private export STAGE_RECIPE = $$(subst $$(CURDIR)/,,$$($(1).recipe))
 
-floorplan:
-	$(ORFS) floorplan
+do-$(1):
+	@rm -f $$(STAGE_DIR)/$(1)
+	$$($(1).recipe)
+endef
+
+# BASE FLOW
+# ORFS's do- targets run its steps without looking at dates.
+synth.inputs = flow/config.mk flow/synth.tcl constraints/edisto_rfe_func.sdc $(wildcard rtl/*.v)
+synth.results = $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_2_yosys.v
+define synth.recipe
+$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+endef
+$(eval $(call stage,synth))
+
+floorplan.inputs = flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
+floorplan.results = $(FLOW_RESULTS)/2_floorplan.odb
+define floorplan.recipe
+$(ORFS) do-floorplan
+endef
+$(eval $(call stage,floorplan,synth))
+
+# Placement without its checks, for CI, which runs them side by side.
+place-only.inputs = flow/config.mk flow/reset_sync.tcl flow/place.tcl flow/scan_stitch.tcl
+place-only.results = $(FLOW_RESULTS)/3_place.odb
+define place-only.recipe
+$(ORFS) do-place
+endef
+$(eval $(call stage,place-only,floorplan))
+
+# Each stage saves its database (4_cts, 5_route, 6_final), so a run restarts from the first stage whose digest
+# changed.
+cts.inputs = flow/config.mk flow/cts.tcl flow/post_cts.tcl constraints/edisto_rfe_func.sdc \
+  constraints/edisto_rfe_shift.sdc scripts/clock_report.tcl
+cts.results = $(FLOW_RESULTS)/4_cts.odb
+define cts.recipe
+$(ORFS) do-cts
+$(call clock_report,4_cts)
+endef
+$(eval $(call stage,cts,place-only))
+
+route.inputs = flow/config.mk flow/global_route.tcl
+route.results = $(FLOW_RESULTS)/5_route.odb
+define route.recipe
+$(ORFS) do-route
+endef
+$(eval $(call stage,route,cts))
+
+finish.inputs = flow/config.mk flow/final_layers.tcl flow/final_timing.tcl scripts/clock_report.tcl
+finish.results = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds
+define finish.recipe
+$(ORFS) do-finish do-gds
+$(call clock_report,6_final,CLOCK_REPORT_EXTRACT=1)
+endef
+$(eval $(call stage,finish,route))
+
+# CHECKS AND REPORTS
+# These run every time and judge whatever database the build folder holds.
+.PHONY: place check_place check_floorplan clock_report clock_report_final
 
 # Placement ends with the checks that CI relies on: constraints that match nothing, unconstrained endpoints,
 # macro legality and supply connections, then the placed timing at the slow corner.
-place:
-	$(ORFS) place
+place: place-only
 	$(CHECK_PLACE)
-
-# Placement without its checks, for CI, which runs them side by side.
-place-only:
-	$(ORFS) place
 
 check_place:
 	$(CHECK_PLACE)
 
 check_floorplan:
 	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_7_check_floorplan
-
-# Each stage saves its database (4_cts, 5_1_grt, 5_route, 6_final), so a run restarts from the stage whose
-# inputs changed.
-cts: place
-	$(ORFS) cts
-	$(call clock_report,4_cts)
-
-route: cts
-	$(ORFS) route
-
-finish: route
-	$(ORFS) finish
-	$(call clock_report,6_final,CLOCK_REPORT_EXTRACT=1)
 
 clock_report:
 	$(call clock_report,4_cts)
@@ -81,12 +141,14 @@ clock_report_final:
 # - eco from eco2's swapped database, for hold, with no setup margin so that setup repair touches nothing
 #   that already meets, then the swaps again and GDS. The swaps leave the clock network as the rounds do:
 #   no leaf clock buffer is swapped for hold (below).
-# A round is redone when its source or the ECO scripts are newer than its result; a stamp marks the swaps done.
+# The swaps and the supply connection rewrite the round's 6_final.odb in place, so each round is one stage
+# with them: redone alone, they would act on their own result.
 ECO_SOURCE_VARIANT ?= base
 ECO_2_SETUP_MARGIN ?= 15
 ECO_VT_SETUP_MARGIN ?= 3
 ECO_RESULTS_DIR = $(FLOW_WORK)/results/asap7/edisto_rfe
-ECO_INPUTS = flow/eco.tcl flow/eco_electrical.tcl flow/name_nets.tcl flow/config.mk
+ECO_INPUTS = flow/config.mk flow/eco.tcl flow/eco_electrical.tcl flow/global_route.tcl flow/name_nets.tcl \
+  flow/final_layers.tcl flow/final_timing.tcl constraints/edisto_rfe_func.sdc constraints/edisto_rfe_shift.sdc
 eco_orfs = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(1),$(ORFS))
 ECO_ORFS = $(call eco_orfs,eco)
 
@@ -102,34 +164,38 @@ eco_swaps = \
   ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_VT_HOLD_CLOCK=$(2) \
     $(call eco_orfs,$(1)) run RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_2_eco_vt
 
-$(ECO_RESULTS_DIR)/eco1/6_final.odb: $(ECO_RESULTS_DIR)/$(ECO_SOURCE_VARIANT)/6_final.odb $(ECO_INPUTS)
-	$(call eco_round,eco1,$(ECO_RESULTS_DIR)/$(ECO_SOURCE_VARIANT))
+eco1.inputs = $(ECO_INPUTS)
+eco1.results = $(ECO_RESULTS_DIR)/eco1/6_final.odb $(ECO_RESULTS_DIR)/eco1/6_final.spef
+define eco1.recipe
+$(call eco_round,eco1,$(ECO_RESULTS_DIR)/$(ECO_SOURCE_VARIANT))
+endef
+$(eval $(call stage,eco1,finish))
 
-$(ECO_RESULTS_DIR)/eco2/6_2_eco_vt.done: $(ECO_RESULTS_DIR)/eco1/6_final.odb $(ECO_INPUTS) flow/eco_vt.tcl
-	$(call eco_round,eco2,$(ECO_RESULTS_DIR)/eco1,ECO_SETUP_MARGIN=$(ECO_2_SETUP_MARGIN))
-	$(call eco_swaps,eco2,0)
-	touch $@
+eco2.inputs = $(ECO_INPUTS) flow/eco_vt.tcl
+eco2.results = $(ECO_RESULTS_DIR)/eco2/6_final.odb $(ECO_RESULTS_DIR)/eco2/6_final.spef
+define eco2.recipe
+$(call eco_round,eco2,$(ECO_RESULTS_DIR)/eco1,ECO_SETUP_MARGIN=$(ECO_2_SETUP_MARGIN))
+$(call eco_swaps,eco2,0)
+endef
+$(eval $(call stage,eco2,eco1))
 
 # The script reads its source as 5_route.odb, so the swapped final database is staged under that name with
 # its extraction, which the swaps left valid.
-ECO_2_SWAPPED = $(ECO_RESULTS_DIR)/eco2_swapped
-$(ECO_RESULTS_DIR)/eco/6_final.odb: $(ECO_RESULTS_DIR)/eco2/6_2_eco_vt.done $(ECO_INPUTS)
-	mkdir -p $(ECO_2_SWAPPED)
-	cp $(ECO_RESULTS_DIR)/eco2/6_final.odb $(ECO_2_SWAPPED)/5_route.odb
-	cp $(ECO_RESULTS_DIR)/eco2/6_final.spef $(ECO_2_SWAPPED)/6_final.spef
-	$(call eco_round,eco,$(ECO_2_SWAPPED),ECO_SETUP_MARGIN=0)
-
 # The leaf clock buffer swap for hold (ECO_VT_HOLD_CLOCK=1) is off: the rounds leave the clock gates and the
 # clock net drivers dont_touch in the database, and the swap then stopped with ODB-0368 (signoff_r5). It acted
 # on the swaps' two-corner hold reading, which gave -4.33 ps at FF on signoff_r5's last round where one corner
 # alone, as sign-off reads it, gave +3.88 ps.
 # Then the clock cells are released from dont_touch and every supply pin connected (flow/eco_connect.tcl).
-$(ECO_RESULTS_DIR)/eco/6_2_eco_vt.done: $(ECO_RESULTS_DIR)/eco/6_final.odb flow/eco_vt.tcl flow/eco_connect.tcl
-	$(call eco_swaps,eco,0)
-	$(ECO_ORFS) run RUN_SCRIPT=flow/eco_connect.tcl RUN_LOG_NAME_STEM=6_3_eco_connect
-	$(ECO_ORFS) do-gds
-	touch $@
-
-.PHONY: eco clock_report_final
-eco: finish
-	$(MAKE) --no-print-directory -f flow/flow.mk $(ECO_RESULTS_DIR)/eco/6_2_eco_vt.done
+ECO_2_SWAPPED = $(ECO_RESULTS_DIR)/eco2_swapped
+eco.inputs = $(ECO_INPUTS) flow/eco_vt.tcl flow/eco_connect.tcl
+eco.results = $(addprefix $(ECO_RESULTS_DIR)/eco/6_final,.odb .gds .spef)
+define eco.recipe
+mkdir -p $(ECO_2_SWAPPED)
+cp $(ECO_RESULTS_DIR)/eco2/6_final.odb $(ECO_2_SWAPPED)/5_route.odb
+cp $(ECO_RESULTS_DIR)/eco2/6_final.spef $(ECO_2_SWAPPED)/6_final.spef
+$(call eco_round,eco,$(ECO_2_SWAPPED),ECO_SETUP_MARGIN=0)
+$(call eco_swaps,eco,0)
+$(ECO_ORFS) run RUN_SCRIPT=flow/eco_connect.tcl RUN_LOG_NAME_STEM=6_3_eco_connect
+$(ECO_ORFS) do-gds
+endef
+$(eval $(call stage,eco,eco2))
