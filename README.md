@@ -61,10 +61,24 @@ with OpenROAD and Yosys, Verilator 5, Icarus Verilog, KLayout and, for `make mod
 | `make model` | the two Murphi models and their fault runs (outside CI, about 14 minutes) |
 | `make synth floorplan place cts route finish eco` | the flow stages, results under `build/flow` |
 | `make handoff` | GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC under `build/handoff` |
-| `make signoff` | every stage from a clean checkout, the hand-off views, `signoff run` and the own checks (at 12 threads: about two hours to the finished base, 2 h 40 min for the three ECO rounds, one hour for the last swaps, GDS, the views, sign-off and the checks) |
+| `make signoff` | every stage whose digest changed, the hand-off views and `signoff run` likewise, then the own checks (from an empty build folder at 12 threads: about two hours to the finished base, 2 h 40 min for the three ECO rounds, one hour for the last swaps, GDS, the views, sign-off and the checks) |
 | `make checks` | the own checks alone on the final database |
 | `make eco1g0-round-1 eco1g0-signoff eco1g0-timing eco1g0-checks eco1g0-handoff` | the 1.0 GHz revision: ECO round 1 on a copy of the base's final database, its sign-off (`signoff/edisto_rfe_1g0.toml`), its timing, its own checks and its hand-off views under `build/handoff_1g0` |
 | `make picture` | the layout picture of the placed database (or of `PICTURE_ODB`) in `PICTURE`, with cells coloured by unit, macros named and fill left out |
+| `make adopt` | writes the stage digests for a build folder made before they existed, without running anything (below) |
+
+Stages are reused by content, never by file dates. Each flow stage, ECO round, set of hand-off views and
+sign-off run keeps a digest in `build/flow/stages/NAME`: the recipe as make expands it (so thread counts,
+variants and margins count), a checksum of every script, constraint, configuration and RTL file that it
+reads, the digest of the stage before it, ORFS with its platform, and the tool versions. `flow/stage.sh`
+redoes the stage when any of these differs or a result is missing, prints which line changed, and writes
+the digest only after the stage succeeded. A fresh checkout over a kept build folder therefore redoes
+nothing, and a change to one ECO script redoes its round and every stage after it. Settings given on the
+command line, such as `FLOW_CORES=12`, must be given again to reuse what they built, and `make -n TARGET`
+shows what would be redone. The own checks and the placement checks run every time. A build folder from
+before the digests, whose results are known to match the current commit, is taken over once by `make adopt`
+with the settings of later runs, which writes the digests through the base's sign-off and fails on a
+missing result.
 
 `build/` may be a link to a cache folder. The last CI on record (stop 12) took 1,126 s against the bound of 20
 minutes; the two before it 1,175 s and 1,392 s. The placed database's three checks now run side by side and the placement check loads the slow
@@ -114,9 +128,9 @@ over before it gave clock-to-output about 12 ps late at FF (Edisto-RFE integrati
 Open:
 
 - signoff_r5 reused signoff_r2's base through the routed and finished database, since none of its inputs
-  changed, with the files' dates set back by hand: the flow is ORFS's, which redoes a stage when its
-  inputs are newer, not when their content changes. It ran in three parts (above), and the last step's
-  stamp was deleted by hand when its recipe changed.
+  changed, with the files' dates set back by hand, because the build then went by ORFS's file dates. It ran
+  in three parts (above), and the last step's stamp was deleted by hand when its recipe changed. The build
+  now goes by stage digests (Use); that database was built before them.
 - Each ECO round times the nets that it changes by estimate, and its sessions load two corners, which read
   hold at FF 8.2 ps worse than one corner alone on signoff_r5's final database (-4.33 against +3.88 ps);
   the rounds repair by that reading. Setup at SS has 3.55 ps of margin (signoff_r4: 7.93).
