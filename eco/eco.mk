@@ -1,18 +1,20 @@
 # 1.0 GHZ REVISION
 # Timing ECO rounds on the final routed database of the 960 MHz base. Each round is a flow variant of its own
-# (eco1g0_r1, ...), which starts from a copy of the database before it and of the parasitics that sign-off
-# extracted from that database, and ends with the stock finishing steps to 6_final and GDS.
+# (eco1g0_r1, ...), which starts from a copy of the database before it and of that database's extraction, and
+# ends with the stock finishing steps to 6_final and GDS.
 ECO_1G0_PERIOD := 1000
-ECO_1G0_CORES ?= 4
+ECO_1G0_CORES ?= 8
 ECO_1G0_ROUNDS := 1
 ECO_1G0_LAST := eco1g0_r$(lastword $(ECO_1G0_ROUNDS))
 ECO_1G0_RESULTS = $(FLOW_WORK)/results/asap7/$(TOP)
 ECO_1G0_FINAL = $(ECO_1G0_RESULTS)/$(ECO_1G0_LAST)
 ECO_1G0_CONFIG := signoff/$(TOP)_1g0.toml
 
-# The base's final database is that of its hold ECO, and its parasitics those of its own sign-off run.
+# The base's final database is that of its hold ECO. Its own extraction (6_final.spef) equals the SPEF of the
+# base's sign-off run but for the date line (signoff_r5), so round 1 starts without waiting for that run. ASAP7
+# has one set of extraction rules, so both corners read the same file.
 ECO_1G0_BASE_DIR ?= $(ECO_1G0_RESULTS)/eco
-ECO_1G0_BASE_PARASITICS ?= $(BUILD)/signoff/$(TOP)/parasitics
+ECO_1G0_BASE_PARASITICS ?= $(ECO_1G0_BASE_DIR)/6_final.spef
 ECO_1G0_BASE_NETLIST ?= $(ECO_1G0_RESULTS)/base/1_2_yosys.v
 
 # SLVT is open to the rounds. The threshold swaps need its views in every session of a round's variant.
@@ -37,14 +39,12 @@ export ECO_SIZING_ITERATIONS = 30
 export ECO_BUFFER_LIMIT_PCT = 1
 
 # ROUNDS
-# Round 1 starts from the base; a later round N would start from round N-1's 6_final and its sign-off
-# parasitics. Each round is a stage (flow/flow.mk). The sign-off parasitics that round 1 reads are the base's
-# final database extracted by the signoff version at the corners that the locked limits set, so the round
-# counts these three and not the digest of the whole sign-off run, whose documents and bench would redo it.
+# Round 1 starts from the base; a later round N starts from round N-1's 6_final and its extraction. Each
+# round is a stage (flow/flow.mk), after the base's eco stage.
 ECO_1G0_INPUTS = flow/config.mk eco/common.tcl flow/global_route.tcl flow/name_nets.tcl flow/final_layers.tcl \
-  flow/final_timing.tcl constraints/edisto_rfe_func.sdc constraints/edisto_rfe_shift.sdc signoff/$(TOP).limits.toml
+  flow/final_timing.tcl constraints/edisto_rfe_func.sdc constraints/edisto_rfe_shift.sdc
 ECO_1G0_SETTINGS = ECO_SETUP_MARGIN ECO_VT_PASSES ECO_SLVT_LIMIT_PCT ECO_TOUCH_LIMIT_PCT ECO_SIZING_ITERATIONS \
-  ECO_BUFFER_LIMIT_PCT SIGNOFF_VERSION
+  ECO_BUFFER_LIMIT_PCT
 ECO_1G0_R1 = $(ECO_1G0_RESULTS)/eco1g0_r1
 
 .PHONY: eco1g0
@@ -56,8 +56,8 @@ eco1g0-round-1.results = $(addprefix $(ECO_1G0_R1)/6_final,.odb .gds .spef)
 define eco1g0-round-1.recipe
 mkdir -p $(ECO_1G0_R1)
 cp $(ECO_1G0_BASE_DIR)/6_final.odb $(ECO_1G0_R1)/eco_start.odb
-cp $(ECO_1G0_BASE_PARASITICS)/SS.spef $(ECO_1G0_R1)/eco_start_slow.spef
-cp $(ECO_1G0_BASE_PARASITICS)/FF.spef $(ECO_1G0_R1)/eco_start_fast.spef
+cp $(ECO_1G0_BASE_PARASITICS) $(ECO_1G0_R1)/eco_start_slow.spef
+cp $(ECO_1G0_BASE_PARASITICS) $(ECO_1G0_R1)/eco_start_fast.spef
 ECO_NETLIST=$(abspath $(ECO_1G0_BASE_NETLIST)) \
   $(call eco_1g0_orfs,eco1g0_r1) run RUN_SCRIPT=eco/round_1.tcl RUN_LOG_NAME_STEM=5_4_round_1
 $(call eco_1g0_orfs,eco1g0_r1) run RUN_SCRIPT=flow/name_nets.tcl RUN_LOG_NAME_STEM=5_5_name_nets
@@ -65,7 +65,6 @@ $(call eco_1g0_orfs,eco1g0_r1) do-finish
 $(call eco_1g0_orfs,eco1g0_r1) do-gds
 endef
 $(eval $(call stage,eco1g0-round-1,eco))
-eco1g0-round-1: signoff-run
 
 # SIGN-OFF
 ECO_1G0_SIGNOFF_CORES ?= 4
@@ -89,20 +88,21 @@ eco1g0-timing:
 	$(call eco_1g0_orfs,$(ECO_1G0_LAST)) run RUN_SCRIPT=eco/timing.tcl RUN_LOG_NAME_STEM=6_timing_1g0
 
 # MARGIN
-# The base at 1.0 GHz before any round, on the base's sign-off parasitics.
+# The base at 1.0 GHz before any round, on the base's extraction.
 .PHONY: eco1g0-margin
 eco1g0-margin:
 	mkdir -p $(ECO_1G0_RESULTS)/eco1g0_margin
-	cp $(ECO_1G0_BASE_PARASITICS)/SS.spef $(ECO_1G0_RESULTS)/eco1g0_margin/base_slow.spef
-	cp $(ECO_1G0_BASE_PARASITICS)/FF.spef $(ECO_1G0_RESULTS)/eco1g0_margin/base_fast.spef
+	cp $(ECO_1G0_BASE_PARASITICS) $(ECO_1G0_RESULTS)/eco1g0_margin/base_slow.spef
+	cp $(ECO_1G0_BASE_PARASITICS) $(ECO_1G0_RESULTS)/eco1g0_margin/base_fast.spef
 	ECO_BASE_ODB=$(abspath $(ECO_1G0_BASE_DIR)/6_final.odb) \
 	  ECO_MARGIN_SPEF=$(abspath $(ECO_1G0_RESULTS)/eco1g0_margin/base) \
 	  $(call eco_1g0_orfs,eco1g0_margin) run RUN_SCRIPT=eco/margin.tcl RUN_LOG_NAME_STEM=6_margin_1g0
 
 # OWN CHECKS
 # Cells added or moved over all rounds, macros and power grid against the base; outline, utilization, SLVT
-# share and pins; idle power with the workload and the constraints at 1.0 GHz.
-ECO_1G0_CHECKS = eco targets idle-power
+# share and pins; the four-state reset simulation and the scan shift on the last round's netlist; idle power
+# with the workload and the constraints at 1.0 GHz; the clock report of the last round.
+ECO_1G0_CHECKS = eco targets reset-netlist scan-shift idle-power clock-report
 
 .PHONY: eco1g0-checks $(addprefix eco1g0-check-,$(ECO_1G0_CHECKS))
 eco1g0-checks:
@@ -120,6 +120,18 @@ eco1g0-check-eco:
 
 eco1g0-check-targets:
 	openroad -no_init -no_splash -threads 1 -exit -db $(ECO_1G0_FINAL)/6_final.odb scripts/check_targets.tcl
+
+eco1g0-check-reset-netlist:
+	scripts/reset_x.sh $(ECO_1G0_FINAL)/6_final.odb
+
+eco1g0-check-scan-shift:
+	NETLIST_DB=$(ECO_1G0_FINAL)/6_final.odb NETLIST_OUT=$(BUILD)/final_netlist_1g0.v \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/write_netlist.tcl
+	python3 scripts/scan_shift.py $(BUILD)/final_netlist_1g0.v --work $(BUILD)/scan_shift_1g0
+
+eco1g0-check-clock-report:
+	$(MAKE) --no-print-directory -f flow/flow.mk clock_report_final FLOW_VARIANT=$(ECO_1G0_LAST) \
+	  ASAP7_USE_VT="RVT LVT SLVT"
 
 eco1g0-check-idle-power:
 	CORE_PERIOD=$(ECO_1G0_PERIOD) IDLE_POWER_WORK=$(BUILD)/idle_power_1g0 \
