@@ -116,13 +116,14 @@ case $mode in
     ;;
   run)
     rm -f "$digest" "$digest.dry"
-    echo "$name: running"
+    start=$(date +%s)
+    echo "$name: running from $(date -u +%H:%M:%S)"
     "$@"
     for output in "${outputs[@]}"; do
       [ -e "$output" ] || { echo "$name: failed, no $output after the run" >&2; exit 1; }
     done
     printf '%s\n' "$new" > "$digest.tmp"
     mv "$digest.tmp" "$digest"
-    echo "$name: done"
+    echo "$name: done in $(( $(date +%s) - start )) s, at $(date -u +%H:%M:%S)"
     ;;
 esac
