@@ -136,7 +136,7 @@ check-clock-report:
 # GDS, abstract LEF, Liberty at the slow and fast corners (each written in a session of its own), netlist,
 # SPEF and the SDC of both modes, under build/handoff.
 HANDOFF = $(BUILD)/handoff
-HANDOFF_INPUTS = flow/config.mk flow/handoff.tcl constraints/edisto_rfe_func.sdc constraints/edisto_rfe_shift.sdc
+HANDOFF_INPUTS = flow/config.mk flow/eco_config.mk flow/handoff.tcl constraints/edisto_rfe_func.sdc constraints/edisto_rfe_shift.sdc
 HANDOFF_VIEWS = .gds .lef .v .spef _slow.lib _fast.lib _func.sdc _shift.sdc
 handoff.inputs = $(HANDOFF_INPUTS)
 handoff.results = $(addprefix $(HANDOFF)/$(TOP),$(HANDOFF_VIEWS))

@@ -19,7 +19,7 @@ ECO_1G0_BASE_NETLIST ?= $(ECO_1G0_RESULTS)/base/1_2_yosys.v
 
 # SLVT is open to the rounds. The threshold swaps need its views in every session of a round's variant.
 eco_1g0_orfs = CORE_PERIOD=$(ECO_1G0_PERIOD) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=flow/config.mk \
+  DESIGN_CONFIG=flow/eco_config.mk \
   WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(1) \
   NUM_CORES=$(ECO_1G0_CORES) \
@@ -41,7 +41,7 @@ export ECO_BUFFER_LIMIT_PCT = 1
 # ROUNDS
 # Round 1 starts from the base; a later round N starts from round N-1's 6_final and its extraction. Each
 # round is a stage (flow/flow.mk), after the base's eco stage.
-ECO_1G0_INPUTS = flow/config.mk eco/common.tcl flow/global_route.tcl flow/name_nets.tcl flow/final_layers.tcl \
+ECO_1G0_INPUTS = flow/config.mk flow/eco_config.mk eco/common.tcl flow/global_route.tcl flow/name_nets.tcl flow/final_layers.tcl \
   flow/final_timing.tcl constraints/edisto_rfe_func.sdc constraints/edisto_rfe_shift.sdc
 ECO_1G0_SETTINGS = ECO_SETUP_MARGIN ECO_VT_PASSES ECO_SLVT_LIMIT_PCT ECO_TOUCH_LIMIT_PCT ECO_SIZING_ITERATIONS \
   ECO_BUFFER_LIMIT_PCT

@@ -147,9 +147,9 @@ ECO_SOURCE_VARIANT ?= base
 ECO_2_SETUP_MARGIN ?= 15
 ECO_VT_SETUP_MARGIN ?= 3
 ECO_RESULTS_DIR = $(FLOW_WORK)/results/asap7/edisto_rfe
-ECO_INPUTS = flow/config.mk flow/eco.tcl flow/eco_electrical.tcl flow/global_route.tcl flow/name_nets.tcl \
+ECO_INPUTS = flow/config.mk flow/eco_config.mk flow/eco.tcl flow/eco_electrical.tcl flow/global_route.tcl flow/name_nets.tcl \
   flow/final_layers.tcl flow/final_timing.tcl constraints/edisto_rfe_func.sdc constraints/edisto_rfe_shift.sdc
-eco_orfs = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(1),$(ORFS))
+eco_orfs = $(subst DESIGN_CONFIG=flow/config.mk,DESIGN_CONFIG=flow/eco_config.mk,$(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(1),$(ORFS)))
 ECO_ORFS = $(call eco_orfs,eco)
 
 # $(1): the round's variant, $(2): the folder of its source database and extraction, $(3): settings
