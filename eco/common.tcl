@@ -1,17 +1,42 @@
 # PARASITICS
-# Each corner reads its own SPEF. Sign-off's extraction keeps a slash of a flat name as part of the name and
+# SPEFS gives the SPEF of each corner. Sign-off's extraction keeps a slash of a flat name as part of the name and
 # states another divider in the header, so the divider is taken from there.
-proc read_corner_parasitics {prefix} {
+proc read_corner_parasitics {spefs} {
   foreach corner $::env(CORNERS) {
-    set spef ${prefix}_$corner.spef
-    if {![file exists $spef]} {
-      error "no parasitics $spef for the $corner corner"
+    if {![dict exists $spefs $corner] || ![file exists [dict get $spefs $corner]]} {
+      error "no parasitics for the $corner corner"
     }
+    set spef [dict get $spefs $corner]
     set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
     sta::set_path_divider $divider
     log_cmd read_spef -corner $corner $spef
     sta::set_path_divider /
   }
+}
+
+# PREFIX_CORNER.spef for each corner.
+proc corner_spefs {prefix} {
+  set spefs {}
+  foreach corner $::env(CORNERS) {
+    dict set spefs $corner ${prefix}_$corner.spef
+  }
+  return $spefs
+}
+
+# TIMING AS SIGN-OFF READS IT
+# Parasitics, constraints, parasitics again. The constraints count the port budgets from the register nearest
+# the clock's mean arrival, which they choose as they are read. Read ahead of the parasitics, they chose one
+# that put port hold paths at FF 8.2 ps worse than sign-off's on signoff_r5's database. A load that they set
+# is timed wrongly until the parasitics are read again.
+#
+# With both corners loaded, one register serves both, where sign-off chooses one for each corner, so port
+# paths can still read a little apart from sign-off. Sessions that judge a round load one corner.
+proc read_signoff_timing {sdc spefs} {
+  read_corner_parasitics $spefs
+  set ::clock_tree_built 1
+  log_cmd read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  read_corner_parasitics $spefs
 }
 
 # STANDARD CELLS
@@ -80,10 +105,12 @@ proc clock_network_cells {} {
 }
 
 # TIMING FIGURES
-# Setup by path group at the slow corner and hold at every corner, in ps, in the log and in a report.
+# Setup by path group at the slow corner and hold at each loaded corner, in ps, in the log and in a report.
 proc timing_figures {stage} {
-  set report [open $::env(REPORTS_DIR)/${stage}_timing.rpt w]
-  foreach group [sta::path_group_names] {
+  set report_file $::env(REPORTS_DIR)/${stage}_timing_[join $::env(CORNERS) _].rpt
+  set report [open $report_file w]
+  set slow [expr {"slow" in $::env(CORNERS)}]
+  foreach group [expr {$slow ? [sta::path_group_names] : {}}] {
     if {$group eq "unconstrained"} {
       continue
     }
@@ -112,12 +139,14 @@ proc timing_figures {stage} {
     puts $report $line
   }
   close $report
-  report_checks -path_delay max -corner slow -group_path_count 20 -format end \
-    >> $::env(REPORTS_DIR)/${stage}_timing.rpt
-  report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew capacitance fanout} -digits 1 \
-    >> $::env(REPORTS_DIR)/${stage}_timing.rpt
-  report_checks -path_delay min -corner fast -group_path_count 5 -format end \
-    >> $::env(REPORTS_DIR)/${stage}_timing.rpt
+  if {$slow} {
+    report_checks -path_delay max -corner slow -group_path_count 20 -format end >> $report_file
+    report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew capacitance fanout} -digits 1 \
+      >> $report_file
+  }
+  foreach corner $::env(CORNERS) {
+    report_checks -path_delay min -corner $corner -group_path_count 5 -format end >> $report_file
+  }
 }
 
 # CELL COUNTS

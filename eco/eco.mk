@@ -79,24 +79,32 @@ $(eval $(call stage,eco1g0-signoff,$(ECO_1G0_LAST_STAGE)))
 
 # TIMING AFTER A ROUND
 # The last round's database with the parasitics of its own sign-off run, in the figures of the round's start.
+# Each corner is read in a session of its own, as sign-off reads it: with both loaded, the port budgets count
+# from one register for both corners.
 ECO_1G0_PARASITICS ?= $(BUILD)/signoff/$(TOP)_1g0/parasitics
 
 .PHONY: eco1g0-timing
 eco1g0-timing:
 	cp $(ECO_1G0_PARASITICS)/SS.spef $(ECO_1G0_FINAL)/eco_end_slow.spef
 	cp $(ECO_1G0_PARASITICS)/FF.spef $(ECO_1G0_FINAL)/eco_end_fast.spef
-	$(call eco_1g0_orfs,$(ECO_1G0_LAST)) run RUN_SCRIPT=eco/timing.tcl RUN_LOG_NAME_STEM=6_timing_1g0
+	for corner in slow fast; do \
+	  $(call eco_1g0_orfs,$(ECO_1G0_LAST)) run RUN_SCRIPT=eco/timing.tcl RUN_LOG_NAME_STEM=6_timing_1g0_$$corner \
+	    CORNERS=$$corner || exit 1; \
+	done
 
 # MARGIN
-# The base at 1.0 GHz before any round, on the base's extraction.
+# The base at 1.0 GHz before any round, on the base's extraction, one corner a session.
 .PHONY: eco1g0-margin
 eco1g0-margin:
 	mkdir -p $(ECO_1G0_RESULTS)/eco1g0_margin
 	cp $(ECO_1G0_BASE_PARASITICS) $(ECO_1G0_RESULTS)/eco1g0_margin/base_slow.spef
 	cp $(ECO_1G0_BASE_PARASITICS) $(ECO_1G0_RESULTS)/eco1g0_margin/base_fast.spef
-	ECO_BASE_ODB=$(abspath $(ECO_1G0_BASE_DIR)/6_final.odb) \
-	  ECO_MARGIN_SPEF=$(abspath $(ECO_1G0_RESULTS)/eco1g0_margin/base) \
-	  $(call eco_1g0_orfs,eco1g0_margin) run RUN_SCRIPT=eco/margin.tcl RUN_LOG_NAME_STEM=6_margin_1g0
+	for corner in slow fast; do \
+	  ECO_BASE_ODB=$(abspath $(ECO_1G0_BASE_DIR)/6_final.odb) \
+	    ECO_MARGIN_SPEF=$(abspath $(ECO_1G0_RESULTS)/eco1g0_margin/base) \
+	    $(call eco_1g0_orfs,eco1g0_margin) run RUN_SCRIPT=eco/margin.tcl RUN_LOG_NAME_STEM=6_margin_1g0_$$corner \
+	    CORNERS=$$corner || exit 1; \
+	done
 
 # OWN CHECKS
 # Cells added or moved over all rounds, macros and power grid against the base; outline, utilization, SLVT

@@ -5,9 +5,6 @@ source [file join [file dirname [file normalize [info script]]] common.tcl]
 # that the rounds start from.
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(ECO_BASE_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(FUNCTIONAL_SDC_FILE)
-set_propagated_clock [all_clocks]
-read_corner_parasitics $::env(ECO_MARGIN_SPEF)
+read_signoff_timing $::env(FUNCTIONAL_SDC_FILE) [corner_spefs $::env(ECO_MARGIN_SPEF)]
 timing_figures base_1g0
 vt_counts base

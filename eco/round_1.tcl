@@ -17,10 +17,8 @@ if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] eq "NULL"} {
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
-set ::clock_tree_built 1
-read_sdc $::env(FUNCTIONAL_SDC_FILE)
-set_propagated_clock [all_clocks]
-read_corner_parasitics $::env(RESULTS_DIR)/eco_start
+set start_spefs [corner_spefs $::env(RESULTS_DIR)/eco_start]
+read_signoff_timing $::env(FUNCTIONAL_SDC_FILE) $start_spefs
 
 set block [ord::get_db_block]
 set clock_cells [clock_network_cells]
@@ -70,7 +68,7 @@ log_cmd global_route -start_incremental
 
 # The repair estimates the nets that it changes from placement and keeps the extracted values of the rest.
 estimate_parasitics -placement
-read_corner_parasitics $::env(RESULTS_DIR)/eco_start
+read_corner_parasitics $start_spefs
 set_dont_use $::env(DONT_USE_CELLS)
 
 # THRESHOLD VOLTAGE ON THE FAILING CONES
@@ -124,7 +122,7 @@ for {set pass 1} {$pass <= $::env(ECO_VT_PASSES)} {incr pass} {
   # A swap leaves the nets of its cell without parasitics, which times them too fast, so the parasitics are
   # set up again before the next pass looks for failing paths.
   estimate_parasitics -placement
-  read_corner_parasitics $::env(RESULTS_DIR)/eco_start
+  read_corner_parasitics $start_spefs
   puts "Threshold pass $pass: [dict size $cone] cells on failing paths, [dict get $swapped R] RVT to LVT,\
     [dict get $swapped L] LVT to SLVT, setup [sta::worst_slack -max -corner slow]\
     tns [sta::total_negative_slack -max -corner slow]"

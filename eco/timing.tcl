@@ -5,9 +5,6 @@ source [file join [file dirname [file normalize [info script]]] common.tcl]
 # round reported its start.
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(RESULTS_DIR)/6_final.odb
-set ::clock_tree_built 1
-read_sdc $::env(FUNCTIONAL_SDC_FILE)
-set_propagated_clock [all_clocks]
-read_corner_parasitics $::env(RESULTS_DIR)/eco_end
+read_signoff_timing $::env(FUNCTIONAL_SDC_FILE) [corner_spefs $::env(RESULTS_DIR)/eco_end]
 timing_figures eco_after
 vt_counts after

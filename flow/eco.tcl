@@ -1,7 +1,8 @@
 source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(DESIGN_DIR)/../eco/common.tcl
 
 # ROUTED DATABASE
-# The routed database of the source variant is read with the parasitics extracted from it, one corner at a time.
+# The routed database of the source variant is read with the parasitics extracted from it, at each corner.
 set source_dir $::env(ECO_SOURCE_DIR)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $source_dir/5_route.odb
@@ -25,10 +26,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "Clock gates restored to RVT: $clock_gates_restored"
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
-set ::clock_tree_built 1
-read_sdc $::env(FUNCTIONAL_SDC_FILE)
-set_propagated_clock [all_clocks]
 
+# ASAP7 has one set of extraction rules, so one extraction serves every corner.
 if {[file exists $source_dir/6_final.spef]} {
   set spef $source_dir/6_final.spef
 } else {
@@ -38,9 +37,11 @@ if {[file exists $source_dir/6_final.spef]} {
   set spef $::env(RESULTS_DIR)/eco_source.spef
   write_spef $spef
 }
+set spefs {}
 foreach corner $::env(CORNERS) {
-  log_cmd read_spef -corner $corner $spef
+  dict set spefs $corner $spef
 }
+read_signoff_timing $::env(FUNCTIONAL_SDC_FILE) $spefs
 
 set block [ord::get_db_block]
 
@@ -123,9 +124,7 @@ log_cmd global_route -start_incremental
 
 # The repair estimates the nets that it changes from placement and keeps the extracted values of the rest.
 estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
+read_corner_parasitics $spefs
 
 # ELECTRICAL REPAIR
 # signoff_r2 missed the clock pin slew limit (60 ps at the typical corner, about 65 ps at the slow one on those
@@ -154,9 +153,7 @@ set port_clock_buffers [eco_port_register_balance core_clk $::env(ECO_PORT_EARLY
 puts "Port register clock buffers added: $port_clock_buffers"
 
 estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
+read_corner_parasitics $spefs
 eco_estimate_nets $::eco_clock_nets
 puts "Port register offset after: [format %.1f [eco_port_register_offset core_clk]] ps"
 set port_buffers [eco_port_buffer_repair [expr {$::env(ECO_SLEW_LIMIT) * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]]
@@ -320,10 +317,110 @@ dict for {name net} $changed_nets {
 # cells (GRT-0116). The detailed router resolves those from the guides it is given.
 log_cmd global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
+# PIN CONTACTS OFF THE ACCESS POINTS
+# The router that made the database can join an M2 pin bar (SI, SE and D of the scan flops) with a wire that
+# ends on a gcell line, while the pin's access point lies across the line. A worker of this route whose box
+# starts there holds the wire's end but no access point, and the router stops with DRT-1231 (70 such nets in
+# the routed base, the three lock count pins of every earlier stop among them). Those wires go, and the nets
+# are routed again with the changed ones.
+set tech [ord::get_db_tech]
+set lowest_level [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set step_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set step_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+set routed_pins {}
+foreach library [[$block getDb] getLibs] {
+  foreach master [$library getMasters] {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [$box getTechLayer]
+          if {$layer ne "NULL" && [$layer getRoutingLevel] >= $lowest_level} {
+            dict set routed_pins [$master getName]/[$mterm getName] 1
+          }
+        }
+      }
+    }
+  }
+}
+set off_access_nets {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  set shapes {}
+  foreach iterm [$net getITerms] {
+    if {![dict exists $routed_pins [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]]} {
+      continue
+    }
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      lappend shapes [list $iterm [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  if {![llength $shapes]} {
+    continue
+  }
+  # Wire points on a gcell line: path points on their layer, vias on both of theirs.
+  set points {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
+        || $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE} {
+      set layer [[$decoder getLayer] getName]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+      lappend points [list $x $y $layer]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getLayer] getName]
+      if {[llength $points]} {
+        lassign [lindex $points end] x y
+        lappend points [list $x $y $layer]
+      }
+    }
+  }
+  foreach point [lsort -unique $points] {
+    lassign $point x y layer
+    set on_x [expr {($x - [lindex $grid_x 0]) % $step_x == 0}]
+    set on_y [expr {($y - [lindex $grid_y 0]) % $step_y == 0}]
+    if {!$on_x && !$on_y} {
+      continue
+    }
+    foreach shape $shapes {
+      lassign $shape iterm shape_layer x_min y_min x_max y_max
+      if {$shape_layer ne $layer || $x < $x_min || $x > $x_max || $y < $y_min || $y > $y_max} {
+        continue
+      }
+      # The point is safe where an access point of the pin lies on the same line.
+      lassign [[$iterm getInst] getLocation] inst_x inst_y
+      set safe 0
+      foreach access [$iterm getPrefAccessPoints] {
+        lassign [$access getPoint] access_x access_y
+        if {(!$on_x || $access_x + $inst_x == $x) && (!$on_y || $access_y + $inst_y == $y)} {
+          set safe 1
+        }
+      }
+      if {!$safe && [llength [$iterm getPrefAccessPoints]]} {
+        dict set off_access_nets [$net getName] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+dict for {name pin} $off_access_nets {
+  odb::dbWire_destroy [[$block findNet $name] getWire]
+}
+puts "Nets joined to a pin off its access point across a gcell line, wires destroyed: [dict size $off_access_nets]"
+
 write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 
-# The router can stop with DRT-1231 on a pin next to a new cell that lost its access point, on a net that
-# the repair did not touch. The wires of every net on that cell are then destroyed and the routing run again.
+# A restart after DRT-1231 destroys the wire of the net on the pin that stopped the router and routes again.
+# The markers of the stopped attempt stay in the router's count: no worker of the restart sees them, so the
+# count stops at that figure to the last iteration (5,220 in signoff_r5's first round, 99 in its second).
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -droute_end_iter 64 -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
@@ -346,14 +443,16 @@ while {[catch {log_cmd detailed_route {*}$route_args} message]} {
     if {$inst eq "NULL"} {
       error "DRT-1231 on $pin_name, no such cell"
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        puts "Wires of [$net getName] destroyed for $pin_name"
-      }
+    set net [[$inst findITerm [file tail $pin_name]] getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "Wires of [$net getName] destroyed for $pin_name"
     }
   }
+  set log [open $log_file]
+  set carried [lindex [regexp -all -inline {Completing \d+% with (\d+) violations} [read $log]] end]
+  close $log
+  puts "ECO route restart $attempt: $carried markers of the stopped attempt stay in the router's count"
 }
 
 # FILL

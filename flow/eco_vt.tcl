@@ -2,15 +2,15 @@
 # database's own extraction. The database is written back in place; the extraction stays valid, since no wire
 # or cell outline changes, and the stock GDS step follows.
 source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(DESIGN_DIR)/../eco/common.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(RESULTS_DIR)/6_final.odb
 source $::env(DESIGN_DIR)/eco_electrical.tcl
-set ::clock_tree_built 1
-read_sdc $::env(FUNCTIONAL_SDC_FILE)
-set_propagated_clock [all_clocks]
+set spefs {}
 foreach corner $::env(CORNERS) {
-  log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  dict set spefs $corner $::env(RESULTS_DIR)/6_final.spef
 }
+read_signoff_timing $::env(FUNCTIONAL_SDC_FILE) $spefs
 
 # The least hold slack on any signal pin of a cell, so that a register's own data pin counts as well as the
 # paths that it starts.

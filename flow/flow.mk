@@ -148,7 +148,7 @@ ECO_2_SETUP_MARGIN ?= 15
 ECO_VT_SETUP_MARGIN ?= 3
 ECO_RESULTS_DIR = $(FLOW_WORK)/results/asap7/edisto_rfe
 ECO_INPUTS = flow/config.mk flow/eco_config.mk flow/eco.tcl flow/eco_electrical.tcl flow/global_route.tcl flow/name_nets.tcl \
-  flow/final_layers.tcl flow/final_timing.tcl constraints/edisto_rfe_func.sdc constraints/edisto_rfe_shift.sdc
+  flow/final_layers.tcl flow/final_timing.tcl constraints/edisto_rfe_func.sdc constraints/edisto_rfe_shift.sdc eco/common.tcl
 eco_orfs = $(subst DESIGN_CONFIG=flow/config.mk,DESIGN_CONFIG=flow/eco_config.mk,$(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(1),$(ORFS)))
 ECO_ORFS = $(call eco_orfs,eco)
 
@@ -199,3 +199,20 @@ $(ECO_ORFS) run RUN_SCRIPT=flow/eco_connect.tcl RUN_LOG_NAME_STEM=6_3_eco_connec
 $(ECO_ORFS) do-gds
 endef
 $(eval $(call stage,eco,eco2))
+
+# ECO TIMING AGAINST SIGN-OFF
+# The final database read as the ECO sessions read it, one corner a session, beside sign-off's reading of the
+# same database: the twenty worst setup endpoints at SS and hold endpoints at SS and FF must agree within 1 ps.
+# ECO_COMPARE_RUN is the sign-off run's folder for the design; its functional mode is compared.
+ECO_COMPARE_RUN ?= build/signoff/edisto_rfe
+ECO_COMPARE_ODB ?= $(ECO_RESULTS_DIR)/eco/6_final.odb
+
+.PHONY: eco_timing_compare
+eco_timing_compare:
+	for corner in slow fast; do \
+	  ECO_COMPARE_ODB=$(abspath $(ECO_COMPARE_ODB)) ECO_COMPARE_LOAD=signoff \
+	    ECO_COMPARE_PARASITICS=$(abspath $(ECO_COMPARE_RUN)/parasitics) \
+	    ECO_COMPARE_TIMING=$(abspath $(ECO_COMPARE_RUN)/timing/func) \
+	    $(call eco_orfs,eco_compare) run RUN_SCRIPT=scripts/eco_timing_compare.tcl \
+	    RUN_LOG_NAME_STEM=eco_compare_$$corner CORNERS=$$corner || exit 1; \
+	done
