@@ -27,6 +27,7 @@ ci-function:
 # cores of its eight, and the bench and mutant runs take the rest. The three checks of the placed database
 # read it side by side once placement ends, since the flow through placement is the longer half.
 CI_SIGNOFF_CORES ?= 6
+CI_FLOW_CORES ?= 8
 PLACED_ODB = $(FLOW_WORK)/results/asap7/$(TOP)/$(FLOW_VARIANT)/3_place.odb
 
 .PHONY: ci ci-flow ci-early ci-check-place ci-check-floorplan
@@ -35,14 +36,14 @@ ci:
 	@echo "ci: 4 passed, 0 failed"
 
 ci-flow:
-	$(MAKE) --no-print-directory -f flow/flow.mk place-only
+	$(MAKE) --no-print-directory -f flow/flow.mk place-only FLOW_CORES=$(CI_FLOW_CORES)
 	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-check-place ci-check-floorplan ci-early
 
 ci-check-place:
-	$(MAKE) --no-print-directory -f flow/flow.mk check_place
+	$(MAKE) --no-print-directory -f flow/flow.mk check_place FLOW_CORES=$(CI_FLOW_CORES)
 
 ci-check-floorplan:
-	$(MAKE) --no-print-directory -f flow/flow.mk check_floorplan
+	$(MAKE) --no-print-directory -f flow/flow.mk check_floorplan FLOW_CORES=$(CI_FLOW_CORES)
 
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(CI_SIGNOFF_CORES) --out $(BUILD)/signoff_early
@@ -55,20 +56,33 @@ include eco/eco.mk
 all: place
 
 # SIGN-OFF
-# Every stage from synthesis to GDS, the hand-off views and the sign-off command, each where its digest changed
-# (flow/flow.mk), then the project's own checks. It runs outside CI; its failures are the next work. Both
-# halves run whatever the other gives, and the target fails if either failed.
-SIGNOFF_CORES ?= 8
+# Every stage from synthesis to GDS of both revisions, the hand-off views, the sign-off command and the own
+# checks, each stage where its digest changed (flow/flow.mk). Once the 960 MHz ECO has ended, its hand-off,
+# sign-off and checks run beside the 1.0 GHz rounds, their sign-off, checks and hand-off, at the thread counts
+# below, which together fill the machine's 15 cores. It runs outside CI; its failures are the next work. Each
+# step runs whatever the others give, and the target fails if any failed.
+SIGNOFF_CORES ?= 7
 # The ECO round's variant holds the final database.
 RESULTS = $(FLOW_WORK)/results/asap7/$(TOP)/eco
 FINAL_ODB = $(RESULTS)/6_final.odb
 FINAL_SPEF = $(RESULTS)/6_final.spef
 
-.PHONY: signoff checks
-signoff: eco handoff
+.PHONY: signoff signoff-960 signoff-1g0 checks
+signoff: eco
+	$(MAKE) --no-print-directory -j 2 --output-sync=line signoff-960 signoff-1g0
+
+signoff-960:
 	status=0; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	for target in handoff signoff-run checks; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+signoff-1g0:
+	status=0; \
+	$(MAKE) --no-print-directory eco1g0-signoff || status=1; \
+	$(MAKE) --no-print-directory eco1g0-checks || status=1; \
+	$(MAKE) --no-print-directory eco1g0-handoff || status=1; \
 	exit $$status
 
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from this run, after a change that moves the figures.

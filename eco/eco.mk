@@ -67,7 +67,7 @@ endef
 $(eval $(call stage,eco1g0-round-1,eco))
 
 # SIGN-OFF
-ECO_1G0_SIGNOFF_CORES ?= 4
+ECO_1G0_SIGNOFF_CORES ?= 8
 ECO_1G0_LAST_STAGE = eco1g0-round-$(lastword $(ECO_1G0_ROUNDS))
 eco1g0-signoff.inputs = $(SIGNOFF_SOURCES) designs/$(TOP)_1g0.json
 eco1g0-signoff.settings = SIGNOFF_VERSION

@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= build/flow
 FLOW_VARIANT ?= base
-FLOW_CORES ?= 8
+FLOW_CORES ?= 12
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/edisto_rfe/$(FLOW_VARIANT)
 
 # The platform sets DONT_USE_CELLS after the design's settings, so the list goes on the command line. DFFHQx4
