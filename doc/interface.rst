@@ -522,15 +522,38 @@ Drain writes
 ~~~~~~~~~~~~
 
 The drain writes and their sequence are given in the Edisto-RFE specification, Drain writes. At the ports a
-drain write shows as follows.
+drain write is applied inside one stretch in which ``cand_ready`` is low for it, which lasts at least the 32
+cycles of the tag clear. Every candidate accepted before that stretch gets its window from the old settings
+and the old cache contents. Every candidate accepted after it gets the new settings and no tile cached before
+the write. No window mixes the two.
 
-- ``cand_ready`` falls a few cycles after the request and stays low until after the acknowledge.
-- Every candidate accepted before ``cand_ready`` fell gets its window from the old settings and the old
-  cache contents. Every candidate accepted after the acknowledge gets the new settings and no tile cached
-  before the write. No window mixes the two.
-- Windows keep leaving throughout. A drain waits for the outstanding reads, and for parked candidates, which
-  may in turn wait for rows to be taken at the window port. The acknowledge therefore waits as long as
-  ``win_ready`` holds the output back.
+For a write that finds the port idle and sees no reset during its handshake, the candidates fall on the two
+sides as follows.
+
+.. list-table:: Candidates accepted while a drain write is pending
+   :header-rows: 1
+   :widths: 65 35
+
+   * - accepted at a ``core_clk`` edge
+     - window from
+   * - no later than four ``core_clk`` periods after the second ``reg_clk`` edge that follows the rise of
+       ``reg_req``
+     - old settings
+   * - later, also before ``reg_ack`` rises
+     - new settings
+
+From then on ``cand_ready`` is low until the tag clear is done. It rises again at the edge where the core
+side acknowledges the write, unless it is low for one of the reasons given under Candidate port, and
+``reg_ack`` rises two to three ``reg_clk`` cycles after that edge, once the acknowledge has crossed. A
+candidate accepted in between already gets the new settings.
+
+The port holds a request back while the core still does an earlier access, which after a ``reg_rst_n`` can
+be a drain write (see Reset). After such a wait, or with a reset during the handshake, the stretch can come
+later than the table gives, and only the rule of the first paragraph holds.
+
+Windows keep leaving throughout. A drain waits for the outstanding reads, and for parked candidates, which
+may in turn wait for rows to be taken at the window port. The acknowledge therefore waits as long as
+``win_ready`` holds the output back.
 
 Where requests meet
 -------------------

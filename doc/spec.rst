@@ -462,8 +462,9 @@ register. Each is done as a drain, even when it leaves the value as it was.
    Parked candidates keep being retried meanwhile.
 3. The write is applied, once the engine is drained and no tag clear is running.
 4. All tag words are cleared, in the eight tag SRAMs, by the same sequence as after reset.
-5. The write is acknowledged on the register port once the tag clear has been seen running and then done.
-6. ``cand_ready`` may rise again.
+5. Once the tag clear has been seen running and then done, the core side acknowledges the access, and
+   ``cand_ready`` may rise again at the same edge.
+6. The acknowledge crosses to ``reg_clk``, where ``reg_ack`` rises two to three ``reg_clk`` cycles later.
 
 Windows that have finished their lookups keep streaming throughout. Their pixels are already in the data
 SRAMs and their ways are fixed. The reference counts are not cleared, so no line that such a window still
