@@ -207,6 +207,25 @@ module edisto_rfe_tb;
   bit          geometry_refused_expected = 0;
   bit          axi_error_seen_expected = 0;
 
+  // newest pending write on the port
+  bit          pending_requested = 0;           // reg_req has risen for it
+  bit          pending_acknowledged = 0;        // reg_ack has risen for it
+  bit          pending_clean = 0;               // alone, on an idle port, with no reset since
+  int          pending_reg_edges = 0;           // reg_clk edges since its reg_req rose, up to 2
+  real         pending_limit_ns = 0.0;          // last acceptance that keeps the old frame
+  real         pending_high_ns = -1.0;          // first edge after that with cand_ready high
+  real         reg_req_rise_ns = 0.0;
+  real         last_reset_ns = 0.0;
+  real         core_edge_ns = 0.0;
+  real         core_period_seen = 0.0;
+  int          drains_applied = 0;              // drain writes seen acknowledged
+
+  // candidates accepted while a drain write is pending
+  longint      drain_old = 0;
+  longint      drain_new = 0;
+  longint      drain_new_early = 0;
+  longint      drain_either = 0;
+
   function automatic frame_t frame_with_pending(int count);
     frame_t frame = frame_sure;
     for (int i = 0; i < count; i++)
@@ -232,6 +251,7 @@ module edisto_rfe_tb;
     logic [3:0]      open;              // frame choices that fit every row so far
     int              rows;
     int              epoch;
+    int              drains;            // drain writes in force for its lookups, -1 when open
   } record_t;
 
   record_t in_flight [int];
@@ -245,15 +265,26 @@ module edisto_rfe_tb;
   int      window_id = 0;
   longint  accept_order = 0;              // acceptance order over the whole run, resets included
 
-  // resolved ambiguous candidates: epoch, seq, low, high
+  // resolved candidates accepted while a drain write was pending: epoch, seq, low, high
   int      resolved_epoch [$];
   longint  resolved_seq [$];
   int      resolved_low [$];
   int      resolved_high [$];
+  longint  accept_cycles [$];              // by acceptance order
+
+  // The tag clear keeps cand_ready low for 32 cycles, so candidates on either side of a drain are accepted at
+  // least 33 edges apart.
+  localparam int DRAIN_GAP_EDGES = 33;
 
   // TILES WANTED AND READS IN FLIGHT
-  int          needed [logic [39:0]];
-  logic [6:0]  needed_set [logic [39:0]];
+  typedef struct {
+    int         id;
+    longint     seq;
+    int         alternative;
+    logic [6:0] set;
+  } want_t;
+
+  want_t       wants [logic [39:0]][$];    // each frame choice of each candidate in flight that needs the tile
   bit          fetching [logic [39:0]];
   longint      fetched_mark [logic [39:0]];
   longint      set_fetches [128];
@@ -363,8 +394,7 @@ module edisto_rfe_tb;
     candidates_lost_to_reset += in_flight.size();
     in_flight.delete();
     in_window = 0;
-    needed.delete();
-    needed_set.delete();
+    wants.delete();
     fetching.delete();
     clear_fetch_history();
     for (int i = 0; i < 64; i++)
@@ -388,12 +418,15 @@ module edisto_rfe_tb;
   // MONITOR: EVERY CORE EDGE
   always @(posedge core_clk) begin
     cycle++;
+    core_period_seen = $realtime - core_edge_ns;
+    core_edge_ns = $realtime;
     if (!finished && errors + slave.errors + host.errors >= 25)
       finish();
     if (!finished) begin
       check_reset_outputs();
       check_ready_after_reset();
       if (core_rst_n) begin
+        note_drain_ready();
         if (cand_valid && cand_ready)
           accept_candidate();
         note_read_address();
@@ -442,14 +475,36 @@ module edisto_rfe_tb;
   endtask
 
   // ACCEPTED CANDIDATE
+  // A lone drain write on an idle port is in force for a candidate accepted after pending_limit_ns and for no
+  // earlier one. A write cut by a reset, or one of several pending writes, may be in force or not, in order.
   task automatic accept_candidate();
     record_t record;
     logic [79:0] keys [4];
     int count = pending_address.size();
+    int first = 0;
     logic [7:0] id = cand_data[7:0];
     if (in_flight.exists(int'(id))) begin
       report($sformatf("bench: candidate id %0d accepted while its earlier window is still due", id));
       return;
+    end
+    record.drains = drains_applied;
+    if (count > 0 && !pending_requested)
+      count--;
+    if (count == 0 && pending_address.size() != 0) begin
+      drain_old++;
+    end else if (count == 1 && (pending_acknowledged || (pending_clean && $realtime > pending_limit_ns))) begin
+      first = 1;
+      drain_new++;
+      if (!pending_acknowledged) begin
+        drain_new_early++;
+        record.drains++;
+      end
+    end else if (count == 1 && pending_clean) begin
+      count = 0;
+      drain_old++;
+    end else if (count > 0) begin
+      record.drains = -1;
+      drain_either++;
     end
     if (count > 3)
       count = 3;
@@ -468,8 +523,8 @@ module edisto_rfe_tb;
     record.chosen = 0;
     record.open = '0;
     record.rows = 0;
-    record.epoch = ambiguity_epoch;
-    for (int k = 0; k <= count; k++) begin
+    record.epoch = pending_address.size() != 0 ? ambiguity_epoch : -1;
+    for (int k = first; k <= count; k++) begin
       frame_t frame = frame_with_pending(k);
       logic [79:0] key = view_key(frame, cand_data);
       int found = -1;
@@ -488,54 +543,97 @@ module edisto_rfe_tb;
       end
     end
     for (int a = 0; a < record.alternatives; a++)
-      want_tiles(record.frames[a], cand_data, 1);
+      want_tiles(record, a, 1);
     in_flight[int'(id)] = record;
+    accept_cycles.push_back(cycle);
     accepted++;
     accept_order++;
   endtask
 
-  function automatic void want_tiles(frame_t frame, logic [63:0] word, int step);
-    window_t w = window_of(frame, word);
-    candidate_t c = decode(word);
+  function automatic void want_tiles(record_t record, int alternative, int step);
+    frame_t frame = record.frames[alternative];
+    window_t w = window_of(frame, record.word);
+    candidate_t c = decode(record.word);
     for (int ty = int'(w.ty0); ty <= int'(w.ty1); ty++) begin
       for (int tx = int'(w.tx0); tx <= int'(w.tx1); tx++) begin
         logic [39:0] tile = tile_address(frame, c.ref_index, 10'(tx), 10'(ty));
         if (step > 0) begin
-          needed[tile] = needed.exists(tile) ? needed[tile] + 1 : 1;
-          needed_set[tile] = tag_set(10'(tx), 10'(ty));
-        end else if (needed.exists(tile)) begin
-          needed[tile] = needed[tile] - 1;
-          if (needed[tile] <= 0) begin
-            needed.delete(tile);
-            needed_set.delete(tile);
+          want_t want;
+          want.id = int'(record.word[7:0]);
+          want.seq = record.seq;
+          want.alternative = alternative;
+          want.set = tag_set(10'(tx), 10'(ty));
+          wants[tile].push_back(want);
+        end else if (wants.exists(tile)) begin
+          for (int i = 0; i < wants[tile].size(); i++) begin
+            if (wants[tile][i].seq == record.seq && wants[tile][i].alternative == alternative) begin
+              wants[tile].delete(i);
+              break;
+            end
           end
+          if (wants[tile].size() == 0)
+            wants.delete(tile);
         end
       end
     end
   endfunction
 
   // READ ADDRESSES: EACH ONE WANTED, MERGED AND FETCHED ONCE WHILE CACHED
+  // The tile's set, and so the bank that holds its ARID, follows from the frame of the candidate that missed.
+  // Once a candidate's rows have ruled a frame choice out, that choice explains no read. A drain waits for the
+  // reads of every candidate accepted before it, so such a candidate explains no read after the ack.
   task automatic note_read_address();
     logic [39:0] tile;
     logic [6:0] set;
+    logic [3:0] banks = '0;
+    logic [6:0] sets [$];
+    bit set_known = 1;
     if (!(axi_arvalid && axi_arready))
       return;
     tile = {axi_araddr[39:6], 6'd0};
     reads_issued++;
-    if (!needed.exists(tile)) begin
+    if (!wants.exists(tile)) begin
       report($sformatf("read of address %h, which is no tile of a candidate in flight", axi_araddr));
       return;
     end
     if (fetching.exists(tile))
       report($sformatf("tile %h read again while its first read is outstanding (merge missed)", tile));
-    set = needed_set[tile];
-    if (!read_id_in_bank(axi_arid, tag_bank(set)))
-      report($sformatf("ARID %0d for tile %h of tag bank %0d, outside that bank's pending-miss entries", axi_arid, tile,
-                       tag_bank(set)));
-    if (fetch_suspend == 0 && fetched_mark.exists(tile) && fetched_mark[tile] == set_fetches[set])
-      report($sformatf("tile %h read twice while cached (no other tile of set %0d was read in between)", tile, set));
-    set_fetches[set]++;
-    fetched_mark[tile] = set_fetches[set];
+    foreach (wants[tile][i]) begin
+      want_t want = wants[tile][i];
+      if (in_flight[want.id].rows != 0 && !in_flight[want.id].open[want.alternative])
+        continue;
+      if (in_flight[want.id].drains >= 0 && in_flight[want.id].drains < drains_applied)
+        continue;
+      banks[tag_bank(want.set)] = 1;
+      if (read_id_in_bank(axi_arid, tag_bank(want.set)))
+        sets.push_back(want.set);
+    end
+    if (banks == 0) begin
+      report($sformatf("read of address %h, which is no tile of a candidate in flight that can still miss in the frame its rows show",
+                       axi_araddr));
+      return;
+    end
+    if (sets.size() == 0) begin
+      report($sformatf("ARID %0d for tile %h of tag bank %s, outside that bank's pending-miss entries", axi_arid, tile,
+                       bank_list(banks)));
+      sets.push_back(wants[tile][0].set);
+    end
+
+    // fetched once while cached, where the set is known
+    set = sets[0];
+    foreach (sets[i])
+      if (sets[i] != set)
+        set_known = 0;
+    if (set_known) begin
+      if (fetch_suspend == 0 && fetched_mark.exists(tile) && fetched_mark[tile] == set_fetches[set])
+        report($sformatf("tile %h read twice while cached (no other tile of set %0d was read in between)", tile, set));
+      set_fetches[set]++;
+      fetched_mark[tile] = set_fetches[set];
+    end else begin
+      foreach (sets[i])
+        set_fetches[sets[i]]++;
+      fetched_mark.delete(tile);
+    end
     fetching[tile] = 1;
     if (int'(axi_arid) < 64) begin
       read_live[axi_arid] = 1;
@@ -543,6 +641,14 @@ module edisto_rfe_tb;
       read_beats[axi_arid] = 0;
     end
   endtask
+
+  function automatic string bank_list(logic [3:0] banks);
+    string text = "";
+    for (int b = 0; b < 4; b++)
+      if (banks[b])
+        text = text == "" ? $sformatf("%0d", b) : $sformatf("%s or %0d", text, b);
+    return text;
+  endfunction
 
   task automatic note_read_data();
     if (!(axi_rvalid && axi_rready))
@@ -662,10 +768,10 @@ module edisto_rfe_tb;
   task automatic complete_window(record_t record);
     record.done_cycle = cycle;
     for (int a = 0; a < record.alternatives; a++)
-      want_tiles(record.frames[a], record.word, -1);
+      want_tiles(record, a, -1);
     footprint_total += footprint_tiles(window_of(record.frames[record.chosen], record.word));
     windows_done++;
-    if (record.alternatives > 1)
+    if (record.epoch >= 0)
       check_frame_order(record);
     finished_records[record.seq] = record;
   endtask
@@ -687,11 +793,24 @@ module edisto_rfe_tb;
         report($sformatf("candidate %0d saw an older frame than candidate %0d accepted before it", record.seq, resolved_seq[i]));
       if (resolved_seq[i] > record.seq && low > resolved_high[i])
         report($sformatf("candidate %0d saw a newer frame than candidate %0d accepted after it", record.seq, resolved_seq[i]));
+      if (resolved_seq[i] < record.seq && resolved_high[i] < low)
+        check_drain_gap(resolved_seq[i], record.seq);
+      if (resolved_seq[i] > record.seq && high < resolved_low[i])
+        check_drain_gap(record.seq, resolved_seq[i]);
     end
     resolved_epoch.push_back(record.epoch);
     resolved_seq.push_back(record.seq);
     resolved_low.push_back(low);
     resolved_high.push_back(high);
+  endtask
+
+  // Two candidates that saw different frames were accepted on either side of a drain
+  task automatic check_drain_gap(longint older, longint younger);
+    for (longint seq = older + 1; seq <= younger; seq++)
+      if (accept_cycles[seq] - accept_cycles[seq - 1] >= DRAIN_GAP_EDGES)
+        return;
+    report($sformatf("candidates %0d and %0d saw different frames, with no gap of %0d cycles between acceptances for a drain",
+                     older, younger, DRAIN_GAP_EDGES));
   endtask
 
   // WAITING
@@ -810,6 +929,9 @@ module edisto_rfe_tb;
         ambiguity_epoch++;
       pending_address.push_back(address);
       pending_value.push_back(value);
+      pending_requested = 0;
+      pending_acknowledged = 0;
+      pending_clean = 0;
       fetch_suspend++;
     end
     reg_access(1, address, value, data, acknowledged, completed);
@@ -834,9 +956,65 @@ module edisto_rfe_tb;
   task automatic retire_pending();
     void'(pending_address.pop_front());
     void'(pending_value.pop_front());
+    if (pending_address.size() == 0) begin
+      pending_requested = 0;
+      pending_acknowledged = 0;
+      pending_clean = 0;
+    end
     fetch_suspend--;
     clear_fetch_history();
   endtask
+
+  // DRAIN WRITE ON THE PORT
+  // For a lone drain write on an idle port, cand_ready is low from four core_clk periods after the second
+  // reg_clk edge that follows reg_req until the tag clear is done, and reg_ack rises at most three reg_clk
+  // cycles after cand_ready rises again.
+  function automatic bit pending_on_port();
+    int last = pending_address.size() - 1;
+    return last >= 0 && access_busy && access_write && access_address == pending_address[last] &&
+           access_value == pending_value[last];
+  endfunction
+
+  // After a reset the port may hold a new request back until the core has finished an older access
+  always @(posedge reg_req) begin
+    reg_req_rise_ns = $realtime;
+    if (pending_on_port() && !pending_requested) begin
+      pending_requested = 1;
+      pending_clean = pending_address.size() == 1 && $realtime - last_reset_ns > 8.0 * reg_period_ns;
+      pending_reg_edges = 0;
+      pending_limit_ns = 1.0e15;
+      pending_high_ns = -1.0;
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    if (pending_requested && pending_reg_edges < 2) begin
+      pending_reg_edges++;
+      if (pending_reg_edges == 2)
+        pending_limit_ns = $realtime + 4.0 * core_period_seen + 0.01;
+    end
+  end
+
+  task automatic note_drain_ready();
+    if (pending_clean && !pending_acknowledged && cand_ready && $realtime > pending_limit_ns && pending_high_ns < 0.0)
+      pending_high_ns = $realtime;
+  endtask
+
+  always @(posedge reg_ack) begin
+    if (pending_requested && !pending_acknowledged && reg_req && pending_on_port()) begin
+      pending_acknowledged = 1;
+      drains_applied++;
+      if (pending_clean && pending_high_ns >= 0.0 &&
+          pending_high_ns - core_period_seen < $realtime - 3.0 * reg_period_ns - 0.01)
+        report($sformatf("cand_ready high at %0.1f ns in the drain of the write of %h to %h (reg_req %0.1f ns, reg_ack %0.1f ns)",
+                         pending_high_ns - core_period_seen, access_value, access_address, reg_req_rise_ns, $realtime));
+    end
+  end
+
+  always @(reg_rst_n or core_rst_n) begin
+    last_reset_ns = $realtime;
+    pending_clean = 0;
+  end
 
   task automatic apply_write(logic [7:0] address, logic [31:0] value);
     logic [7:0] word = {address[7:2], 2'b00};
@@ -2095,6 +2273,21 @@ module edisto_rfe_tb;
     join
     wait_idle(5000, "the parked candidate");
 
+    // a cold candidate offered at each edge around the fall of cand_ready for a base write, on an idle engine
+    for (int offset = 0; offset < 8; offset++) begin
+      logic [63:0] cold = candidate_at(1, range(0, 1800), range(0, 1000));
+      fork
+        reg_write(base_hi_address(1), {24'(next_random(random_state)), frame_sure.base[1][39:32] ^ 8'(1 + offset)});
+        begin
+          wait (reg_req);
+          reg_cycles(2);
+          core_cycles(offset);
+          offer(cold, GROUP_PLAIN, 0);
+        end
+      join
+      wait_idle(5000, "a candidate offered at the start of a drain");
+    end
+
     // random drain writes among random traffic
     for (int i = 0; i < 110; i++)
       offer(random_candidate(0, 3, 0, 700, 0, 500), GROUP_PLAIN, pick(5));
@@ -2267,6 +2460,8 @@ module edisto_rfe_tb;
     if (slave.outstanding != 0)
       report($sformatf("%0d reads still outstanding at the end", slave.outstanding));
     $display("windows %0d, reads %0d, beats %0d, cycles %0d", windows_done, reads_issued, beats_seen, cycle);
+    $display("candidates during drain writes: %0d with the old frame, %0d with the new before reg_ack, %0d after it, %0d either",
+             drain_old, drain_new_early, drain_new - drain_new_early, drain_either);
     finish();
   end
 
