@@ -1,9 +1,10 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design. Timing is at the slow corner (SS, 0.63 V, 100 C) with
-5% OCV, 3% setup uncertainty and ideal clocks, against the 960 MHz period of 1041.6 ps. Cells are counted by
-Yosys after synthesis. Hold, overflow and DRC wait for the clock tree and routing.
+Each row is one run of the flow on the full design, except bench_mixed_r1, which ran the RTL bench alone.
+Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 3% setup uncertainty and ideal clocks, against
+the 960 MHz period of 1041.6 ps. Cells are counted by Yosys after synthesis. Hold, overflow and DRC wait for
+the clock tree and routing.
 
 .. list-table::
    :header-rows: 1
@@ -307,3 +308,14 @@ Yosys after synthesis. Hold, overflow and DRC wait for the clock tree and routin
      - 0
      - 0 in the last round's router; sign-off's drc, lvs and routing pass
      - 54.3% (sign-off)
+   * - bench_mixed_r1
+     - 3890330 (record)
+     - RTL bench only: ``test=mixed`` at seeds 1 to 200, 200 pass (13 failed with the bench of 39aba2e)
+     - 36
+     - not counted
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not counted

@@ -21,8 +21,11 @@ the own checks. It ran in three parts: the rounds ran once at 6d00bf9 and make s
 pins on no net; at 65a3181, with a last step that connects them, to SIGNOFF PASS. The ECO scripts are the
 same at the three commits, so this is the database that `make signoff` at 65a3181 builds from the base.
 Setup +3.55 ps at SS, hold +3.88 ps at FF, port registers at most 40.1 / 42.2 / 41.9 ps from the mean at SS /
-TT / FF against 52.08, clock pin slew 49.3 ps at TT. The commits after 65a3181 change only records, documents and a test
-input (tests/cases/). The flat design is the only level, so there is no flat timing across a hierarchy to run.
+TT / FF against 52.08, clock pin slew 49.3 ps at TT. The commits after 65a3181 change only records, documents,
+test inputs (tests/cases/) and the testbench, whose check of candidates accepted during a drain write is now
+exact (runs/bench_mixed_r1.rst). That bench passes `signoff run --only lock,design,bench`; coverage, mutants
+and the gate-level runs have not been repeated with it. The flat design is the only level, so there is no
+flat timing across a hierarchy to run.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
@@ -108,7 +111,8 @@ Closed: sign-off at 960 MHz (signoff_r5: SIGNOFF PASS, every check of `signoff r
 of lines and branches, in CI), mutants (at the bar over all modules and in control logic), the two Murphi
 models with the pending-miss update stage, placed timing within 2.2% of the period with the reset arcs at
 +124 and +177 ps (place_r13), the minimum reset lengths (Edisto-RFE interface, Reset) with the bench and the
-four-state check held to them on the RTL and the final netlist, and the scan shift through all 17 chains.
+four-state check held to them on the RTL and the final netlist, the scan shift through all 17 chains, and
+seeds 1 to 200 of `test=mixed`, which all pass outside CI (bench_mixed_r1).
 The hand-off views from signoff_r5 on are written without the SDC's driving cell; the timing models handed
 over before it gave clock-to-output about 12 ps late at FF (Edisto-RFE integration notes, Views).
 Open:
@@ -135,10 +139,10 @@ Open:
 - The design has about 103,700 cells after synthesis against the plan's estimate of about 50,000 (Edisto-RFE
   specification, Pending-miss depth).
 - CI took 1,126 s on its own machine at its last run (stop 12), close to the bound of 20 minutes.
-- Mutants over all modules sit at the bar. Some seeds of ``test=mixed`` (6, 37 and 38) fail with a false
-  "ARID outside that bank's pending-miss entries": a candidate accepted while a geometry or base write is
-  still unacknowledged can use either frame, and the bench keeps one tag set per tile address. The seeds
-  that CI runs (2 and 3) pass.
+- Mutants over all modules sit at the bar.
+- The bench keeps both frames open for a candidate accepted while a drain write that a reset cut is
+  pending, and checks only their order and the drain's gap between them. No bench run has reached that
+  case (bench_mixed_r1).
 - Three mutants over all modules survive and are argued equivalent without a proof (a hold branch of the
   table's quad order, the assembler gate's test enable, one tag error term), and one in control logic
   (r_valid's reset, covered by the stretched reset).
