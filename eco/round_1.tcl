@@ -78,6 +78,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set margin $::env(ECO_SETUP_MARGIN)
 set slvt_limit [expr {int(floor($standard_cells * $::env(ECO_SLVT_LIMIT_PCT) / 100.0))}]
 set slvt_cells [dict get [vt_counts vt_start] SL]
+set threshold_before {}
 for {set pass 1} {$pass <= $::env(ECO_VT_PASSES)} {incr pass} {
   set cone {}
   foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 1000000 -endpoint_path_count 1 \
@@ -111,6 +112,10 @@ for {set pass 1} {$pass <= $::env(ECO_VT_PASSES)} {incr pass} {
         continue
       }
       incr slvt_cells
+    }
+    set name [get_full_name $cell]
+    if {![dict exists $threshold_before $name]} {
+      dict set threshold_before $name [get_full_name [get_lib_cells -of_objects $cell]]
     }
     replace_cell $cell [lindex [get_lib_cells [$faster getName]] 0]
     dict incr swapped $flavour
@@ -161,9 +166,63 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Hold margin: $hold_margin ps"
+
+# The least slack of a cell's signal pins, setup at the slow corner or hold at any.
+proc cell_slack {cell side} {
+  set least 1e30
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin direction] ni {input output}} {
+      continue
+    }
+    if {$side eq "max"} {
+      set slack [get_property $pin slack_max]
+    } else {
+      set slack [get_property $pin slack_min]
+    }
+    if {[string is double -strict $slack]} {
+      set least [expr {min($least, $slack)}]
+    }
+  }
+  return $least
+}
+
+# A cell that this round made faster and that lies on a path under the hold margin goes back to its threshold
+# before, where setup keeps the margin and hold gets better. Unlike a hold buffer, it needs no wire.
+proc hold_threshold_back {threshold_before hold_margin setup_margin} {
+  set restored 0
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $hold_margin] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set cell [$pin instance]
+      set name [get_full_name $cell]
+      if {![dict exists $threshold_before $name]} {
+        continue
+      }
+      set now [lindex [get_lib_cells -of_objects $cell] 0]
+      if {[get_full_name $now] eq [dict get $threshold_before $name]} {
+        continue
+      }
+      set hold_now [cell_slack $cell min]
+      replace_cell $cell [lindex [get_lib_cells [dict get $threshold_before $name]] 0]
+      if {[cell_slack $cell max] < $setup_margin || [cell_slack $cell min] <= $hold_now} {
+        replace_cell $cell $now
+      } else {
+        incr restored
+      }
+    }
+  }
+  return $restored
+}
+
 foreach sdc [list $::env(FUNCTIONAL_SDC_FILE) $::env(SHIFT_SDC_FILE)] {
   read_sdc $sdc
   set_propagated_clock [all_clocks]
+  puts "Hold by threshold, [file tail $sdc]: [hold_threshold_back $threshold_before $hold_margin $margin]\
+    cells back to their threshold before, hold [sta::worst_slack -min]"
   log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_passes 200000 -verbose
 }
 read_sdc $::env(FUNCTIONAL_SDC_FILE)
