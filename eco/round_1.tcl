@@ -189,30 +189,32 @@ proc cell_slack {cell side} {
 # A cell that this round made faster and that lies on a path under the hold margin goes back to its threshold
 # before, where setup keeps the margin and hold gets better. Unlike a hold buffer, it needs no wire.
 proc hold_threshold_back {threshold_before hold_margin setup_margin} {
-  set restored 0
+  # The paths are read in full first, since a swap leaves the timer's paths stale.
+  set cells {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
                       -slack_max $hold_margin] {
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
-      if {[$pin is_top_level_port]} {
-        continue
+      if {![$pin is_top_level_port]} {
+        set cell [$pin instance]
+        if {[dict exists $threshold_before [get_full_name $cell]]} {
+          dict set cells [get_full_name $cell] $cell
+        }
       }
-      set cell [$pin instance]
-      set name [get_full_name $cell]
-      if {![dict exists $threshold_before $name]} {
-        continue
-      }
-      set now [lindex [get_lib_cells -of_objects $cell] 0]
-      if {[get_full_name $now] eq [dict get $threshold_before $name]} {
-        continue
-      }
-      set hold_now [cell_slack $cell min]
-      replace_cell $cell [lindex [get_lib_cells [dict get $threshold_before $name]] 0]
-      if {[cell_slack $cell max] < $setup_margin || [cell_slack $cell min] <= $hold_now} {
-        replace_cell $cell $now
-      } else {
-        incr restored
-      }
+    }
+  }
+  set restored 0
+  dict for {name cell} $cells {
+    set now [lindex [get_lib_cells -of_objects $cell] 0]
+    if {[get_full_name $now] eq [dict get $threshold_before $name]} {
+      continue
+    }
+    set hold_now [cell_slack $cell min]
+    replace_cell $cell [lindex [get_lib_cells [dict get $threshold_before $name]] 0]
+    if {[cell_slack $cell max] < $setup_margin || [cell_slack $cell min] <= $hold_now} {
+      replace_cell $cell $now
+    } else {
+      incr restored
     }
   }
   return $restored
@@ -223,6 +225,10 @@ foreach sdc [list $::env(FUNCTIONAL_SDC_FILE) $::env(SHIFT_SDC_FILE)] {
   set_propagated_clock [all_clocks]
   puts "Hold by threshold, [file tail $sdc]: [hold_threshold_back $threshold_before $hold_margin $margin]\
     cells back to their threshold before, hold [sta::worst_slack -min]"
+  # A swap leaves its nets on the estimator's list of changed nets, where the repair refuses to start
+  # (EST-0104), so the parasitics are set up again.
+  estimate_parasitics -placement
+  read_corner_parasitics $start_spefs
   log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_passes 200000 -verbose
 }
 read_sdc $::env(FUNCTIONAL_SDC_FILE)
