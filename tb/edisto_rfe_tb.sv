@@ -2121,11 +2121,29 @@ module edisto_rfe_tb;
     check_counters("after drain writes");
   endtask
 
+  // FULL REORDER WINDOW
+  // From an idle engine with win_ready held low no window can send its last row, since the output queue has
+  // six places, so no reorder entry is freed and exactly 16 of the 20 offers are taken.
+  task automatic reorder_full();
+    longint first_seq = accept_order;
+    win_ready_low = 1;
+    for (int i = 0; i < 20; i++)
+      offer(random_candidate(1, 1, 0, 96, 0, 96), GROUP_PLAIN, 0);
+    core_cycles(400);
+    $display("candidates taken with win_ready low: %0d", accept_order - first_seq);
+    if (accept_order - first_seq != 16)
+      report($sformatf("%0d candidates taken with win_ready low from idle, expected one for each of the 16 reorder entries",
+                       accept_order - first_seq));
+    win_ready_low = 0;
+    wait_idle(5000, "windows after a full reorder window");
+  endtask
+
   // 10. RANDOM BACKPRESSURE
   task automatic test_backpressure();
     set_traffic(5, 80, 60, 40, 50);
     program_frame(1920, 1080, random_bases());
     fill_region(1, 0, 96, 0, 96);
+    reorder_full();
     for (int i = 0; i < 140; i++) begin
       if (chance(50))
         offer(random_candidate(1, 1, 0, 96, 0, 96), GROUP_PLAIN, pick(2));
