@@ -50,7 +50,7 @@ ECO_1G0_R1 = $(ECO_1G0_RESULTS)/eco1g0_r1
 .PHONY: eco1g0
 eco1g0: eco1g0-round-1
 
-eco1g0-round-1.inputs = $(ECO_1G0_INPUTS) eco/round_1.tcl
+eco1g0-round-1.inputs = $(ECO_1G0_INPUTS) eco/round_1.tcl eco/open_nets.tcl
 eco1g0-round-1.settings = $(ECO_1G0_SETTINGS)
 eco1g0-round-1.results = $(addprefix $(ECO_1G0_R1)/6_final,.odb .gds .spef)
 define eco1g0-round-1.recipe

@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [file normalize [info script]]] common.tcl]
+source [file join [file dirname [file normalize [info script]]] open_nets.tcl]
 
 # START DATABASE
 # A copy of the base's final database and of the parasitics that sign-off extracted from it, a SPEF for each
@@ -62,9 +63,19 @@ puts "Standard cells at the start: $standard_cells, in the frozen netlist: $netl
   at most $touch_limit added or moved"
 
 # INCREMENTAL ROUTING START
+# The incremental global route starts only ahead of a repair that may add or resize cells. Once it runs, the
+# end of it takes the wires off every net on a changed cell, threshold swaps included, so the detailed route
+# must follow: in the round's first run at 1.0 GHz, 2,428 swaps with no detailed route after them left 6,042
+# nets without wires.
 source $::env(DESIGN_DIR)/global_route.tcl
 log_cmd remove_fillers
-log_cmd global_route -start_incremental
+set ::incremental_route 0
+proc start_incremental_route {} {
+  if {!$::incremental_route} {
+    log_cmd global_route -start_incremental
+    set ::incremental_route 1
+  }
+}
 
 # The repair estimates the nets that it changes from placement and keeps the extracted values of the rest.
 estimate_parasitics -placement
@@ -138,12 +149,14 @@ for {set pass 1} {$pass <= $::env(ECO_VT_PASSES)} {incr pass} {
 set slvt_lib_cells [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $slvt_lib_cells
 if {[sta::worst_slack -max -corner slow] < $margin} {
+  start_incremental_route
   log_cmd repair_timing -setup -setup_margin $margin -skip_buffering -skip_gate_cloning -skip_pin_swap \
     -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -max_iterations $::env(ECO_SIZING_ITERATIONS) -verbose
 }
 
 # BUFFERING
 if {[sta::worst_slack -max -corner slow] < $margin} {
+  start_incremental_route
   log_cmd repair_timing -setup -setup_margin $margin -skip_gate_cloning -skip_pin_swap -skip_buffer_removal \
     -skip_vt_swap -skip_crit_vt_swap -max_buffer_percent $::env(ECO_BUFFER_LIMIT_PCT) \
     -max_iterations $::env(ECO_SIZING_ITERATIONS) -verbose
@@ -229,7 +242,10 @@ foreach sdc [list $::env(FUNCTIONAL_SDC_FILE) $::env(SHIFT_SDC_FILE)] {
   # (EST-0104), so the parasitics are set up again.
   estimate_parasitics -placement
   read_corner_parasitics $start_spefs
-  log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_passes 200000 -verbose
+  if {[sta::worst_slack -min] < $hold_margin} {
+    start_incremental_route
+    log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_passes 200000 -verbose
+  }
 }
 read_sdc $::env(FUNCTIONAL_SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -339,8 +355,11 @@ dict for {name net} $changed_nets {
 
 # INCREMENTAL ROUTING END
 # Threshold swaps alone change no wire, so a round without other changes keeps its routing as it is.
-log_cmd global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-if {[dict size $changed_nets]} {
+if {[dict size $changed_nets] && !$::incremental_route} {
+  error "nets changed outside the incremental global route"
+}
+if {$::incremental_route} {
+  log_cmd global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
   # The router can stop with DRT-1231 on a pin beside a new cell that lost its access point. The wires of every
   # net on that cell are then destroyed and the routing run again, as in the base's hold ECO.
   set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
@@ -378,6 +397,13 @@ if {[dict size $changed_nets]} {
 log_cmd filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+
+# OPEN NETS
+set open_nets [nets_without_wires $block]
+puts "Round nets without wires: $open_nets"
+if {$open_nets} {
+  error "$open_nets nets are left without wires"
+}
 
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
