@@ -37,6 +37,7 @@ export ECO_SLVT_LIMIT_PCT = 20
 export ECO_TOUCH_LIMIT_PCT = 3
 export ECO_SIZING_ITERATIONS = 30
 export ECO_BUFFER_LIMIT_PCT = 1
+export ECO_SWAP_HOLD_MARGIN = 1
 
 # ROUNDS
 # Round 1 starts from the base; a later round N starts from round N-1's 6_final and its extraction. Each
@@ -44,7 +45,7 @@ export ECO_BUFFER_LIMIT_PCT = 1
 ECO_1G0_INPUTS = flow/config.mk flow/eco_config.mk eco/common.tcl flow/global_route.tcl flow/name_nets.tcl flow/final_layers.tcl \
   flow/final_timing.tcl constraints/edisto_rfe_func.sdc constraints/edisto_rfe_shift.sdc
 ECO_1G0_SETTINGS = ECO_SETUP_MARGIN ECO_VT_PASSES ECO_SLVT_LIMIT_PCT ECO_TOUCH_LIMIT_PCT ECO_SIZING_ITERATIONS \
-  ECO_BUFFER_LIMIT_PCT
+  ECO_BUFFER_LIMIT_PCT ECO_SWAP_HOLD_MARGIN
 ECO_1G0_R1 = $(ECO_1G0_RESULTS)/eco1g0_r1
 
 .PHONY: eco1g0

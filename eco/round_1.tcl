@@ -165,10 +165,12 @@ if {[sta::worst_slack -max -corner slow] < $margin} {
 # HOLD REPAIR
 # Lower thresholds shorten the early paths too. The HB delay cells are allowed here as in the base's hold
 # ECO. Both modes are repaired, shift with its own constraints. The hold margin covers the estimated nets,
-# so a round that has added or resized no cell by now repairs to zero slack.
+# so a round that has added or resized no cell by now repairs to ECO_SWAP_HOLD_MARGIN, which covers the
+# two-corner session's reading: on signoff_r6's database it read hold 0.37 ps better at FF and 0.73 ps better
+# at SS than sign-off's one-corner sessions (eco_timing_r1).
 set hold_cells [get_lib_cells $::env(ECO_HOLD_CELLS)]
 unset_dont_use $hold_cells
-set hold_margin 0
+set hold_margin $::env(ECO_SWAP_HOLD_MARGIN)
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells_before $name]
