@@ -5,16 +5,16 @@ edisto_rfe,bench_idle_start_ns,11053
 edisto_rfe,bench_load_end_ns,11053
 edisto_rfe,bench_load_start_ns,4620
 edisto_rfe,bench_window_cycles,32
-edisto_rfe,cell_area_um2,17752.3
+edisto_rfe,cell_area_um2,17747.1
 edisto_rfe,core_area_um2,54750.2
 edisto_rfe,die_area_um2,55774.4
 edisto_rfe,excepted_endpoints,1219
 edisto_rfe,exceptions,16
-edisto_rfe,hold_slack_ns,0.003878
+edisto_rfe,hold_slack_ns,0.002971
 edisto_rfe,max_delays_ns,11.0416
 edisto_rfe,period_ns,1.0416
-edisto_rfe,power_mw,150.612
-edisto_rfe,setup_slack_ns,0.003552
+edisto_rfe,power_mw,150.609
+edisto_rfe,setup_slack_ns,0.005374
 edisto_rfe,synth_cells,103675
 edisto_rfe,timed_endpoints,82424
-edisto_rfe,wire_length_um,988957
+edisto_rfe,wire_length_um,988482

@@ -7,44 +7,36 @@ pending-miss table merges overlapping misses so that each tile is read once over
 candidates releases windows in the order they complete, so that a miss never stalls a later hit. The block is
 built flat in ASAP7 and is to close at 960 MHz, then at 1.0 GHz by timing ECO on the routed database.
 
-![routed layout of signoff_r5, cells coloured by unit](runs/images/signoff_r5.png)
+![routed layout of signoff_r6, cells coloured by unit](runs/images/signoff_r6.png)
 
 ## Status
 
-The block is **signed off at 960 MHz** by `make signoff` at 65a3181 (runs/signoff_r5.rst): `signoff run`
-gave SIGNOFF PASS, 28 checks passed and none open, and all six own checks passed (targets, the four-state
-reset check on the RTL and the final netlist, the scan shift through 17 chains, idle power at 6.93%, the
-clock report). The run kept signoff_r2's synthesis, placement, clock tree and route (the base), whose inputs
-have not changed since, and rebuilt the three ECO rounds, the swaps, GDS, the hand-off views, sign-off and
-the own checks. It ran in three parts: the rounds ran once at 6d00bf9 and make stopped at the last swaps
-(ODB-0368); at 98fae00 it went on to SIGNOFF FAIL on grid and ir, since 2,160 clock buffers had their supply
-pins on no net; at 65a3181, with a last step that connects them, to SIGNOFF PASS. The ECO scripts are the
-same at the three commits, so this is the database that `make signoff` at 65a3181 builds from the base.
-Setup +3.55 ps at SS, hold +3.88 ps at FF, port registers at most 40.1 / 42.2 / 41.9 ps from the mean at SS /
-TT / FF against 52.08, clock pin slew 49.3 ps at TT. The commits after 65a3181 change only records, documents,
-test inputs (tests/cases/) and the testbench, whose check of candidates accepted during a drain write is now
-exact (runs/bench_mixed_r1.rst). That bench passes `signoff run --only lock,design,bench`; coverage, mutants
-and the gate-level runs have not been repeated with it. The flat design is the only level, so there is no
-flat timing across a hierarchy to run.
+The 960 MHz revision is **signed off** by signoff_r6 (runs/signoff_r6.rst): `make signoff
+SIGNOFF_RECORD=--record`, from an empty build folder, built the base and the three ECO rounds, and
+`signoff run` at 0e60943 gave SIGNOFF PASS with 28 checks passed and none open. All six own checks passed on its database ("checks: all 6
+passed", `make checks` after the sign-off). The 1.0 GHz revision is **open**: round 1 (eco1g0_r1) closed setup in its own session by 2,426 threshold swaps alone, with no cell added, moved or resized and no net rerouted; its sign-off was running at this commit (runs/eco1g0_r1.rst).
 
-| target | limit | measured | source |
+| target | limit | 960 MHz (signoff_r6) | 1.0 GHz (eco1g0_r1) |
 | --- | --- | --- | --- |
-| window throughput, all hits (bench_window_cycles) | at most 32 cycles | 32 | signoff_r5, sign-off's bench |
-| first row after acceptance (bench_first_row_cycles) | at most 20 cycles | 20 | signoff_r5, sign-off's bench |
-| core clock setup at SS, placed, ideal clocks | within about 5% of 1041.6 ps | -22.8 ps (2.2%) | place_r13, signoff_r2's placement, kept by signoff_r5 |
-| core clock setup at SS, routed, extracted | 960 MHz (1041.6 ps) | +3.55 ps at SS (signoff_r4: +7.93; signoff_r2: -12.0 ps on 61 endpoints) | signoff_r5, sign-off's slack check |
-| hold at SS, TT and FF | 8 ps uncertainty | met in every mode and corner, +3.88 ps at FF | signoff_r5, sign-off's slack check |
-| slew, capacitance, fanout | Liberty's and the SDC's | met at every corner, worst 310 ps against 320 (signoff_r2: 385 ps on 20 pins) | signoff_r5, sign-off's electrical check |
-| clock insertion at SS, extracted | plan: about 500 ps | 557 ps mean for the registers at SS, 326 at FF, on the final database (signoff_r1 635) | signoff_r5, scripts/clock_report.tcl |
-| clock pin slew at TT | at most 60 ps | 49.3 ps, no pin over (signoff_r2: 138 ps on 24 pins) | signoff_r5, sign-off's clocks check |
-| core clock after ECO | 1.0 GHz | no round on the base; the base at 1.0 ns: -26.5 ps, 493 endpoints, SLVT 0% | signoff_r5, make eco1g0-margin |
-| starting utilization, outline | 50%, about 1.3:1, die at most 55,800 um2 | core 266.8 x 205.2 um (1.30:1), die 268.974 x 207.36 um (55,774 um2) | scripts/check_targets.tcl, flow/config.mk |
-| signal routing | M1 to M7 | M2 to M7, no overflow, no router violation after the last ECO round | signoff_r5 |
-| DRC, LVS | no class beyond a stock block's | drc and lvs pass; the last ECO round's router ended with no violation | signoff_r5 |
-| SLVT share of cells | at most 25% | 0% (0 of 129,139 cells; 12,550 LVT) | signoff_r5, eco/margin.tcl's count |
-| static IR drop | 2% a rail | 1.46% VDD, 1.15% VSS (ir passes) | signoff_r5 |
-| idle standard-cell power | at most 15% of full load | 6.93% (2.01 mW idle of 28.98 mW) | signoff_r5, scripts/idle_power.sh |
-| standard cells (estimate) | about 50,000 | 103,675 after synthesis (sign-off's count), 129,139 after the ECO | signoff_r2 synthesis, signoff_r5 |
+| window throughput, all hits (bench_window_cycles) | at most 32 cycles | 32 | 32 (same RTL) |
+| first row after acceptance (bench_first_row_cycles) | at most 20 cycles | 20 | 20 (same RTL) |
+| setup at SS, 5% OCV, 30 ps uncertainty | 1041.6 ps / 1000 ps | +5.37 ps (signoff_r5: +3.55) | sign-off running |
+| hold at SS, TT, FF, 8 ps uncertainty | met | +2.97 ps at FF, +10.1 SS, +8.4 TT (signoff_r5: +3.88 FF) | sign-off running |
+| port shares 40%, 55%, 45% (port register skew) | 52.08 ps / 50.0 ps | met, 46.4 ps worst | sign-off running |
+| slew, capacitance, fanout | Liberty's and the SDC's | met at every corner | sign-off running |
+| clock pin slew at TT | at most 60 ps | 48.5 ps | sign-off running |
+| clock insertion at SS, extracted | plan: about 500 ps | 556.8 ps mean for the registers at SS (spread 215.6), 325.6 at FF (make checks) | sign-off running |
+| signal routing | M1 to M7 | M2 to M7, no router violation, drc and lvs pass | sign-off running |
+| static IR drop | 2% a rail | 1.46% (10.2 mV) | sign-off running |
+| SLVT share of cells | at most 25% | 0% (0 of 129,087; 12,308 LVT) | sign-off running |
+| idle standard-cell power | at most 15% of full load | 6.92% (2.01 of 28.98 mW, make checks) | sign-off running |
+| cells added or moved by the ECO rounds | at most 3% (3,110 cells) | not applicable | 0 added, 0 moved (2,426 threshold swaps) |
+| starting utilization, outline | 50%, about 1.3:1, die at most 55,800 um2 | core 266.8 x 205.2 um (1.30:1), die 55,774 um2, 54.3% placed | same outline |
+| standard cells (estimate) | about 50,000 in the plan, corrected to 103,268 after trial synthesis (Edisto-RFE specification, Sizes and margins) | 103,675 after synthesis, 129,087 placed after the ECO | 129,087 (threshold swaps only) |
+
+Figures of the 960 MHz revision are sign-off's (report of signoff_r6, runs/signoff.csv) unless named;
+those of the 1.0 GHz revision come from its sign-off run and own checks (runs/eco1g0_r1.rst). The flat design
+is the only level, so there is no flat timing across a hierarchy to run.
 
 ## Tools
 
@@ -64,9 +56,9 @@ with OpenROAD and Yosys, Verilator 5, Icarus Verilog, KLayout and, for `make mod
 | `make model` | the two Murphi models and their fault runs (outside CI, about 14 minutes) |
 | `make synth floorplan place cts route finish eco` | the flow stages, results under `build/flow` |
 | `make handoff` | GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC under `build/handoff` |
-| `make signoff` | every stage whose digest changed, the hand-off views and `signoff run` likewise, then the own checks (from an empty build folder at 12 threads: about two hours to the finished base, 2 h 40 min for the three ECO rounds, one hour for the last swaps, GDS, the views, sign-off and the checks) |
+| `make signoff` | every stage of both revisions whose digest changed: the base, the three ECO rounds, then the 960 MHz hand-off views, `signoff run` and own checks beside the 1.0 GHz round, its sign-off, own checks and views (signoff_r6 at 12 threads: 1 h 31 min to the finished base, 2 h 19 min for the ECO rounds, then the two revisions side by side at 7 and 8 threads) |
 | `make checks` | the own checks alone on the final database |
-| `make eco1g0-round-1 eco1g0-signoff eco1g0-timing eco1g0-checks eco1g0-handoff` | the 1.0 GHz revision: ECO round 1 on a copy of the base's final database, its sign-off (`signoff/edisto_rfe_1g0.toml`), its timing, its own checks and its hand-off views under `build/handoff_1g0` |
+| `make signoff-960`, `make signoff-1g0` | either half of `make signoff` after the ECO; `make eco1g0-timing` reads the last round's database one corner a session, and `make eco_timing_compare` sets the ECO's reading of the final 960 MHz database beside sign-off's |
 | `make picture` | the layout picture of the placed database (or of `PICTURE_ODB`) in `PICTURE`, with cells coloured by unit, macros named and fill left out |
 | `make adopt` | writes the stage digests for a build folder made before they existed, without running anything (below) |
 
@@ -76,8 +68,9 @@ variants and margins count), a checksum of every script, constraint, configurati
 reads, the digest of the stage before it, ORFS with its platform, and the tool versions. `flow/stage.sh`
 redoes the stage when any of these differs or a result is missing, prints which line changed, and writes
 the digest only after the stage succeeded. A fresh checkout over a kept build folder therefore redoes
-nothing, and a change to one ECO script redoes its round and every stage after it. Settings given on the
-command line, such as `FLOW_CORES=12`, must be given again to reuse what they built, and `make -n TARGET`
+nothing, and a change to one ECO script redoes its round and every stage after it. The thread counts are pinned
+(12 for the flow and the 960 MHz ECO, 7 and 8 for the two halves after it). Settings given on the command
+line, such as `SIGNOFF_RECORD=--record`, must be given again to reuse what they built, and `make -n TARGET`
 shows what would be redone. The own checks and the placement checks run every time. A build folder from
 before the digests, whose results are known to match the current commit, is taken over once by `make adopt`
 with the settings of later runs, which writes the digests through the base's sign-off and fails on a
@@ -120,43 +113,43 @@ net, was seen to fail on the copy that `tests/cases/eco_connect_open_supply.tcl`
 
 ## Closed and open
 
-Closed: sign-off at 960 MHz (signoff_r5: SIGNOFF PASS, every check of `signoff run`, from `make signoff` at
-65a3181, with all six own checks passing), the RTL at full size, the bench (both figures met), coverage (100%
-of lines and branches, in CI), mutants (at the bar over all modules and in control logic), the two Murphi
-models with the pending-miss update stage, placed timing within 2.2% of the period with the reset arcs at
-+124 and +177 ps (place_r13), the minimum reset lengths (Edisto-RFE interface, Reset) with the bench and the
-four-state check held to them on the RTL and the final netlist, the scan shift through all 17 chains, and
-seeds 1 to 200 of `test=mixed`, which all pass outside CI (bench_mixed_r1).
-The hand-off views from signoff_r5 on are written without the SDC's driving cell; the timing models handed
-over before it gave clock-to-output about 12 ps late at FF (Edisto-RFE integration notes, Views).
+Closed: sign-off at 960 MHz (signoff_r6: SIGNOFF PASS, every check of `signoff run`, from `make signoff`
+with an empty build folder), the RTL at full size, the bench (both figures met), coverage (100% of lines
+and branches, in CI), mutants (at the bar over all modules and in control logic), the two Murphi models with
+the pending-miss update stage, placed timing within 2.2% of the period with the reset arcs at +124 and
++177 ps (place_r13), the minimum reset lengths (Edisto-RFE interface, Reset) with the bench and the
+four-state check held to them on the RTL and the final netlist, the scan shift through all 17 chains, the
+drain write rule (Edisto-RFE interface, Drain writes) with seeds 1 to 200 of `test=mixed` passing outside
+CI (bench_mixed_r1), and the ECO's timing read as sign-off reads it, one corner a session (eco_timing_r1).
 Open:
 
-- signoff_r5 reused signoff_r2's base through the routed and finished database, since none of its inputs
-  changed, with the files' dates set back by hand, because the build then went by ORFS's file dates. It ran
-  in three parts (above), and the last step's stamp was deleted by hand when its recipe changed. The build
-  now goes by stage digests (Use); that database was built before them.
-- Each ECO round times the nets that it changes by estimate, and its sessions load two corners, which read
-  hold at FF 8.2 ps worse than one corner alone on signoff_r5's final database (-4.33 against +3.88 ps);
-  the rounds repair by that reading. Setup at SS has 3.55 ps of margin (signoff_r4: 7.93).
-- After each DRT-1231 stop, the ECO router's restart settled at a count of its own (5,220 in the first
-  round, 99 in the second) and kept it; the next round's route cleared both, the last ended with none, and
-  sign-off's routing, DRC and LVS pass. Not explained.
-- Port register skew has about 10 ps of margin (42.2 ps at TT against 52.08, signoff_r5); the ECO reads it in a
-  two-corner session and acts only on the early side by rule (ECO_PORT_EARLY); a late port register is
-  reported, not repaired.
+- The 1.0 GHz revision: its sign-off, own checks and views had not ended at this commit. The round's first run
+  left 6,042 nets without wires (runs/eco1g0_r1.rst), which sign-off read as hold -34.8 ps at FF.
+- Release 1.0 is not made. signoff_r6 ran `make signoff` from an empty build folder, but in the project's
+  working checkout and across several commits (its record lists them), not from a clean checkout of one
+  release commit, and `signoff run --release` has not run on either configuration.
+- Time: the base took 1 h 31 min and the three ECO rounds 2 h 19 min at 12 threads; the 960 MHz sign-off
+  took 48 minutes beside the 1.0 GHz round. A whole `make signoff` of both revisions from an empty build
+  folder is estimated at about five and a half hours; it has not run in one piece.
+- The 960 MHz ECO's first round still adds about 1,400 hold cells (1,379 HB4). The routed base misses hold
+  by 84.4 ps at FF on 760 endpoints, 616 of them SRAM inputs, and the miss is real: the tree step's hold
+  repair stops on its default pass limit (RSZ-0064) with the SRAM inputs still short. Raising the limit in
+  flow/post_cts.tcl would move those cells into the base and redo it; not done.
+- The ECO's repair sessions load both corners and read up to 1.77 ps better than sign-off (eco_timing_r1).
+  Their margins cover it, and sign-off judges each round one corner at a time.
+- Port register skew has about 6 ps of margin (46.4 ps against 52.08, signoff_r6); the ECO acts only on
+  the early side by rule (ECO_PORT_EARLY), and a late port register is reported, not repaired.
 - Clock tree: the mean insertion is about 550 ps at SS against the plan's 500, and the data SRAMs are clocked
   40 to 170 ps after their registers instead of 90 ps before, after three attempts (cts_r1, cts_r4 and
-  cts_r5, signoff_r2); the tree step leaves about 21,000 hold cells. The data SRAM clock pins read 100 to
-  260 ps of slew at SS; sign-off does not judge macro clock pins, and the ECO leaves them as they are.
-- The 1.0 GHz revision: no round has run on the base. At 1.0 ns the signoff_r5 database misses by 26.5 ps
-  on 493 endpoints (TNS -4.30 ns), with no SLVT used.
+  cts_r5, signoff_r2). The data SRAM clock pins read 100 to 260 ps of slew at SS; sign-off does not judge
+  macro clock pins, and the ECO leaves them as they are.
 - The design has about 103,700 cells after synthesis against the plan's estimate of about 50,000 (Edisto-RFE
   specification, Pending-miss depth).
 - CI took 1,126 s on its own machine at its last run (stop 12), close to the bound of 20 minutes.
-- Mutants over all modules sit at the bar.
 - The bench keeps both frames open for a candidate accepted while a drain write that a reset cut is
   pending, and checks only their order and the drain's gap between them. No bench run has reached that
   case (bench_mixed_r1).
-- Three mutants over all modules survive and are argued equivalent without a proof (a hold branch of the
-  table's quad order, the assembler gate's test enable, one tag error term), and one in control logic
-  (r_valid's reset, covered by the stretched reset).
+- Mutant survivors: all#8 (room_next) is killed by the backpressure run (3dea3b8); all#3, all#14 and
+  control#100 have equivalence runs (scripts/mutant_proof.sh) that start from an all-zero state; all#19
+  (hit_tag[2]) has neither. The record of those runs had not landed at this commit.
+
