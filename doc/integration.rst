@@ -102,8 +102,8 @@ Clocks
 pin and is buffered inside the block, so the chip's tree ends at those two pins. The chip must balance its
 registers on paths to and from the block against the insertion delay below.
 
-The figures of the base come from the extracted clock report of run signoff_r2, which is not signed off.
-The 1.0 GHz revision keeps the tree's topology, so its figures follow once a round has run on the base.
+The figures come from the extracted clock report of each revision's final database (run signoff_r6 and
+round eco1g0_r1). The 1.0 GHz revision keeps the tree as it is, down to the threshold of every clock cell.
 
 .. list-table:: Clock insertion delay, pin to register clock pins, late arrivals in ps
    :header-rows: 1
@@ -117,28 +117,28 @@ The 1.0 GHz revision keeps the tree's topology, so its figures follow once a rou
      - FF spread
    * - 960 MHz
      - ``core_clk``
-     - 551.3
-     - 184.0
-     - 323.9
-     - 127.0
+     - 556.8
+     - 215.6
+     - 325.6
+     - 157.9
    * - 960 MHz
      - ``reg_clk``
-     - 160.2
-     - 23.6
+     - 160.3
+     - 23.7
      - 92.9
-     - 9.0
+     - 9.1
    * - 1.0 GHz
      - ``core_clk``
-     - not run
-     - 
-     - 
-     - 
+     - 556.8
+     - 215.6
+     - 325.6
+     - 157.9
    * - 1.0 GHz
      - ``reg_clk``
-     - not run
-     - 
-     - 
-     - 
+     - 160.3
+     - 23.7
+     - 92.9
+     - 9.1
 
 ``scripts/clock_report.tcl`` gives these figures, a corner at a time, and the timing models carry them in
 their arcs.
@@ -235,6 +235,8 @@ to SLVT, sizes cells next and buffers last, then repairs hold at both corners. O
 are legalized, and only the nets that changed are routed again. Over all rounds at most 3% of the base's
 standard cells may be added or moved, and SLVT cells may be at most 25% of all cells.
 
+One round (eco1g0_r1) was needed. It made 2,426 cells on the failing paths LVT, with no SLVT, and added,
+moved or resized no cell, so the block's wires, fill, clock tree and grid are those of the 960 MHz revision.
 Each round's result is proved equivalent to the frozen netlist and signed off against the same targets as
 the base, at the 1.0 GHz period. For the chip this means that the abstract, the pins and the supplies of
 both revisions are the same. The timing models, the netlist and the SPEF differ, and the chip must time
@@ -243,25 +245,6 @@ with the views of the revision that it builds.
 Not signed off
 --------------
 
-Neither revision is signed off. The base's figures come from run signoff_r2.
-
-.. list-table:: Open items
-   :header-rows: 1
-   :widths: 20 30 50
-
-   * - revision
-     - item
-     - figure and effect on the chip
-   * - 960 MHz
-     - setup at SS
-     - -12.0 ps on 61 endpoints; the worst that sign-off reports are lock counts inside the block
-   * - 960 MHz
-     - slew
-     - up to 385 ps against 320 at SS on 20 pins, among them the pin buffer of ``axi_rdata[104]``, so that
-       input's arrival inside the block is later than its budget assumes
-   * - 960 MHz
-     - clocks, sdc, exceptions and the project's own checks
-     - not ended in signoff_r2
-   * - 1.0 GHz
-     - every target
-     - no round has run on the base; at 1.0 ns the base misses setup by 52.3 ps on 925 endpoints
+The 960 MHz revision is signed off (run signoff_r6). The 1.0 GHz revision's sign-off had not ended when
+these notes were written; its timing had passed at every corner (setup +4.30 ps at SS, hold +1.22 ps at
+FF), as had its own checks (runs/eco1g0_r1.rst).

@@ -50,6 +50,11 @@ Results
      - setup +7.15 ps, hold +10.86 ps SS, +3.34 ps FF
      - setup +5.37 ps, hold +10.13 ps SS, +2.97 ps FF
 
+The same comparison on the 1.0 GHz database of eco1g0_r1, against its own sign-off at 1.0 ns
+(``CORE_PERIOD=1000``), one corner a session: setup +4.30 ps and hold +10.69 ps at SS, hold +1.22 ps at FF,
+each equal to sign-off's (largest difference 0.00 ps; ``eco1g0_compare_signoff_slow.tsv`` and
+``eco1g0_compare_signoff_fast.tsv``).
+
 The first row is the check seen to fail: "this session reads 8.86 ps away from sign-off", exit status 2.
 With one corner loaded a session reads as sign-off does. With both loaded, one reference register serves
 both corners where sign-off chooses one for each, and the session reads 1.77 ps better than sign-off for

@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design, except bench_mixed_r1, which ran the RTL bench alone.
+Each row is one run of the flow on the full design, except bench_mixed_r1, which ran the RTL bench alone,
+and eco_timing_r1, which read signoff_r6's final database. eco1g0_r1 is timed against the 1.0 GHz period.
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 3% setup uncertainty and ideal clocks, against
 the 960 MHz period of 1041.6 ps. Cells are counted by Yosys after synthesis. Hold, overflow and DRC wait for
 the clock tree and routing.
@@ -319,3 +320,39 @@ the clock tree and routing.
      - not run
      - not run
      - not counted
+   * - signoff_r6
+     - make finish at 0d5d1af from an empty build folder, make signoff at 976028f, sign-off at 0e60943
+       (record)
+     - base, three ECO rounds with no DRT-1231 stop, hand-off views, sign-off: PASS; own checks pass
+     - 36
+     - 103,675 synthesized (sign-off's count), 129,087 standard cells after the ECO
+     - +5.37 (sign-off, SS)
+     - 0
+     - +2.97 ps at FF (sign-off); 1,381, 16 and 2 HB cells in the three rounds
+     - 0
+     - 0 in each round's router; sign-off's drc, lvs and routing pass
+     - 54.3% (sign-off)
+   * - eco_timing_r1
+     - 9d6b0a5 (record)
+     - signoff_r6's final database read one corner a session: within 0.00 ps of sign-off on the twenty worst
+       endpoints; 1.77 ps with both corners loaded, 8.86 ps with the constraints read first
+     - 36
+     - 129,087
+     - +5.37 (SS)
+     - 0
+     - +2.97 ps at FF
+     - not run
+     - not run
+     - not counted
+   * - eco1g0_r1
+     - b087915 (record)
+     - 1.0 GHz round 1 on signoff_r6's database: 2,426 threshold swaps, no cell added or moved; sign-off
+       running at this commit
+     - 36
+     - 129,087
+     - +4.30 (sign-off, SS, 1.0 ns)
+     - 0
+     - +1.22 ps at FF (sign-off); no HB cell
+     - 0
+     - no net rerouted
+     - 54.3%
