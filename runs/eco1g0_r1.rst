@@ -44,8 +44,77 @@ What the round did
      Round added or moved: 0, 0.00% of the start's standard cells (limit 3110)
      Round nets rerouted: 0
      Round nets without wires: 0
+     repaired cells 129087 RVT 114353 LVT 14734 SLVT 0 (0.00%)
 
   The count leaves out taps, fill and decap.
+
+Before and after
+----------------
+
+Before is the 960 MHz database timed at 1.0 ns in the round's session, with signoff_r6's figures where
+sign-off measured them; after is the 1.0 GHz sign-off and own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - setup at SS, WNS
+     - -32.2 ps, 537 endpoints (round's session)
+     - +4.30 ps (sign-off)
+   * - setup at SS, TNS
+     - -5.45 ns (round's session)
+     - 0
+   * - hold at FF
+     - +3.3 ps (round's session)
+     - +1.22 ps (sign-off; +10.7 at SS, +8.4 at TT)
+   * - cells added, moved, resized
+     - 
+     - 0, 0, 0 of 3,110 allowed
+   * - threshold swaps
+     - 
+     - 2,426 RVT to LVT
+   * - SLVT share
+     - 0%
+     - 0% (LVT 12,308 to 14,734 of 129,087 cells)
+   * - idle power
+     - 6.92% at 960 MHz (signoff_r6)
+     - 6.91% (2.09 of 30.23 mW at 1.0 GHz)
+   * - IR drop
+     - 1.46% (signoff_r6)
+     - 1.50% (10.5 mV)
+   * - power at TT on the workload
+     - 150.6 mW at 960 MHz
+     - 154.6 mW
+
+Sign-off
+--------
+
+``signoff run signoff/edisto_rfe_1g0.toml -j 8 --record`` from 19:15 to 19:49 (2,076 s), through
+``make signoff-1g0`` at b087915::
+
+   PASS  lock, design, size, structure, bench, coverage, placement, grid, crossings, equiv, frozen, lvs
+   PASS  corners      11 of 11 items passed
+   PASS  parasitics, slack, electrical, power, gatesim, ir, routing, drc, mutants, clocks, exceptions,
+         constrained, sdc, rtl, goals
+   SIGNOFF PASS edisto_rfe_1g0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Own checks (``make eco1g0-checks``, "1.0 GHz checks: all 6 passed")::
+
+   cells_added 0, cells_moved 0, cells_resized 0, cells_swapped 2426, cells_added_or_moved_limit 3110
+   PASS eco_cells, eco_macros, eco_grid
+   PASS outline, utilization, slvt (slvt_share_pct 0.00), pins
+   RESET_X PASS (final netlist, eco1g0_r1/6_final.odb)
+   SCAN SHIFT PASS: 17 chains, 19544 scan flops, 1670 shift cycles
+   idle_mw 2.0901, load_mw 30.2285, idle_share_pct 6.91
+   Clock latency at the slow corner: core_clk registers late 19466, mean 556.8 ps, spread 215.6
+   Clock latency at the fast corner: core_clk registers late 19466, mean 325.6 ps, spread 157.9
+
+The hand-off views (``make eco1g0-handoff``, 189 s) are under build/handoff_1g0. The round ran its repairs in
+a two-corner session; the database read one corner a session gives sign-off's figures exactly
+(eco_timing_r1). The layout is that of signoff_r6 (runs/images/signoff_r6.png), since no cell moved and no
+wire changed.
 
 The first run
 -------------

@@ -346,8 +346,8 @@ the clock tree and routing.
      - not counted
    * - eco1g0_r1
      - b087915 (record)
-     - 1.0 GHz round 1 on signoff_r6's database: 2,426 threshold swaps, no cell added or moved; sign-off
-       running at this commit
+     - 1.0 GHz round 1 on signoff_r6's database: 2,426 threshold swaps, no cell added or moved; sign-off:
+       PASS; own checks pass
      - 36
      - 129,087
      - +4.30 (sign-off, SS, 1.0 ns)

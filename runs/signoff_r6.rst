@@ -180,3 +180,19 @@ every stage from synth to eco, in 5.6 s. With a blank line added to flow/eco_vt.
 
 The sign-off stage's digest holds its recipe, so a later ``make signoff`` without ``SIGNOFF_RECORD=--record``
 runs the sign-off once more ("signoff-run: changed recipe, was --record").
+
+The 1.0 GHz half
+----------------
+
+The same ``make signoff`` ran round 1 of the 1.0 GHz revision beside the 960 MHz hand-off and sign-off
+(17:48 to 18:16). Its sign-off found the round's database with 6,042 nets without wires, and that make was
+stopped at 18:45, in the 960 MHz own checks. After d47c13f and b087915 (runs/eco1g0_r1.rst), ``make
+signoff-1g0 SIGNOFF_RECORD=--record`` redid the round (18:48 to 19:15, about 1,590 s), the sign-off
+(2,076 s, SIGNOFF PASS) and the own checks, and ``make eco1g0-checks`` and ``make eco1g0-handoff`` (189 s)
+ran beside that sign-off. ``make checks`` ran the 960 MHz own checks again from the start (18:47 to 19:12).
+
+From the empty build folder to both sign-offs the work took about 6 h: 1 h 31 min for the base, 2 h 19 min
+for the ECO rounds, 27 min for the 1.0 GHz round, 35 min for its sign-off, and the 960 MHz hand-off and
+sign-off beside the round. The lost first round and the wait before ``make signoff`` started (15:22 to 15:29)
+are left out. Such a run has not gone through in one piece, and no release commit has been built from a
+clean checkout.

@@ -14,23 +14,27 @@ built flat in ASAP7 and is to close at 960 MHz, then at 1.0 GHz by timing ECO on
 The 960 MHz revision is **signed off** by signoff_r6 (runs/signoff_r6.rst): `make signoff
 SIGNOFF_RECORD=--record`, from an empty build folder, built the base and the three ECO rounds, and
 `signoff run` at 0e60943 gave SIGNOFF PASS with 28 checks passed and none open. All six own checks passed on its database ("checks: all 6
-passed", `make checks` after the sign-off). The 1.0 GHz revision is **open**: round 1 (eco1g0_r1) closed setup in its own session by 2,426 threshold swaps alone, with no cell added, moved or resized and no net rerouted; its sign-off was running at this commit (runs/eco1g0_r1.rst).
+passed", `make checks` after the sign-off). The 1.0 GHz revision is **signed off** by its own `signoff run
+signoff/edisto_rfe_1g0.toml` at b087915 (runs/eco1g0_r1.rst): SIGNOFF PASS, 29 checks passed, frozen and
+equiv against the frozen netlist included, and all six of its own checks passed, scripts/check_eco.tcl among
+them. One ECO round closed it by 2,426 threshold swaps to LVT, with no cell added, moved or resized and no
+net rerouted. Both configurations ran with `--record`; `signoff run --release` has not run (Open).
 
 | target | limit | 960 MHz (signoff_r6) | 1.0 GHz (eco1g0_r1) |
 | --- | --- | --- | --- |
 | window throughput, all hits (bench_window_cycles) | at most 32 cycles | 32 | 32 (same RTL) |
 | first row after acceptance (bench_first_row_cycles) | at most 20 cycles | 20 | 20 (same RTL) |
-| setup at SS, 5% OCV, 30 ps uncertainty | 1041.6 ps / 1000 ps | +5.37 ps (signoff_r5: +3.55) | sign-off running |
-| hold at SS, TT, FF, 8 ps uncertainty | met | +2.97 ps at FF, +10.1 SS, +8.4 TT (signoff_r5: +3.88 FF) | sign-off running |
-| port shares 40%, 55%, 45% (port register skew) | 52.08 ps / 50.0 ps | met, 46.4 ps worst | sign-off running |
-| slew, capacitance, fanout | Liberty's and the SDC's | met at every corner | sign-off running |
-| clock pin slew at TT | at most 60 ps | 48.5 ps | sign-off running |
-| clock insertion at SS, extracted | plan: about 500 ps | 556.8 ps mean for the registers at SS (spread 215.6), 325.6 at FF (make checks) | sign-off running |
-| signal routing | M1 to M7 | M2 to M7, no router violation, drc and lvs pass | sign-off running |
-| static IR drop | 2% a rail | 1.46% (10.2 mV) | sign-off running |
-| SLVT share of cells | at most 25% | 0% (0 of 129,087; 12,308 LVT) | sign-off running |
-| idle standard-cell power | at most 15% of full load | 6.92% (2.01 of 28.98 mW, make checks) | sign-off running |
-| cells added or moved by the ECO rounds | at most 3% (3,110 cells) | not applicable | 0 added, 0 moved (2,426 threshold swaps) |
+| setup at SS, 5% OCV, 30 ps uncertainty | 1041.6 ps / 1000 ps | +5.37 ps (signoff_r5: +3.55) | +4.30 ps (base at 1.0 ns: -32.2 ps, 537 endpoints) |
+| hold at SS, TT, FF, 8 ps uncertainty | met | +2.97 ps at FF, +10.1 SS, +8.4 TT (signoff_r5: +3.88 FF) | +1.22 ps at FF, +10.7 SS, +8.4 TT |
+| port shares 40%, 55%, 45% (port register skew) | 52.08 ps / 50.0 ps | met, 46.4 ps worst | met, 46.4 ps worst against 50.0 |
+| slew, capacitance, fanout | Liberty's and the SDC's | met at every corner | met at every corner |
+| clock pin slew at TT | at most 60 ps | 48.5 ps | 48.6 ps |
+| clock insertion at SS, extracted | plan: about 500 ps | 556.8 ps mean for the registers at SS (spread 215.6), 325.6 at FF (make checks) | the same tree: 556.8 ps at SS, 325.6 at FF (make eco1g0-checks) |
+| signal routing | M1 to M7 | M2 to M7, no router violation, drc and lvs pass | the base's wires, no net rerouted; drc and lvs pass |
+| static IR drop | 2% a rail | 1.46% (10.2 mV) | 1.50% (10.5 mV) |
+| SLVT share of cells | at most 25% | 0% (0 of 129,087; 12,308 LVT) | 0% (14,734 LVT), scripts/check_targets.tcl |
+| idle standard-cell power | at most 15% of full load | 6.92% (2.01 of 28.98 mW, make checks) | 6.91% (2.09 of 30.23 mW, make eco1g0-checks) |
+| cells added or moved by the ECO rounds | at most 3% (3,110 cells) | not applicable | 0 added, 0 moved, 0 resized, 2,426 threshold swaps (scripts/check_eco.tcl) |
 | starting utilization, outline | 50%, about 1.3:1, die at most 55,800 um2 | core 266.8 x 205.2 um (1.30:1), die 55,774 um2, 54.3% placed | same outline |
 | standard cells (estimate) | about 50,000 in the plan, corrected to 103,268 after trial synthesis (Edisto-RFE specification, Sizes and margins) | 103,675 after synthesis, 129,087 placed after the ECO | 129,087 (threshold swaps only) |
 
@@ -123,8 +127,9 @@ drain write rule (Edisto-RFE interface, Drain writes) with seeds 1 to 200 of `te
 CI (bench_mixed_r1), and the ECO's timing read as sign-off reads it, one corner a session (eco_timing_r1).
 Open:
 
-- The 1.0 GHz revision: its sign-off, own checks and views had not ended at this commit. The round's first run
-  left 6,042 nets without wires (runs/eco1g0_r1.rst), which sign-off read as hold -34.8 ps at FF.
+- The 1.0 GHz revision has 1.22 ps of hold at FF and 4.30 ps of setup at SS. Its round's first run left
+  6,042 nets without wires, which sign-off read as hold -34.8 ps at FF (runs/eco1g0_r1.rst); the round now
+  fails on any such net.
 - Release 1.0 is not made. signoff_r6 ran `make signoff` from an empty build folder, but in the project's
   working checkout and across several commits (its record lists them), not from a clean checkout of one
   release commit, and `signoff run --release` has not run on either configuration.
