@@ -191,8 +191,9 @@ signoff-1g0 SIGNOFF_RECORD=--record`` redid the round (18:48 to 19:15, about 1,5
 (2,076 s, SIGNOFF PASS) and the own checks, and ``make eco1g0-checks`` and ``make eco1g0-handoff`` (189 s)
 ran beside that sign-off. ``make checks`` ran the 960 MHz own checks again from the start (18:47 to 19:12).
 
-From the empty build folder to both sign-offs the work took about 6 h: 1 h 31 min for the base, 2 h 19 min
-for the ECO rounds, 27 min for the 1.0 GHz round, 35 min for its sign-off, and the 960 MHz hand-off and
-sign-off beside the round. The lost first round and the wait before ``make signoff`` started (15:22 to 15:29)
-are left out. Such a run has not gone through in one piece, and no release commit has been built from a
+On its critical path, from the empty build folder to both sign-offs, the stages took 5 h 12 min: 1 h
+31 min for the base, 2 h 19 min for the ECO rounds, 27 min for the 1.0 GHz round and 35 min for its
+sign-off, with the 960 MHz hand-off, sign-off and checks beside them, and about 20 minutes for the 1.0 GHz
+own checks and views after the sign-off. The lost first round, its stopped sign-off and the wait before
+``make signoff`` started (15:22 to 15:29) are left out. Such a run has not gone through in one piece, and no release commit has been built from a
 clean checkout.
