@@ -139,6 +139,8 @@ Open:
   "ARID outside that bank's pending-miss entries": a candidate accepted while a geometry or base write is
   still unacknowledged can use either frame, and the bench keeps one tag set per tile address. The seeds
   that CI runs (2 and 3) pass.
-- Three mutants over all modules survive and are argued equivalent without a proof (a hold branch of the
-  table's quad order, the assembler gate's test enable, one tag error term), and one in control logic
-  (r_valid's reset, covered by the stretched reset).
+- Of the five survivors of the mutant draw at 39aba2e, the backpressure run now catches the reorder room
+  term of ``cand_ready``. The quad order hold branch, the assembler gate's test enable and r_valid's reset
+  are proved equivalent to the RTL by `scripts/mutant_proof.sh`, from the all-zero start with the register
+  port side cut out (runs/mutants_r1.rst), and sign-off still counts them as survivors. The tag error term
+  (``hit_tag[2]`` in ``u_error``) is not proved.
