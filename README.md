@@ -154,7 +154,10 @@ Open:
 - The bench keeps both frames open for a candidate accepted while a drain write that a reset cut is
   pending, and checks only their order and the drain's gap between them. No bench run has reached that
   case (bench_mixed_r1).
-- Mutant survivors: all#8 (room_next) is killed by the backpressure run (3dea3b8); all#3, all#14 and
-  control#100 have equivalence runs (scripts/mutant_proof.sh) that start from an all-zero state; all#19
-  (hit_tag[2]) has neither. The record of those runs had not landed at this commit.
-
+- Of the five survivors of the mutant draw at 39aba2e, the backpressure run now catches the reorder room
+  term of ``cand_ready`` (3dea3b8; 27 of 30 over all modules in signoff_r6). The quad order hold branch,
+  the assembler gate's test enable and r_valid's reset are proved equivalent to the RTL by
+  `scripts/mutant_proof.sh` (ABC's PDR, an unbounded proof), from the all-zero start with every input free
+  and the register port side cut out (runs/mutants_r1.rst); a power-up state in which flops without a reset
+  hold other values is not covered, and sign-off still counts them as survivors. The tag error term
+  (``hit_tag[2]`` in ``u_error``) is not proved: its run timed out at 7,200 s.
