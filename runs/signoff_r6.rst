@@ -178,7 +178,9 @@ every stage from synth to eco, in 5.6 s. With a blank line added to flow/eco_vt.
    eco: changed input flow/eco_vt.tcl
    eco: would run
 
-The sign-off stage's digest holds its recipe, so a later ``make signoff`` without ``SIGNOFF_RECORD=--record``
+At c705d1f, after the records and the mutant proofs had landed, ``make -n signoff SIGNOFF_RECORD=--record``
+found every stage of both revisions current (synth to eco, handoff, signoff-run, eco1g0-round-1,
+eco1g0-signoff and eco1g0-handoff), so only the own checks would run again. The sign-off stage's digest holds its recipe, so a later ``make signoff`` without ``SIGNOFF_RECORD=--record``
 runs the sign-off once more ("signoff-run: changed recipe, was --record").
 
 The 1.0 GHz half
