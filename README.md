@@ -15,7 +15,8 @@ The 960 MHz revision is **signed off** by signoff_r6 (runs/signoff_r6.rst): `mak
 SIGNOFF_RECORD=--record`, from an empty build folder, built the base and the three ECO rounds, and
 `signoff run` at 0e60943 gave SIGNOFF PASS with 28 checks passed and none open. All six own checks passed on its database ("checks: all 6
 passed", `make checks` after the sign-off). The 1.0 GHz revision is **signed off** by its own `signoff run
-signoff/edisto_rfe_1g0.toml` at b087915 (runs/eco1g0_r1.rst): SIGNOFF PASS, 29 checks passed, frozen and
+signoff/edisto_rfe_1g0.toml` from `make signoff-1g0` at b087915, whose later commits before the sign-off
+changed records only (runs/eco1g0_r1.rst): SIGNOFF PASS, 29 checks passed, frozen and
 equiv against the frozen netlist included, and all six of its own checks passed, scripts/check_eco.tcl among
 them. One ECO round closed it by 2,426 threshold swaps to LVT, with no cell added, moved or resized and no
 net rerouted. Both configurations ran with `--record`; `signoff run --release` has not run (Open).
