@@ -87,7 +87,7 @@ corner alone: a dry run of `.ci/run` from a fresh clone with an empty HOME at co
 ("ci: 4 passed, 0 failed"; synthesis 4:46, floorplan and placement 11:26, the checks 3:22, the function half
 done well before), with one core of the machine busy elsewhere. The placement check alone at 398e648 took
 165 s against 202 s. A dry run the same way at 2263ac9, with the machine otherwise idle, took 957 s ("ci: 4
-passed, 0 failed"). A dry run the same way at a227651 took 1,062 s ("ci: 4 passed, 0 failed"). That is under the bound
+passed, 0 failed"). A dry run the same way at a227651 took 1,062 s ("ci: 4 passed, 0 failed"). A dry run the same way at c705d1f, with the bench and mutant tests of this session, took 1,173 s ("ci: 4 passed, 0 failed"). That is under the bound
 here; CI's own machine has been slower.
 
 The own checks cover what `signoff` does not measure: `scripts/check_targets.tcl` (outline, utilization, SLVT
