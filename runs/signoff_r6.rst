@@ -199,3 +199,15 @@ sign-off, with the 960 MHz hand-off, sign-off and checks beside them, and about 
 own checks and views after the sign-off. The lost first round, its stopped sign-off and the wait before
 ``make signoff`` started (15:22 to 15:29) are left out. Such a run has not gone through in one piece, and no release commit has been built from a
 clean checkout.
+
+Release bars
+------------
+
+``signoff run --release`` on both configurations at a459508 (the same database, stages and sources), each
+with its own ``--out`` under build/signoff_release and 7 cores, side by side, from 20:16. The build was not
+made from a clean checkout of one release commit, so these are no release 1.0.
+
+- edisto_rfe: ``SIGNOFF PASS edisto_rfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+  faults``. The record check passed against runs/signoff.csv ("record 21 of 21 items passed").
+- edisto_rfe_1g0: had not ended when this record was written (21:15); 21 checks had passed and none had
+  failed.
