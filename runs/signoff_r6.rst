@@ -209,5 +209,6 @@ made from a clean checkout of one release commit, so these are no release 1.0.
 
 - edisto_rfe: ``SIGNOFF PASS edisto_rfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
   faults``. The record check passed against runs/signoff.csv ("record 21 of 21 items passed").
-- edisto_rfe_1g0: had not ended when this record was written (21:15); 21 checks had passed and none had
-  failed.
+- edisto_rfe_1g0: did not end. The kernel's OOM killer stopped its signoff process (12.3 GB resident) at
+  about 20:46, while both runs were in their layout checks side by side on the 47 GB machine; 21 checks had
+  passed and none had failed. The two release runs must run one after the other.

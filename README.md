@@ -134,7 +134,8 @@ Open:
 - Release 1.0 is not made. signoff_r6 ran `make signoff` from an empty build folder, but in the project's
   working checkout and across several commits (its record lists them), not from a clean checkout of one
   release commit. `signoff run --release` on the same build gave SIGNOFF PASS for the 960 MHz
-  configuration; the 1.0 GHz one had not ended when this was written (signoff_r6, Release bars).
+  configuration. The 1.0 GHz one was killed by the kernel's OOM killer while both ran side by side, after
+  21 checks had passed and none had failed (signoff_r6, Release bars), and has not run again.
 - Time: the base took 1 h 31 min and the three ECO rounds 2 h 19 min at 12 threads; the 960 MHz sign-off
   took 48 minutes beside the 1.0 GHz round. A whole `make signoff` of both revisions from an empty build
   folder is estimated at about five and a half hours; it has not run in one piece.
