@@ -67,9 +67,14 @@ RESULTS = $(FLOW_WORK)/results/asap7/$(TOP)/eco
 FINAL_ODB = $(RESULTS)/6_final.odb
 FINAL_SPEF = $(RESULTS)/6_final.spef
 
-.PHONY: signoff signoff-960 signoff-1g0 checks
+.PHONY: signoff signoff-960 signoff-1g0 checks release
 signoff: eco
 	$(MAKE) --no-print-directory -j 2 --output-sync=line signoff-960 signoff-1g0
+
+# RELEASE
+# make signoff with the release bars in both sign-off runs, from a clean checkout and an empty build folder.
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_RELEASE=--release
 
 signoff-960:
 	status=0; \
@@ -87,6 +92,11 @@ signoff-1g0:
 
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from this run, after a change that moves the figures.
 SIGNOFF_RECORD ?=
+# SIGNOFF_RELEASE=--release applies the release bars in both runs (make release).
+SIGNOFF_RELEASE ?=
+# The two sign-off runs take turns: side by side, their layout checks needed more than the machine's 47 GB
+# (signoff_r6, Release bars). A run waits for this lock, the other revision's work goes on meanwhile.
+SIGNOFF_LOCK = flock $(BUILD)/signoff.lock
 
 # The run is a stage. It reads the sources that the configuration and design.json name, and the base's final
 # database and netlist through the eco stage. runs/signoff.csv is left out, although the record check reads
@@ -98,7 +108,7 @@ signoff-run.inputs = $(SIGNOFF_SOURCES)
 signoff-run.settings = SIGNOFF_VERSION
 signoff-run.results = $(BUILD)/signoff/$(TOP)/report.json
 define signoff-run.recipe
-signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
+$(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD)
 endef
 $(eval $(call stage,signoff-run,eco))
 

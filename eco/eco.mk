@@ -74,7 +74,7 @@ eco1g0-signoff.inputs = $(SIGNOFF_SOURCES) designs/$(TOP)_1g0.json
 eco1g0-signoff.settings = SIGNOFF_VERSION
 eco1g0-signoff.results = $(BUILD)/signoff/$(TOP)_1g0/report.json
 define eco1g0-signoff.recipe
-signoff run $(ECO_1G0_CONFIG) -j $(ECO_1G0_SIGNOFF_CORES) $(SIGNOFF_RECORD)
+$(SIGNOFF_LOCK) signoff run $(ECO_1G0_CONFIG) -j $(ECO_1G0_SIGNOFF_CORES) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD)
 endef
 $(eval $(call stage,eco1g0-signoff,$(ECO_1G0_LAST_STAGE)))
 
