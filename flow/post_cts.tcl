@@ -266,12 +266,20 @@ foreach pass {1 2} {
 # Each SRAM clock pin gets a buffer of its own. Its input taps the register tree where the SRAM is clocked
 # about 90 ps at the slow corner ahead of the registers that drive its inputs, as far as the three lowest
 # levels of its branch reach. The SRAM holds its inputs for 50 ps after its clock at every corner, which the
-# early clock pays for, and the read path through bank select and rotate gains the same time. Taps are the nets from the nearest register that shares the SRAM's clock net
-# up to that net. The buffer stands where the tap's wire passes on its way down to that register, since a long
-# branch on the tap net slowed it by up to 250 ps (cts_r1), and a buffer beside a far tap's driver left the east
-# SRAMs 115 ps late however high the tap (cts_r5).
+# early clock pays for, and the read path through bank select and rotate gains the same time. The buffer
+# stands where the tap's wire passes on its way down, since a long branch on the tap net slowed it by up to
+# 250 ps (cts_r1), and a buffer beside a far tap's driver left the east SRAMs 115 ps late however high the tap
+# (cts_r5).
+# Taps come from the clock paths of the SRAM's input registers, from their enables' clock gates up to the
+# SRAM's own net, and the buffer stands within 40 um of the SRAM where such a tap allows. Taps taken from the
+# nearest register of the SRAM's own net put the buffer up to 230 um from the data SRAMs, whose clock wires then
+# took up to 245 ps with a 555 ps slew, and clocked them up to 180 ps after their write registers at FF
+# (hold_tree_r1). The tag SRAMs, whose inputs pass logic after their registers, still tap the branch of the
+# nearest register of their own net, with no limit on the distance: held to 40 um, they were clocked 30 to
+# 50 ps later.
 set sram_lead 90e-12
 set sram_buffer_delay 50e-12
+set sram_reach 40
 set sram_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
@@ -295,13 +303,43 @@ proc register_behind {net} {
   return ""
 }
 
-# Where an SRAM buffer on a tap stands: beside the tap's load on the way down to the nearest register, where
-# the tap's wire already runs, so that neither the tap nor the buffer drives a wire across the core.
-proc tap_site {taps index nearest} {
-  if {$index == 0} {
-    return [[$nearest getInst] getLocation]
+# Nets from a register's clock pin up to the source net, each with its load on the way down, where an SRAM
+# buffer on that net stands. A clock gate on the way drops the nets below it. Empty when anything but a buffer
+# or a clock gate stands between the two.
+proc clock_taps {clock_iterm source_net} {
+  set taps {}
+  set loads {}
+  set load [$clock_iterm getInst]
+  set net [$clock_iterm getNet]
+  while {$net ne "NULL"} {
+    lappend taps $net
+    lappend loads $load
+    if {$net eq $source_net} {
+      return [list $taps $loads]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set load [$driver getInst]
+    set master [[$load getMaster] getName]
+    if {[string match ICG* $master]} {
+      set taps {}
+      set loads {}
+      set net [[$load findITerm CLK] getNet]
+    } elseif {[string match BUF* $master]} {
+      set net [[$load findITerm A] getNet]
+    } else {
+      break
+    }
   }
-  return [[[[lindex $taps [expr {$index - 1}]] getFirstOutput] getInst] getLocation]
+  return {{} {}}
+}
+
+proc site_distance {inst x y} {
+  lassign [$inst getLocation] site_x site_y
+  set microns [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {(abs($site_x - $x) + abs($site_y - $y)) / double($microns)}]
 }
 
 proc sta_pin {iterm} {
@@ -342,13 +380,17 @@ foreach entry $::sram_clock_pins {
     error "SRAM $inst_name: no register shared its clock net"
   }
   set latencies {}
+  set input_registers {}
   foreach input [$sram getITerms] {
     if {$input eq $iterm || ![$input isInputSignal] || [$input getNet] eq "NULL"} {
       continue
     }
     set register [register_behind [$input getNet]]
     if {$register ne ""} {
-      lappend latencies [late_latency [sta_pin [$register findITerm CLK]]]
+      set register_clock [$register findITerm CLK]
+      lappend latencies [late_latency [sta_pin $register_clock]]
+      lassign [$register_clock getAvgXY] found register_x register_y
+      lappend input_registers [list [expr {abs($register_x - $x) + abs($register_y - $y)}] $register_clock]
     }
   }
   set reference "input registers"
@@ -361,35 +403,52 @@ foreach entry $::sram_clock_pins {
   set register_latency [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
   set target [expr {$register_latency - $sram_lead}]
 
-  # taps from the nearest register of the SRAM's own net up to that net
-  set taps {}
-  set nearest [lindex $by_distance 0 1]
-  set net [$nearest getNet]
-  while {$net ne "NULL"} {
-    lappend taps $net
-    if {$net eq $source_net} {
-      break
+  # candidate taps: the three lowest nets above the clock gate of each input register, else of the nearest
+  # register of the SRAM's own net
+  set paths {}
+  foreach entry [lsort -integer -index 0 $input_registers] {
+    set path [clock_taps [lindex $entry 1] $source_net]
+    if {[llength [lindex $path 0]] && $path ni $paths} {
+      lappend paths $path
     }
-    set driver [[$net getFirstOutput] getInst]
-    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
-      error "SRAM $inst_name: [$driver getName] stands between its registers and $net_name"
-    }
-    set net [[$driver findITerm A] getNet]
   }
-  set best ""
-  set index 0
-  foreach tap [lrange $taps 0 2] {
-    set time [load_latency $tap]
-    if {$time ne ""} {
+  set reach $sram_reach
+  if {![llength $paths]} {
+    set reach Inf
+    set path [clock_taps [lindex $by_distance 0 1] $source_net]
+    if {![llength [lindex $path 0]]} {
+      error "SRAM $inst_name: no buffer path from its registers up to $net_name"
+    }
+    lappend paths $path
+  }
+
+  # a site within reach of the SRAM first, then the estimate nearest the target, else the nearest site
+  set best_cost ""
+  foreach path $paths {
+    lassign $path taps sites
+    for {set index 0} {$index < min(3, [llength $taps])} {incr index} {
+      set time [load_latency [lindex $taps $index]]
+      if {$time eq ""} {
+        continue
+      }
       set estimate [expr {$time + $sram_buffer_delay}]
-      if {$best eq "" || abs($estimate - $target) < abs($best_estimate - $target)} {
-        set best $tap
+      set distance [site_distance [lindex $sites $index] $x $y]
+      if {$distance <= $reach} {
+        set cost [expr {abs($estimate - $target)}]
+      } else {
+        set cost [expr {1.0 + $distance}]
+      }
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best_cost $cost
+        set best [lindex $taps $index]
         set best_estimate $estimate
         set best_index $index
+        set best_path $path
+        set best_distance $distance
       }
     }
-    incr index
   }
+  lassign $best_path taps sites
 
   set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$count]
   set net [odb::dbNet_create $block sram_clock_$count]
@@ -397,18 +456,19 @@ foreach entry $::sram_clock_pins {
   [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  $buffer setLocation {*}[tap_site $taps $best_index $nearest]
+  $buffer setLocation {*}[[lindex $sites $best_index] getLocation]
   $buffer setPlacementStatus PLACED
-  puts [format "SRAM %s: %s on %s, %s at %.1f ps, tap estimate %.1f ps" $inst_name [$buffer getName] \
-    [$best getName] $reference [expr {$register_latency * 1e12}] [expr {$best_estimate * 1e12}]]
-  lappend sram_buffers [list $buffer $taps $best_index $target $iterm $nearest]
+  puts [format "SRAM %s: %s on %s, %.1f um from the SRAM, %s at %.1f ps, tap estimate %.1f ps" $inst_name \
+    [$buffer getName] [$best getName] $best_distance $reference [expr {$register_latency * 1e12}] \
+    [expr {$best_estimate * 1e12}]]
+  lappend sram_buffers [list $buffer $taps $best_index $target $iterm $sites $reach]
   incr count
 }
 
 # The estimate leaves out the wire from the buffer to the SRAM, and the buffer's legal site. Each SRAM clocked
 # later than its target by more than 15 ps moves up one tap for every 20 ps late, and the tree is legalized
-# and timed again. Taps stop two levels above the register's leaf: on the trunks, the SRAM buffers and their
-# wires slowed whole branches, and setup before repair fell from -160 to -365 ps.
+# and timed again. Taps stop two levels above the register's leaf, and at the reach: on the trunks, the SRAM
+# buffers and their wires slowed whole branches, and setup before repair fell from -160 to -365 ps.
 for {set pass 0} {$pass < 8} {incr pass} {
   detailed_placement
   estimate_parasitics -placement
@@ -416,19 +476,23 @@ for {set pass 0} {$pass < 8} {incr pass} {
   set moved 0
   set adjusted {}
   foreach entry $sram_buffers {
-    lassign $entry buffer taps index target iterm nearest
+    lassign $entry buffer taps index target iterm sites reach
     set time [late_latency [sta_pin $iterm]]
     set top [expr {min(2, [llength $taps] - 1)}]
+    lassign [$iterm getAvgXY] found x y
+    while {$top > $index && [site_distance [lindex $sites $top] $x $y] > $reach} {
+      incr top -1
+    }
     if {$time > $target + 15e-12 && $index < $top} {
       set steps [expr {max(1, int(($time - $target) / 20e-12))}]
       set index [expr {min($index + $steps, $top)}]
       set input [$buffer findITerm A]
       $input disconnect
       $input connect [lindex $taps $index]
-      $buffer setLocation {*}[tap_site $taps $index $nearest]
+      $buffer setLocation {*}[[lindex $sites $index] getLocation]
       incr moved
     }
-    lappend adjusted [list $buffer $taps $index $target $iterm $nearest]
+    lappend adjusted [list $buffer $taps $index $target $iterm $sites $reach]
     if {$pass == 0 || $moved} {
       puts [format "SRAM clock %s: %.1f ps against a target of %.1f ps" [$buffer getName] [expr {$time * 1e12}] \
         [expr {$target * 1e12}]]
@@ -451,7 +515,18 @@ report_worst_slack -min -digits 1
 # Setup repair of every violating endpoint would take hours here. It works on the worst 5% and stops after
 # 50 moves.
 repair_timing_helper -setup -repair_tns 5 -max_iterations 50
-repair_timing_helper -hold
+# The hold repair counts a pass for every endpoint that it works on, and gives each at most one buffer a driver
+# in a sweep. Its default limit of 10,000 passes ended it two sweeps into 9,049 failing endpoints, with the
+# worst still at -168 ps. It also stops at the end of a sweep in which a buffer that it tried and took back
+# reset its count, which left 336 endpoints under the margin (hold_tree_r1). Another call starts afresh.
+set hold_passes 200000
+set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) * 1e-12}]
+foreach attempt {1 2 3} {
+  repair_timing_helper -hold -max_passes $hold_passes
+  if {[sta::worst_slack_cmd min] > $hold_margin - 0.5e-12} {
+    break
+  }
+}
 
 # SHIFT HOLD REPAIR
 # The functional mode holds scan_en at 0, so the scan inputs are timed only in shift. Hold is repaired there,
@@ -459,7 +534,7 @@ repair_timing_helper -hold
 set setup_before [sta::worst_slack_cmd max]
 read_sdc $::env(SHIFT_SDC_FILE)
 report_worst_slack -min -digits 1
-repair_timing_helper -hold
+repair_timing_helper -hold -max_passes $hold_passes
 read_sdc $::env(FUNCTIONAL_SDC_FILE)
 set setup_after [sta::worst_slack_cmd max]
 puts "Setup slack before the shift repair [sta::format_time $setup_before 1], after [sta::format_time $setup_after 1]"
