@@ -518,7 +518,7 @@ repair_timing_helper -setup -repair_tns 5 -max_iterations 50
 # The hold repair counts a pass for every endpoint that it works on, and gives each at most one buffer a driver
 # in a sweep. Its default limit of 10,000 passes ended it two sweeps into 9,049 failing endpoints, with the
 # worst still at -168 ps. It also stops at the end of a sweep in which a buffer that it tried and took back
-# reset its count, which left 336 endpoints under the margin (hold_tree_r1). Another call starts afresh.
+# reset its count, which left 313 endpoints under the margin (hold_tree_r1). Another call starts afresh.
 set hold_passes 200000
 set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) * 1e-12}]
 foreach attempt {1 2 3} {

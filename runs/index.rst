@@ -356,3 +356,15 @@ the clock tree and routing.
      - 0
      - no net rerouted
      - 54.3%
+   * - hold_tree_r1
+     - 8f530eb
+     - clock tree step replayed from the base's placement (flow of f779130) with the SRAM taps on the input
+       registers' branches and the hold repair run to its margin
+     - 36
+     - 129,110 instances at the tree step
+     - -26.8 (estimate)
+     - -1.61
+     - +8.8 ps at FF (estimate), 15,620 hold cells, against -167.7 ps and 21,052 in the base's tree step
+     - not run
+     - not run
+     - not counted
