@@ -211,8 +211,8 @@ Not measured
 Nothing here went through global or detailed routing, extraction or sign-off. That the ECO round will then
 add few hold cells is expected from the routed base, where 597 of the 616 SRAM misses were misses left at
 the tree step, but not shown: the route still moves SRAM clocks by tens of picoseconds against the estimate,
-and the 157 scan and data misses at route are not addressed. The SRAM clock slew was read at FF and SS only
-(at most 77.7 ps at SS, on data_sram[8]); sign-off's limit at TT, the clock report and skew at the port
-registers were not read on the replayed trees. In the shift mode hold_t4 reads +15.7 ps at FF with one corner
-loaded; the shift mode at SS was not read. The base's tree step ran at about three threads and the replays at one, so
-the times are not comparable.
+and the 157 scan and data misses at route are not addressed. The SRAM clock slew was read only on the
+reported worst paths (77.7 ps at SS on data_sram[8], 41.4 ps at FF on data_sram[14]); sign-off's limit at
+TT, the clock report and skew at the port registers were not read on the replayed trees. In the shift mode
+hold_t4 reads +15.7 ps at FF with one corner loaded; the shift mode at SS was not read. The base's tree step
+ran at about three threads and the replays at one, so the times are not comparable.
