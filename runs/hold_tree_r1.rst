@@ -39,8 +39,8 @@ At FF the data SRAMs were clocked 33 to 182 ps after their write registers, wher
 -45.5 ps at SS (150 endpoints, all on SRAMs). The tag SRAMs were within 50 ps of their registers
 and met hold at both corners.
 
-The hold repair was not held back by setup, fanout or a dont_touch. Setup slack at the same pin is 977.7 ps
-at FF and 782.6 ps at SS, and the repair had already put six buffers on that path. It stopped because it ran
+The hold repair was not held back by setup, fanout or a dont_touch. Setup slack at that SRAM's worst pins is
+977.7 ps at FF and 782.6 ps at SS, and the repair had already put six buffers on that path. It stopped because it ran
 out of passes. ``repair_timing -hold`` counts a pass for every endpoint it works on and visits each endpoint
 once a sweep, giving it at most one buffer a driver. The first sweep took 9,049 passes, so the worst endpoint
 changed only at the sweep's end, and the second sweep passed the default limit of 10,000::
@@ -63,7 +63,7 @@ The routed base at FF, read with the constraints between two readings of its SPE
 endpoints (worst -84.4 ps, 616 on SRAMs, 77 scan, 80 data), the same count of SRAM pins as the ECO's reading.
 597 of the 616 SRAM misses were already misses at the tree step, so the ECO mostly repairs what the tree step
 left. Extraction moved the SRAM clocks earlier than the estimate, since the long SRAM clock wires came out
-faster than their estimate, and left the launch clocks where they were:
+faster than their estimate, and moved the launch clocks by 17 ps at most:
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +177,7 @@ loaded at a time the SRAMs then read:
      - the same
 
 More passes alone close hold at the tree step but buy back a clock that is up to 180 ps late with 8,334 more
-BUFx2, and at route the same SRAMs came out up to 140 ps earlier than the estimate, so most of those cells
+BUFx2, and at route the same SRAMs came out up to 142 ps earlier than the estimate, so most of those cells
 would only add slack. With the taps on the write registers' branches the data SRAMs land within 45 ps of
 their target at SS (487 to 538 ps against 483 to 494) after the first tap pass, and the worst hold before
 repair goes from -229.5 to -101.6 ps. Held to 40 um, the tag SRAMs, whose inputs pass logic after their
