@@ -39,9 +39,9 @@ At FF the data SRAMs were clocked 33 to 182 ps after their write registers, wher
 -45.5 ps at SS (150 endpoints, all on SRAMs). The tag SRAMs were within 50 ps of their registers
 and met hold at both corners.
 
-The hold repair was not held back by setup, fanout or a dont_touch. Setup slack at that SRAM's worst pins is
-977.7 ps at FF and 782.6 ps at SS, and the repair had already put six buffers on that path. It stopped because it ran
-out of passes. ``repair_timing -hold`` counts a pass for every endpoint it works on and visits each endpoint
+The hold repair was not held back by setup or a dont_touch. Setup slack at that SRAM's worst pins is 977.7 ps
+at FF and 782.6 ps at SS, the launching register drives two pins, and the repair had already put six buffers
+on that path. It stopped because it ran out of passes. ``repair_timing -hold`` counts a pass for every endpoint it works on and visits each endpoint
 once a sweep, giving it at most one buffer a driver. The first sweep took 9,049 passes, so the worst endpoint
 changed only at the sweep's end, and the second sweep passed the default limit of 10,000::
 
