@@ -41,9 +41,10 @@ and met hold at both corners.
 
 The hold repair was not held back by setup or a dont_touch. Setup slack at that SRAM's worst pins is 977.7 ps
 at FF and 782.6 ps at SS, the launching register drives two pins, and the repair had already put six buffers
-on that path. It stopped because it ran out of passes. ``repair_timing -hold`` counts a pass for every endpoint it works on and visits each endpoint
-once a sweep, giving it at most one buffer a driver. The first sweep took 9,049 passes, so the worst endpoint
-changed only at the sweep's end, and the second sweep passed the default limit of 10,000::
+on that path. It stopped because it ran out of passes. ``repair_timing -hold`` counts a pass for every
+endpoint it works on and visits each endpoint once a sweep, giving it at most one buffer a driver. The first
+sweep took 9,049 passes, so the worst endpoint changed only at the sweep's end, and the second sweep passed
+the default limit of 10,000::
 
     9050 |  0 | 11357 |  0 | +3.0% | -211.826 | -129223.211 | data_sram[14].u_sram.memory/wd_in[45]
     9210 |  0 | 12021 |  0 | +3.1% | -168.257 | -121900.609 | data_sram[14].u_sram.memory/wd_in[45]
