@@ -140,10 +140,15 @@ Open:
 - Time: the base took 1 h 31 min and the three ECO rounds 2 h 19 min at 12 threads; the 960 MHz sign-off
   took 48 minutes beside the 1.0 GHz round. A whole `make signoff` of both revisions from an empty build
   folder is estimated at about five and a half hours; it has not run in one piece.
-- The 960 MHz ECO's first round still adds about 1,400 hold cells (1,379 HB4). The routed base misses hold
-  by 84.4 ps at FF on 760 endpoints, 616 of them SRAM inputs, and the miss is real: the tree step's hold
-  repair stops on its default pass limit (RSZ-0064) with the SRAM inputs still short. Raising the limit in
-  flow/post_cts.tcl would move those cells into the base and redo it; not done.
+- The 960 MHz ECO's first round still adds about 1,400 hold cells (1,379 HB4) in every build so far. The
+  routed base misses hold by 84.4 ps at FF on 760 endpoints, 616 of them SRAM inputs. Cause (hold_tree_r1):
+  the tree step took each data SRAM's clock tap from another branch than its write registers', up to 230 um
+  away, so the data SRAMs were clocked up to 180 ps after those registers at FF, and the hold repair then
+  ended on its default pass limit. flow/post_cts.tcl now takes the taps from the input registers' branches
+  within 40 um and runs the hold repair to its margin (8f530eb); replayed at the tree step it met hold
+  (+8.8 ps at FF, estimate) with 5,432 fewer hold cells, and setup TNS after the tree step's 50-move repair
+  was -1.61 ns against -0.87. It has not been routed or signed off, and builds at or before f779130 do not
+  have it.
 - The ECO's repair sessions load both corners and read up to 1.77 ps better than sign-off (eco_timing_r1).
   Their margins cover it, and sign-off judges each round one corner at a time.
 - Port register skew has about 6 ps of margin (46.4 ps against 52.08, signoff_r6); the ECO acts only on
