@@ -1,0 +1,104 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+if [ $# -lt 4 ] || [ $# -gt 5 ]; then
+  echo "usage: scripts/mutant_proof_lemma.sh NAME lookup|full CHECKER_FILE CHECKER_MODULE [PATCH]" >&2
+  exit 2
+fi
+name=$1
+checker_file=$(realpath "$3")
+patch=
+if [ $# -eq 5 ]; then
+  patch=$(realpath "$5")
+fi
+cd "$(dirname "$0")/.."
+export PROOF_WORK=build/mutant_proofs/$name
+export PROOF_MODEL=$2
+export PROOF_CHECKER_FILE=$checker_file
+export PROOF_CHECKER=$4
+limit=${PROOF_SECONDS:-3600}
+
+fail() {
+  echo "mutant_proof_lemma: $name: $1" >&2
+  exit 1
+}
+
+# MODEL AND CHECKER
+# The design is rtl/, or a copy of it with the patch applied.
+rm -rf "$PROOF_WORK"
+mkdir -p "$PROOF_WORK"
+cp -r rtl "$PROOF_WORK/"
+if [ -n "$patch" ]; then
+  patch -s -F 0 -d "$PROOF_WORK" -p1 --no-backup-if-mismatch < "$patch" || fail "$patch does not apply"
+  if diff -rq rtl "$PROOF_WORK/rtl" > /dev/null; then
+    fail "$patch changes nothing"
+  fi
+fi
+start=$(date +%s)
+yosys -q -l "$PROOF_WORK/yosys.log" -c scripts/mutant_proof_lemma.tcl > /dev/null 2>&1 || fail "yosys stopped, see $PROOF_WORK/yosys.log"
+grep -h "^mutant_proof_" "$PROOF_WORK/yosys.log" | sed "s/^/mutant_proof_lemma: $name: /"
+echo "mutant_proof_lemma: $name: model built in $(( $(date +%s) - start )) s"
+
+# A checker bit that synthesis folded to a constant would prove nothing, so each must reach the AIGER.
+bits=$(sed -n 's/^mutant_proof_lemma: .*, \([0-9]*\) bits folded$/\1/p' "$PROOF_WORK/yosys.log" | head -1)
+outputs=$(grep -c "^output [0-9]* 0 proof_lemma_" "$PROOF_WORK/lemma.map" || true)
+if [ -z "$bits" ] || [ "$outputs" -ne "$bits" ]; then
+  fail "the model has $outputs checker outputs of ${bits:-no} bits, see $PROOF_WORK/lemma.map"
+fi
+
+# BOUNDED SEARCH
+# Each output is one checker bit, which is 1 when its invariant fails while the assumption has held so far.
+# A bounded run from the all-zero start finds a shallow failure sooner than PDR on a model of this size, and
+# names the bit.
+frames=${PROOF_BMC_FRAMES:-12}
+start=$(date +%s)
+timeout "$limit" yosys-abc -c "read_aiger $PROOF_WORK/lemma.aig; &get; &scl; &put; bmc3 -F $frames" \
+  > "$PROOF_WORK/bmc.log" 2>&1 || true
+echo "mutant_proof_lemma: $name: bounded run of $frames cycles in $(( $(date +%s) - start )) s"
+output=$(sed -n 's/^Output \([0-9]*\) .*was asserted in frame.*/\1/p' "$PROOF_WORK/bmc.log" | head -1)
+if [ -n "$output" ]; then
+  cycle=$(sed -n 's/^Output [0-9]* .*was asserted in frame *\([0-9]*\).*/\1/p' "$PROOF_WORK/bmc.log" | head -1)
+  signal=$(awk -v n="$output" '$1 == "output" && $2 == n {print $4}' "$PROOF_WORK/lemma.map")
+  fail "FAILS: $PROOF_CHECKER bit ${signal#proof_lemma_} is set in cycle $cycle"
+fi
+if ! grep -q "No output asserted in $frames frames" "$PROOF_WORK/bmc.log"; then
+  fail "the bounded run did not finish, see $PROOF_WORK/bmc.log"
+fi
+
+# PROOF
+# PDR either proves the OR of the bits always 0 from the all-zero start or finds an input sequence that sets
+# it.
+start=$(date +%s)
+status=0
+timeout "$limit" yosys-abc -c "read_aiger $PROOF_WORK/lemma.aig; print_stats; &get; &scl; &put; orpos; print_stats; pdr -T $limit" \
+  > "$PROOF_WORK/abc.log" 2>&1 || status=$?
+seconds=$(( $(date +%s) - start ))
+echo "abc exit $status after $seconds s" >> "$PROOF_WORK/abc.log"
+grep -E "i/o =|Property|was asserted in frame|Invariant|invariant|timeout" "$PROOF_WORK/abc.log" \
+  | sed "s/^/mutant_proof_lemma: $name: /" || true
+
+if [ "$status" -eq 124 ]; then
+  fail "undecided: ABC ran out of its $limit s"
+fi
+if [ "$status" -ne 0 ]; then
+  fail "ABC stopped with exit $status, see $PROOF_WORK/abc.log"
+fi
+
+# COUNTER-EXAMPLE
+# A bounded run to the same frame names the first checker bit that is set.
+frame=$(sed -n 's/.*was asserted in frame \([0-9]*\).*/\1/p' "$PROOF_WORK/abc.log" | head -1)
+if [ -n "$frame" ]; then
+  timeout "$limit" yosys-abc -c "read_aiger $PROOF_WORK/lemma.aig; &get; &scl; &put; bmc3 -F $(( frame + 1 ))" \
+    > "$PROOF_WORK/cex.log" 2>&1 || true
+  output=$(sed -n 's/^Output \([0-9]*\) .*was asserted in frame.*/\1/p' "$PROOF_WORK/cex.log" | head -1)
+  cycle=$(sed -n 's/^Output [0-9]* .*was asserted in frame *\([0-9]*\).*/\1/p' "$PROOF_WORK/cex.log" | head -1)
+  signal=$(awk -v n="$output" '$1 == "output" && $2 == n {print $4}' "$PROOF_WORK/lemma.map")
+  case "$signal" in
+    proof_lemma_*) fail "FAILS: $PROOF_CHECKER bit ${signal#proof_lemma_} is set in cycle $cycle" ;;
+    *) fail "FAILS: PDR found a counter-example of $frame frames, see $PROOF_WORK/abc.log" ;;
+  esac
+fi
+if [ "$(grep -c "^Property proved" "$PROOF_WORK/abc.log")" -ne 1 ]; then
+  fail "undecided: no proof in $PROOF_WORK/abc.log"
+fi
+echo "mutant_proof_lemma: $name: holds, proved in $seconds s"
