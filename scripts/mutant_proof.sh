@@ -11,6 +11,11 @@ export PROOF_DIFFER=-
 if [ $# -eq 3 ]; then
   PROOF_DIFFER=$(realpath "$3")
 fi
+export PROOF_ASSUME=${PROOF_ASSUME:-}
+export PROOF_ASSUME_FILE=${PROOF_ASSUME_FILE:-}
+if [ -n "$PROOF_ASSUME" ]; then
+  PROOF_ASSUME_FILE=$(realpath "$PROOF_ASSUME_FILE")
+fi
 cd "$(dirname "$0")/.."
 export PROOF_WORK=build/mutant_proofs/$name
 export PROOF_TAG_MEMORY=${PROOF_TAG_MEMORY:-0}

@@ -1,6 +1,8 @@
 set work $::env(PROOF_WORK)
 set differ $::env(PROOF_DIFFER)
 set tag_memory $::env(PROOF_TAG_MEMORY)
+set assume_file $::env(PROOF_ASSUME_FILE)
+set assume_module $::env(PROOF_ASSUME)
 
 # GOLD AND GATE
 # The register port side runs on reg_clk, so the bridge and the two reg_clk reset synchronizers are cut
@@ -48,8 +50,25 @@ foreach side {gold gate} {
 # MERGED MITER
 yosys log [exec python3 scripts/mutant_proof_merge.py $work/gold.cycle.json $work/gate.cycle.json $differ $work/merged.json]
 yosys design -reset
-yosys read_json $work/merged.json
-yosys hierarchy -top miter
+if {$assume_module ne ""} {
+  # An invariant of rtl/ proved on its own is assumed of the gold design: a compare output counts only while
+  # it has held in every cycle so far.
+  yosys read_verilog $assume_file
+  yosys hierarchy -top $assume_module
+  yosys proc
+  yosys write_json $work/assume.json
+  yosys design -reset
+  yosys log [exec python3 scripts/mutant_proof_lemma.py $work/merged.json $work/assume.json $assume_module core_clk assume $work/assumed.json]
+  yosys read_verilog scripts/mutant_proof_fold.v
+  yosys read_verilog $assume_file
+  yosys read_json $work/assumed.json
+  yosys hierarchy -top miter
+  yosys proc
+  yosys flatten
+} else {
+  yosys read_json $work/merged.json
+  yosys hierarchy -top miter
+}
 yosys opt -fast -nodffe -nosdff
 
 # HARNESS
