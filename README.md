@@ -164,4 +164,6 @@ Open:
   `scripts/mutant_proof.sh` (ABC's PDR, an unbounded proof), from the all-zero start with every input free
   and the register port side cut out (runs/mutants_r1.rst); a power-up state in which flops without a reset
   hold other values is not covered, and sign-off still counts them as survivors. The tag error term
-  (``hit_tag[2]`` in ``u_error``) is not proved: its run timed out at 7,200 s.
+  (``hit_tag[2]`` in ``u_error``) is not proved: its run timed out at 7,200 s. Its miter is proved under an
+  invariant of the RTL, but that invariant and the tag clear condition it rests on are not proved yet
+  (runs/mutants_r2.rst).
