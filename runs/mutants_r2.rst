@@ -109,9 +109,11 @@ bit  invariant
 Runs
 ----
 
-Every run used one core. The three miter runs used the scripts of 2b4554c (mutant_19_assumed ran just
-before that commit reformatted the checker file, with no change of function), and the three lemma runs
-those of 00eea43. Logs are under build/mutant_proofs/NAME/.
+Every run used one core. The three miter runs used the scripts of 2b4554c (mutant_19_assumed ran on the
+working tree just before the checker file was reformatted, with no change of function, and committed), and
+the three lemma runs those of 00eea43. Each run's own lines are in build/logs/NAME.log and its tool logs in
+build/mutant_proofs/NAME/. The short run of scripts/mutant_proof_19.sh below has since replaced the folder of
+mutant_19_clear.
 
 =========================  ===========================================  ==============================
 run                        figures                                      outcome
@@ -165,6 +167,12 @@ Steps A and B on rtl/::
    PROOF_SECONDS=900 scripts/mutant_proof_lemma.sh mutant_19_lemmas lookup scripts/mutant_proof_lemma_19.v lemma_19_check
    mutant_proof_lemma: mutant_19_lemmas: No output asserted in 7 frames. Resource limit reached (timeout 300 sec). Time =   300.27 sec
    mutant_proof_lemma: mutant_19_lemmas: undecided: ABC ran out of its 900 s
+   exit 1
+
+scripts/mutant_proof_19.sh runs A, B and C in turn and exits 0 only when all three are proved. It was run
+once, with PROOF_SECONDS=60 and PROOF_BMC_SECONDS=30, and stopped at step A as it should::
+
+   mutant_proof_lemma: mutant_19_clear: undecided: ABC ran out of its 60 s
    exit 1
 
 What stayed open
