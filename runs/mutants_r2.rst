@@ -48,14 +48,14 @@ C         the miter of all#19 against rtl/, assuming    the mutants_r1 miter, ev
 way in bank 2, and that its bank-2 tag matches are zero when bank 2 is not in its mask. Those two facts are
 all that the miter needs, since together they keep the mutant's term out of every cycle with ``go``.
 
-A, B and C together would be a sound unbounded proof. A holds for the real design with no assumption, in
-every core_clk cycle. Every real trace of the lookup core, taken at the edges of the lookup clock, is a trace
-of B's model in which A holds, so B's invariant holds at those edges. ``lemma_19_assume`` reads flops of the
-pending-miss table alone, which keep their values between those edges, so it holds in every core_clk
-cycle. Every real trace of the two designs is a trace of C's miter in which it holds, so their outputs
-agree. Each
-assumption is folded into its proof (scripts/mutant_proof_fold.v): a failure counts only while the
-assumption has held in every cycle so far, that cycle included.
+Once all three are proved, they make a sound unbounded proof. A is a claim about the real design with no
+assumption, in every core_clk cycle. Every real trace of the lookup core, taken at the edges of the lookup
+clock, is then a trace of B's model in which A holds, so B's invariant holds at those edges.
+``lemma_19_assume`` reads flops of the pending-miss table alone, which keep their values between those
+edges, so it holds in every core_clk cycle. Every real trace of the two designs is a trace of C's miter in
+which it holds, so their outputs agree. Each assumption is folded into its proof
+(scripts/mutant_proof_fold.v): a failure counts only while the assumption has held in every cycle so far,
+that cycle included.
 
 The scripts:
 
