@@ -368,3 +368,15 @@ the clock tree and routing.
      - not run
      - not run
      - not counted
+   * - release_1_0
+     - f779130, clean clone, empty build folder, ``make release``
+     - both revisions in one run of 3 h 42 min: base, three ECO rounds, 1.0 GHz round, views, both sign-offs
+       with ``--release``: PASS (29 and 30 checks); own checks pass
+     - 36
+     - 103,675 synthesized, 129,087 standard cells in both revisions
+     - +5.37 (960 MHz) and +4.30 (1.0 GHz), sign-off, SS
+     - 0
+     - +2.97 ps and +1.22 ps at FF (sign-off); 1,381, 16 and 2 HB cells in the three 960 MHz rounds
+     - 0
+     - 0 in each round's router; sign-off's drc, lvs and routing pass
+     - 54.3%

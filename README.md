@@ -11,17 +11,22 @@ built flat in ASAP7 and is to close at 960 MHz, then at 1.0 GHz by timing ECO on
 
 ## Status
 
-The 960 MHz revision is **signed off** by signoff_r6 (runs/signoff_r6.rst): `make signoff
-SIGNOFF_RECORD=--record`, from an empty build folder, built the base and the three ECO rounds, and
-`signoff run` at 0e60943 gave SIGNOFF PASS with 28 checks passed and none open. All six own checks passed on its database ("checks: all 6
-passed", `make checks` after the sign-off). The 1.0 GHz revision is **signed off** by its own `signoff run
-signoff/edisto_rfe_1g0.toml` from `make signoff-1g0` at b087915, whose later commits before the sign-off
-changed records only (runs/eco1g0_r1.rst): SIGNOFF PASS, 29 checks passed, frozen and
-equiv against the frozen netlist included, and all six of its own checks passed, scripts/check_eco.tcl among
-them. One ECO round closed it by 2,426 threshold swaps to LVT, with no cell added, moved or resized and no
-net rerouted. Both configurations ran with `--record`, and `--release` on the same build (Open).
+**Release 1.0 is commit f779130** (tag release-1.0, runs/release_1_0.rst). `make release` ran once, in one
+piece, in a fresh clone of that commit with an empty build folder: the base, the three 960 MHz ECO rounds,
+the 1.0 GHz round, both sets of hand-off views, both sign-offs and both sets of own checks in 3 h 42 min at
+the pinned thread counts. `signoff run --release` gave **SIGNOFF PASS** on both configurations:
+`signoff/edisto_rfe.toml` (960 MHz) with 29 checks passed, `signoff/edisto_rfe_1g0.toml` (1.0 GHz) with 30,
+frozen and equiv against the frozen netlist included, and the record check against runs/signoff.csv passed
+in both. All six own checks of each revision passed ("checks: all 6 passed", "1.0 GHz checks: all 6
+passed"). The build repeats signoff_r6 and eco1g0_r1 exactly (same netlists, same reports), so the figures
+below are those of the release run and equal theirs. One ECO round closed the 1.0 GHz revision by 2,426
+threshold swaps to LVT, with no cell added, moved or resized and no net rerouted.
 
-| target | limit | 960 MHz (signoff_r6) | 1.0 GHz (eco1g0_r1) |
+Commits after f779130 on main add records, proof scripts and a change to the tree step
+(flow/post_cts.tcl, 8f530eb, runs/hold_tree_r1.rst) that is not in the release and not yet signed off: a
+`make signoff` at main builds a different base from the released one (Open).
+
+| target | limit | 960 MHz (release_1_0 at f779130, as signoff_r6) | 1.0 GHz (release_1_0 at f779130, as eco1g0_r1) |
 | --- | --- | --- | --- |
 | window throughput, all hits (bench_window_cycles) | at most 32 cycles | 32 | 32 (same RTL) |
 | first row after acceptance (bench_first_row_cycles) | at most 20 cycles | 20 | 20 (same RTL) |
@@ -39,8 +44,8 @@ net rerouted. Both configurations ran with `--record`, and `--release` on the sa
 | starting utilization, outline | 50%, about 1.3:1, die at most 55,800 um2 | core 266.8 x 205.2 um (1.30:1), die 55,774 um2, 54.3% placed | same outline |
 | standard cells (estimate) | about 50,000 in the plan, corrected to 103,268 after trial synthesis (Edisto-RFE specification, Sizes and margins) | 103,675 after synthesis, 129,087 placed after the ECO | 129,087 (threshold swaps only) |
 
-Figures of the 960 MHz revision are sign-off's (report of signoff_r6, runs/signoff.csv) unless named;
-those of the 1.0 GHz revision come from its sign-off run and own checks (runs/eco1g0_r1.rst). The flat design
+Figures are sign-off's (the reports of release_1_0's two `--release` runs, equal to signoff_r6's and
+eco1g0_r1's) unless named; the own checks' figures come from the same run (runs/release_1_0.rst). The flat design
 is the only level, so there is no flat timing across a hierarchy to run.
 
 ## Tools
@@ -61,7 +66,7 @@ with OpenROAD and Yosys, Verilator 5, Icarus Verilog, KLayout and, for `make mod
 | `make model` | the two Murphi models and their fault runs (outside CI, about 14 minutes) |
 | `make synth floorplan place cts route finish eco` | the flow stages, results under `build/flow` |
 | `make handoff` | GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC under `build/handoff` |
-| `make signoff` | every stage of both revisions whose digest changed: the base, the three ECO rounds, then the 960 MHz hand-off views, `signoff run` and own checks beside the 1.0 GHz round, its sign-off, own checks and views (signoff_r6 at 12 threads: 1 h 31 min to the finished base, 2 h 19 min for the ECO rounds, then the two revisions side by side at 7 and 8 threads) |
+| `make signoff` | every stage of both revisions whose digest changed: the base, the three ECO rounds, then the 960 MHz hand-off views, `signoff run` and own checks beside the 1.0 GHz round, its sign-off, own checks and views; the two sign-off runs take turns (release_1_0 from an empty build folder: 58 min to the finished base, 1 h 33 min for the ECO rounds, 1 h 11 min for the two revisions side by side at 7 and 8 threads, 3 h 42 min in all) |
 | `make checks` | the own checks alone on the final database |
 | `make release` | `make signoff` with `signoff run --release` on both configurations; the two sign-off runs take turns (a lock in the build folder), since side by side they ran out of memory. Run it from a clean checkout with an empty build folder |
 | `make signoff-960`, `make signoff-1g0` | either half of `make signoff` after the ECO; `make eco1g0-timing` reads the last round's database one corner a session, and `make eco_timing_compare` sets the ECO's reading of the final 960 MHz database beside sign-off's |
@@ -119,8 +124,9 @@ net, was seen to fail on the copy that `tests/cases/eco_connect_open_supply.tcl`
 
 ## Closed and open
 
-Closed: sign-off at 960 MHz (signoff_r6: SIGNOFF PASS, every check of `signoff run`, from `make signoff`
-with an empty build folder), the RTL at full size, the bench (both figures met), coverage (100% of lines
+Closed: release 1.0 (f779130, release_1_0: `make release` from a clean checkout with an empty build folder
+in 3 h 42 min, SIGNOFF PASS with `--release` at 960 MHz and at 1.0 GHz, all own checks of both revisions),
+the RTL at full size, the bench (both figures met), coverage (100% of lines
 and branches, in CI), mutants (at the bar over all modules and in control logic), the two Murphi models with
 the pending-miss update stage, placed timing within 2.2% of the period with the reset arcs at +124 and
 +177 ps (place_r13), the minimum reset lengths (Edisto-RFE interface, Reset) with the bench and the
@@ -132,14 +138,8 @@ Open:
 - The 1.0 GHz revision has 1.22 ps of hold at FF and 4.30 ps of setup at SS. Its round's first run left
   6,042 nets without wires, which sign-off read as hold -34.8 ps at FF (runs/eco1g0_r1.rst); the round now
   fails on any such net.
-- Release 1.0 is not made. signoff_r6 ran `make signoff` from an empty build folder, but in the project's
-  working checkout and across several commits (its record lists them), not from a clean checkout of one
-  release commit. `signoff run --release` on the same build gave SIGNOFF PASS for the 960 MHz
-  configuration. The 1.0 GHz one was killed by the kernel's OOM killer while both ran side by side, after
-  21 checks had passed and none had failed (signoff_r6, Release bars), and has not run again.
-- Time: the base took 1 h 31 min and the three ECO rounds 2 h 19 min at 12 threads; the 960 MHz sign-off
-  took 48 minutes beside the 1.0 GHz round. A whole `make signoff` of both revisions from an empty build
-  folder is estimated at about five and a half hours; it has not run in one piece.
+- Main is ahead of the release: the tree step's change (8f530eb, below) is not in release 1.0 and has not
+  been through the ECO or sign-off.
 - The 960 MHz ECO's first round still adds about 1,400 hold cells (1,379 HB4) in every build so far. The
   routed base misses hold by 84.4 ps at FF on 760 endpoints, 616 of them SRAM inputs. Cause (hold_tree_r1):
   the tree step took each data SRAM's clock tap from another branch than its write registers', up to 230 um
@@ -151,7 +151,8 @@ Open:
   have it.
 - The ECO's repair sessions load both corners and read up to 1.77 ps better than sign-off (eco_timing_r1).
   Their margins cover it, and sign-off judges each round one corner at a time.
-- Port register skew has about 6 ps of margin (46.4 ps against 52.08, signoff_r6); the ECO acts only on
+- Port register skew has about 6 ps of margin at 960 MHz (46.4 ps against 52.08) and 3.6 ps at 1.0 GHz
+  (against 50.0, release_1_0); the ECO acts only on
   the early side by rule (ECO_PORT_EARLY), and a late port register is reported, not repaired.
 - Clock tree: the mean insertion is about 550 ps at SS against the plan's 500, and the data SRAMs are clocked
   40 to 170 ps after their registers instead of 90 ps before, after three attempts (cts_r1, cts_r4 and
