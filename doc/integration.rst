@@ -103,7 +103,7 @@ pin and is buffered inside the block, so the chip's tree ends at those two pins.
 registers on paths to and from the block against the insertion delay below.
 
 The figures come from the extracted clock report of each revision's final database (run signoff_r6 and
-round eco1g0_r1). The 1.0 GHz revision keeps the tree as it is, down to the threshold of every clock cell.
+round eco1g0_r1; release_1_0 built the same databases). The 1.0 GHz revision keeps the tree as it is, down to the threshold of every clock cell.
 
 .. list-table:: Clock insertion delay, pin to register clock pins, late arrivals in ps
    :header-rows: 1
@@ -245,7 +245,9 @@ with the views of the revision that it builds.
 Not signed off
 --------------
 
-Both revisions are signed off: the 960 MHz revision by run signoff_r6 and the 1.0 GHz revision by round
-eco1g0_r1's own sign-off. The chip should allow for their small margins. Hold at FF is 2.97 ps at 960 MHz
+Both revisions are signed off in release 1.0 (commit f779130, run release_1_0), whose ``make release``
+built both from a clean checkout and passed ``signoff run --release`` on both configurations. Its views are
+the ones to integrate. The chip should allow for their small margins. Hold at FF is 2.97 ps at 960 MHz
 and 1.22 ps at 1.0 GHz inside the block, and port register skew is 46.4 ps against a window of 52.08 and
-50.0 ps. Release 1.0 has not been made, so neither set of views is a release (Edisto-RFE README, Closed and open).
+50.0 ps. Later commits change the tree step and are not signed off (Edisto-RFE README, Closed and open):
+views built from them are no release.
