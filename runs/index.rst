@@ -380,3 +380,16 @@ the clock tree and routing.
      - 0
      - 0 in each round's router; sign-off's drc, lvs and routing pass
      - 54.3%
+   * - hold_route_r1
+     - 3495d0e, from release_1_0's placement
+     - tree step of hold_tree_r1, route, finish and the first 960 MHz ECO round; later rounds and sign-off
+       not run in this record
+     - 36
+     - 129,110 instances but fill in the routed base (release_1_0: 134,542)
+     - -61.7 (flow's report of the routed base)
+     - -10.04
+     - routed base -23.3 ps (release_1_0: -84.4); first round added 315 cells, 278 HB4 (release_1_0: 1,423
+       and 1,379)
+     - 0
+     - 0 after route and after the first round
+     - not counted

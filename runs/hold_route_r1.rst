@@ -1,0 +1,99 @@
+hold_route_r1: the tree step's hold change through route and the 960 MHz ECO
+=============================================================================
+
+hold_tree_r1 changed the tree step (flow/post_cts.tcl, 8f530eb): data SRAM clock taps from their input
+registers' branches within 40 um, and the hold repair run to its margin. It measured the change at the tree
+step only. This run takes it on through route, finish and the 960 MHz ECO rounds, to see whether the routed
+base still needs the 1,400 hold cells that every earlier build's first ECO round added.
+
+How it was run
+--------------
+
+``make eco`` at 3495d0e (main after the merge of hold_tree_r1) in a clone of its own, with a build folder
+that held only the synthesis, floorplan and placement results of release_1_0 and their stage digests. Those
+three stages' inputs are the same at 3495d0e as at f779130, so flow/stage.sh found them current and began
+at the tree step. Threads as pinned (12). The tree step and route ran beside the 1.0 GHz half of
+release_1_0 (00:37 to 01:22), so their wall times are longer than alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - release_1_0 (f779130)
+   * - cts
+     - 906 s
+     - 717 s
+   * - route
+     - 1,736 s
+     - 1,563 s
+   * - finish
+     - 592 s
+     - 581 s
+   * - eco1
+     - 1,664 s
+     - 1,809 s
+
+Tree step
+---------
+
+Every data SRAM's clock buffer now stands 20 to 40 um from its SRAM (``SRAM data_sram[14].u_sram.memory:
+sram_clock_buffer_5 on clknet_leaf_7_assembler_clk, 24.1 um from the SRAM``); in release_1_0 they stood
+76 to 229 um away. The step's closing reports, as in hold_tree_r1's replay::
+
+   [INFO RSZ-0032] Inserted 2039 hold buffers.
+   [INFO RSZ-0032] Inserted 649 hold buffers.
+   worst slack max -26.8
+   worst slack min 8.8
+   tns max -1605.9
+   tns min 0.0
+
+Routed base
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow's final report of the base)
+     - release_1_0
+     - this run
+   * - setup WNS / TNS
+     - -68.3 ps / -8.20 ns
+     - -61.7 ps / -10.04 ns
+   * - hold WNS / TNS
+     - -84.4 ps / -23.5 ns
+     - -23.3 ps / -0.60 ns
+   * - instances but fill
+     - 134,542
+     - 129,110
+   * - global route overflow
+     - 0
+     - 0 (M2 45.5%, M3 39.6%, M4 35.8%)
+   * - detailed route
+     - 0 violations
+     - 0 violations (30,458, 3,507, 2,089, 23, 6, 6, 0)
+
+First ECO round
+---------------
+
+The round's own reading (parasitics, constraints, parasitics, two corners)::
+
+   before slow: setup -61.70664004444362 tns -10351.847420661337, hold -6.318334769539817 tns -7.0288775081391055
+   before fast: setup 195.36117246490764 tns 0.0, hold -11.063122684415202 tns -329.8813457811308
+   repaired slow: setup -2.8717028869701884 tns -13.896106543246873, hold 5.039024773152379 tns 0.0
+   repaired fast: setup 178.25613278961316 tns 0.0, hold 0.5257738709877472 tns 0.0
+   ECO cells: 315 added, 769 resized (699 threshold swaps in place, wires kept), 2 moved, 0 removed
+   ECO added HB4xp67_ASAP7_75t_R: 278
+   ECO nets rerouted: 763
+
+Against release_1_0's first round: hold at FF before the round -11.1 ps against -84.4 ps, 315 cells added
+against 1,423, 278 HB4 against 1,379, 763 nets rerouted against 2,906. The round resized more cells (769
+against 520), since the base's setup TNS is worse. Its detailed route went 4,896, 211, 124, 0 with no
+DRT-1231 stop. After the round the flow's report reads setup -8.4 ps and hold -7.0 ps, which the second
+round takes up.
+
+Not yet run
+-----------
+
+The second and third ECO rounds, the 1.0 GHz round and both sign-offs of this base had not ended when this
+record was written. Until they pass, the change stays outside release 1.0 and is not signed off.

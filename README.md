@@ -147,8 +147,10 @@ Open:
   ended on its default pass limit. flow/post_cts.tcl now takes the taps from the input registers' branches
   within 40 um and runs the hold repair to its margin (8f530eb); replayed at the tree step it met hold
   (+8.8 ps at FF, estimate) with 5,432 fewer hold cells, and setup TNS after the tree step's 50-move repair
-  was -1.61 ns against -0.87. It has not been routed or signed off, and builds at or before f779130 do not
-  have it.
+  was -1.61 ns against -0.87. Built on through route and the first ECO round (hold_route_r1, 3495d0e): the
+  routed base reads hold -23.3 ps against -84.4, and the first round added 315 cells (278 HB4) against
+  1,423 (1,379 HB4). The later rounds and the sign-offs of that base have not run through; release 1.0
+  does not have the change.
 - The ECO's repair sessions load both corners and read up to 1.77 ps better than sign-off (eco_timing_r1).
   Their margins cover it, and sign-off judges each round one corner at a time.
 - Port register skew has about 6 ps of margin at 960 MHz (46.4 ps against 52.08) and 3.6 ps at 1.0 GHz
