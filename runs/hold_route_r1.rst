@@ -92,8 +92,21 @@ against 520), since the base's setup TNS is worse. Its detailed route went 4,896
 DRT-1231 stop. After the round the flow's report reads setup -8.4 ps and hold -7.0 ps, which the second
 round takes up.
 
+Second and third rounds
+-----------------------
+
+- eco2 (1,853 s): from setup -8.43 ps at SS and hold -7.01 ps at FF, 16 cells added, 553 resized (542
+  threshold swaps), 61 nets rerouted; the route went 2,333, 66, 29, 1, 1, 0. Its swaps found nothing to do.
+  Flow's report after it: setup +13.0 ps, hold +0.8 ps.
+- eco (1,670 s): setup +13.05 ps at SS, hold +0.84 ps at FF in its view, under the 5 ps hold margin. The
+  hold repair left its one endpoint (``u_fill.beat_data_q[202]$_DFFE_PP_/D``) at +0.84 ps with RSZ-0064 and
+  added nothing; no swap, no cell added, the route (after the scan pin wire cleanup) 116, 3, 0.
+
+Over the three rounds this base took 331 added cells (release_1_0: 1,442), 1,322 resized (release_1_0:
+841) and 2 moved. The ECO took 1 h 26 min (release_1_0: 1 h 33 min).
+
 Not yet run
 -----------
 
-The second and third ECO rounds, the 1.0 GHz round and both sign-offs of this base had not ended when this
-record was written. Until they pass, the change stays outside release 1.0 and is not signed off.
+The 1.0 GHz round and both sign-offs of this base (``make signoff SIGNOFF_RECORD=--record`` from 02:58 in
+the same build folder) had not ended when this record was written. Until they pass, the change stays outside release 1.0 and is not signed off.
