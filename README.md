@@ -149,8 +149,9 @@ Open:
   (+8.8 ps at FF, estimate) with 5,432 fewer hold cells, and setup TNS after the tree step's 50-move repair
   was -1.61 ns against -0.87. Built on through route and the first ECO round (hold_route_r1, 3495d0e): the
   routed base reads hold -23.3 ps against -84.4, and the first round added 315 cells (278 HB4) against
-  1,423 (1,379 HB4). The later rounds and the sign-offs of that base have not run through; release 1.0
-  does not have the change.
+  1,423 (1,379 HB4), 331 over the three rounds against 1,442, with setup +13.05 ps at SS and hold
+  +0.84 ps at FF in the last round's view (one endpoint left under the round's 5 ps margin, RSZ-0064). Its
+  sign-offs had not ended at the last record; release 1.0 does not have the change.
 - The ECO's repair sessions load both corners and read up to 1.77 ps better than sign-off (eco_timing_r1).
   Their margins cover it, and sign-off judges each round one corner at a time.
 - Port register skew has about 6 ps of margin at 960 MHz (46.4 ps against 52.08) and 3.6 ps at 1.0 GHz
