@@ -108,5 +108,11 @@ Over the three rounds this base took 331 added cells (release_1_0: 1,442), 1,322
 Not yet run
 -----------
 
-The 1.0 GHz round and both sign-offs of this base (``make signoff SIGNOFF_RECORD=--record`` from 02:58 in
-the same build folder) had not ended when this record was written. Until they pass, the change stays outside release 1.0 and is not signed off.
+``make signoff SIGNOFF_RECORD=--record`` started at 02:58 in the same build folder. The 1.0 GHz round on
+this base made 2,652 threshold swaps (from WNS -27.3 ps, TNS -2.96 ns, 466 endpoints at 1.0 ns), but the
+same endpoint's +0.84 ps hold at FF was under the round's 1 ps margin, so the round called the hold repair,
+which added nothing (RSZ-0064) but had started the incremental global route, and the round then ran a
+detailed route of the whole design. That detailed route grew to 26.9 GB and the kernel's OOM killer
+stopped it at about 03:15, beside the 960 MHz sign-off (make reported Error 137). The 1.0 GHz checks then
+failed for want of a database, and the round started again inside the same make. Both sign-offs had not
+ended when this record was written. Until they pass, the change stays outside release 1.0 and is not signed off.
