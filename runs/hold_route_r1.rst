@@ -114,5 +114,41 @@ same endpoint's +0.84 ps hold at FF was under the round's 1 ps margin, so the ro
 which added nothing (RSZ-0064) but had started the incremental global route, and the round then ran a
 detailed route of the whole design. That detailed route grew to 26.9 GB and the kernel's OOM killer
 stopped it at about 03:15, beside the 960 MHz sign-off (make reported Error 137). The 1.0 GHz checks then
-failed for want of a database, and the round started again inside the same make. Both sign-offs had not
-ended when this record was written. Until they pass, the change stays outside release 1.0 and is not signed off.
+failed for want of a database, and the round started again inside the same make.
+
+960 MHz sign-off of this base, ``signoff run signoff/edisto_rfe.toml -j 7 --record`` at d3039d1 (whose
+sign-off inputs are those of 3495d0e), 03:00:59 to 03:27:48::
+
+   SIGNOFF PASS edisto_rfe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release_1_0 (960 MHz)
+     - this base
+   * - setup at SS
+     - +5.37 ps
+     - +13.05 ps
+   * - hold at FF / SS / TT
+     - +2.97 / +10.1 / +8.4 ps
+     - +2.57 / +5.13 / +3.91 ps
+   * - port register skew (limit 52.08)
+     - 46.4 ps
+     - 39.9 ps
+   * - clock pin slew
+     - 48.5 ps
+     - 48.7 ps
+   * - static IR drop
+     - 1.46%
+     - 1.46%
+   * - placed standard cells
+     - 129,087
+     - 122,544
+   * - power (workload)
+     - 150.6 mW
+     - 150.4 mW
+
+The record check is not applicable in a run with ``--record``, which wrote this base's figures into the
+build's runs/signoff.csv. The 1.0 GHz round, its sign-off and both revisions' own checks had not ended
+when this record was written. Until they pass, the change stays outside release 1.0 and is not signed off.

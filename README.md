@@ -151,7 +151,10 @@ Open:
   routed base reads hold -23.3 ps against -84.4, and the first round added 315 cells (278 HB4) against
   1,423 (1,379 HB4), 331 over the three rounds against 1,442, with setup +13.05 ps at SS and hold
   +0.84 ps at FF in the last round's view (one endpoint left under the round's 5 ps margin, RSZ-0064). Its
-  sign-offs had not ended at the last record; release 1.0 does not have the change.
+  960 MHz sign-off passed (SIGNOFF PASS, 28 checks, with `--record`): setup +13.05 ps at SS, hold +2.57 ps
+  at FF, port register skew 39.9 ps, 122,544 cells. Its 1.0 GHz round was stopped once by the OOM killer
+  (an unneeded detailed route of 26.9 GB beside the 960 MHz sign-off) and its 1.0 GHz sign-off had not
+  ended at the last record. Release 1.0 does not have the change.
 - The ECO's repair sessions load both corners and read up to 1.77 ps better than sign-off (eco_timing_r1).
   Their margins cover it, and sign-off judges each round one corner at a time.
 - Port register skew has about 6 ps of margin at 960 MHz (46.4 ps against 52.08) and 3.6 ps at 1.0 GHz
