@@ -150,5 +150,19 @@ sign-off inputs are those of 3495d0e), 03:00:59 to 03:27:48::
      - 150.4 mW
 
 The record check is not applicable in a run with ``--record``, which wrote this base's figures into the
-build's runs/signoff.csv. The 1.0 GHz round, its sign-off and both revisions' own checks had not ended
-when this record was written. Until they pass, the change stays outside release 1.0 and is not signed off.
+build's runs/signoff.csv.
+
+``make checks`` on this base inside the same ``make signoff``: "checks: all 6 passed" (idle power 6.95%, scan
+shift "17 chains, 19544 scan flops, 1670 shift cycles", the four-state reset on the RTL and the netlist,
+targets). Its clock report at SS (late side, ps), against release_1_0's::
+
+   release_1_0  core_clk   registers  late    19466   433.8   556.8   649.4   215.6
+                core_clk   srams      late       24   525.9   574.2   669.9   144.0
+   this base    core_clk   registers  late    19466   436.8   564.0   634.4   197.6
+                core_clk   srams      late       24   476.4   516.1   561.7    85.3
+
+The SRAMs, clocked 17 ps after the registers' mean in the release, are now clocked 48 ps before it, and
+their spread fell from 144 to 85 ps. The 1.0 GHz round ran again to its end (03:41:33): 2,652 threshold
+swaps from WNS -27.3 ps, TNS -2.96 ns, 466 endpoints, to +5.1 ps at SS and +0.8 ps hold at FF in its view,
+0 added, moved or resized, 0 nets rerouted, no net without wires, SLVT 0% (LVT 15,337). Its sign-off and
+own checks had not ended when this record was written. Until they pass, the change stays outside release 1.0 and is not signed off.
