@@ -105,8 +105,8 @@ Second and third rounds
 Over the three rounds this base took 331 added cells (release_1_0: 1,442), 1,322 resized (release_1_0:
 841) and 2 moved. The ECO took 1 h 26 min (release_1_0: 1 h 33 min).
 
-Not yet run
------------
+Sign-off
+--------
 
 ``make signoff SIGNOFF_RECORD=--record`` started at 02:58 in the same build folder. The 1.0 GHz round on
 this base made 2,652 threshold swaps (from WNS -27.3 ps, TNS -2.96 ns, 466 endpoints at 1.0 ns), but the
@@ -164,5 +164,22 @@ targets). Its clock report at SS (late side, ps), against release_1_0's::
 The SRAMs, clocked 17 ps after the registers' mean in the release, are now clocked 48 ps before it, and
 their spread fell from 144 to 85 ps. The 1.0 GHz round ran again to its end (03:41:33): 2,652 threshold
 swaps from WNS -27.3 ps, TNS -2.96 ns, 466 endpoints, to +5.1 ps at SS and +0.8 ps hold at FF in its view,
-0 added, moved or resized, 0 nets rerouted, no net without wires, SLVT 0% (LVT 15,337). Its sign-off and
-own checks had not ended when this record was written. Until they pass, the change stays outside release 1.0 and is not signed off.
+0 added, moved or resized, 0 nets rerouted, no net without wires, SLVT 0% (LVT 15,337).
+
+``make signoff`` itself ended with an error, since its 1.0 GHz half had failed once. The 1.0 GHz sign-off and
+checks were then run by hand in the same build folder, each stage found current but these two:
+
+- ``make eco1g0-signoff SIGNOFF_RECORD=--record`` (03:41 to 04:06)::
+
+     SIGNOFF PASS edisto_rfe_1g0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+  setup +6.86 ps at SS, hold +1.40 ps at FF (+5.13 SS, +3.91 TT), port register skew 39.9 ps against 50.0,
+  clock pin slew 48.7 ps, IR 1.50%, 122,544 cells, 2,652 threshold swaps and nothing added or moved.
+- ``make eco1g0-checks``: "1.0 GHz checks: all 6 passed" (check_eco: 0 added or moved of 3,110 allowed,
+  2,652 swapped, macros and grid unchanged; targets; reset on the netlist; scan shift; idle power 6.94%;
+  clock report).
+
+runs/signoff.csv now holds this base's figures from the two ``--record`` runs, since main builds it. Both
+revisions of this base sign off, but not from one uninterrupted ``make signoff`` nor from a clean checkout,
+so it is no release: release 1.0 (f779130) stays the released design until a ``make release`` of a commit
+with this change passes.

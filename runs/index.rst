@@ -382,14 +382,14 @@ the clock tree and routing.
      - 54.3%
    * - hold_route_r1
      - 3495d0e, from release_1_0's placement
-     - tree step of hold_tree_r1, route, finish and the first 960 MHz ECO round; later rounds and sign-off
-       not run in this record
+     - tree step of hold_tree_r1, route, finish, three 960 MHz ECO rounds, the 1.0 GHz round; sign-off
+       PASS at 960 MHz (28) and 1.0 GHz (29), own checks pass; not from one make signoff
      - 36
      - 129,110 instances but fill in the routed base (release_1_0: 134,542)
-     - -61.7 (flow's report of the routed base)
-     - -10.04
+     - -61.7 (flow's report of the routed base); sign-off +13.05 (960 MHz) and +6.86 (1.0 GHz)
+     - -10.04 (routed base), 0 at sign-off
      - routed base -23.3 ps (release_1_0: -84.4); first round added 315 cells, 278 HB4 (release_1_0: 1,423
-       and 1,379)
+       and 1,379); sign-off +2.57 and +1.40 ps at FF
      - 0
      - 0 after route and after the first round
      - not counted

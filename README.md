@@ -138,8 +138,11 @@ Open:
 - The 1.0 GHz revision has 1.22 ps of hold at FF and 4.30 ps of setup at SS. Its round's first run left
   6,042 nets without wires, which sign-off read as hold -34.8 ps at FF (runs/eco1g0_r1.rst); the round now
   fails on any such net.
-- Main is ahead of the release: the tree step's change (8f530eb, below) is not in release 1.0 and has not
-  been through the ECO or sign-off.
+- Main is ahead of the release: the tree step's change (8f530eb, below) is not in release 1.0. Both
+  revisions of its base sign off (hold_route_r1), but no `make release` of it has run.
+- A 1.0 GHz round that only swaps thresholds still starts the incremental route when a hold endpoint sits
+  under its 1 ps margin, even if the hold repair adds nothing, and then routes the whole design in detail
+  (26.9 GB on hold_route_r1's base). Beside the 960 MHz sign-off that ran out of memory once.
 - The 960 MHz ECO's first round still adds about 1,400 hold cells (1,379 HB4) in every build so far. The
   routed base misses hold by 84.4 ps at FF on 760 endpoints, 616 of them SRAM inputs. Cause (hold_tree_r1):
   the tree step took each data SRAM's clock tap from another branch than its write registers', up to 230 um
@@ -151,10 +154,13 @@ Open:
   routed base reads hold -23.3 ps against -84.4, and the first round added 315 cells (278 HB4) against
   1,423 (1,379 HB4), 331 over the three rounds against 1,442, with setup +13.05 ps at SS and hold
   +0.84 ps at FF in the last round's view (one endpoint left under the round's 5 ps margin, RSZ-0064). Its
-  960 MHz sign-off passed (SIGNOFF PASS, 28 checks, with `--record`): setup +13.05 ps at SS, hold +2.57 ps
-  at FF, port register skew 39.9 ps, 122,544 cells. Its 1.0 GHz round was stopped once by the OOM killer
-  (an unneeded detailed route of 26.9 GB beside the 960 MHz sign-off) and its 1.0 GHz sign-off had not
-  ended at the last record. Release 1.0 does not have the change.
+  sign-offs pass at both periods (SIGNOFF PASS, 28 and 29 checks, with `--record`; both revisions' own
+  checks pass): 960 MHz setup +13.05 ps at SS, hold +2.57 ps at FF, port register skew 39.9 ps; 1.0 GHz
+  setup +6.86 ps, hold +1.40 ps at FF, 2,652 threshold swaps; 122,544 cells against 129,087; the SRAMs
+  are now clocked 48 ps before the registers' mean at SS. runs/signoff.csv holds these figures. It is no
+  release yet: the 1.0 GHz round was stopped once by the OOM killer (an unneeded detailed route of 26.9 GB
+  beside the 960 MHz sign-off) and its half was run again by hand, so it did not come from one `make
+  signoff` of a clean checkout. Release 1.0 does not have the change.
 - The ECO's repair sessions load both corners and read up to 1.77 ps better than sign-off (eco_timing_r1).
   Their margins cover it, and sign-off judges each round one corner at a time.
 - Port register skew has about 6 ps of margin at 960 MHz (46.4 ps against 52.08) and 3.6 ps at 1.0 GHz
