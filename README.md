@@ -168,7 +168,8 @@ Open:
   the early side by rule (ECO_PORT_EARLY), and a late port register is reported, not repaired.
 - Clock tree: the mean insertion is about 550 ps at SS against the plan's 500, and the data SRAMs are clocked
   40 to 170 ps after their registers instead of 90 ps before, after three attempts (cts_r1, cts_r4 and
-  cts_r5, signoff_r2). The data SRAM clock pins read 100 to 260 ps of slew at SS; sign-off does not judge
+  cts_r5, signoff_r2), in release 1.0; main's tree step clocks them 48 ps before the registers' mean
+  (hold_route_r1), still short of 90. The data SRAM clock pins read 100 to 260 ps of slew at SS; sign-off does not judge
   macro clock pins, and the ECO leaves them as they are.
 - The design has about 103,700 cells after synthesis against the plan's estimate of about 50,000 (Edisto-RFE
   specification, Pending-miss depth).
