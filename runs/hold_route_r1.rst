@@ -167,7 +167,7 @@ swaps from WNS -27.3 ps, TNS -2.96 ns, 466 endpoints, to +5.1 ps at SS and +0.8 
 0 added, moved or resized, 0 nets rerouted, no net without wires, SLVT 0% (LVT 15,337).
 
 ``make signoff`` itself ended with an error, since its 1.0 GHz half had failed once. The 1.0 GHz sign-off and
-checks were then run by hand in the same build folder, each stage found current but these two:
+checks then ran as their own make targets in the same build folder, each stage found current but these two:
 
 - ``make eco1g0-signoff SIGNOFF_RECORD=--record`` (03:41 to 04:06)::
 

@@ -159,7 +159,7 @@ Open:
   setup +6.86 ps, hold +1.40 ps at FF, 2,652 threshold swaps; 122,544 cells against 129,087; the SRAMs
   are now clocked 48 ps before the registers' mean at SS. runs/signoff.csv holds these figures. It is no
   release yet: the 1.0 GHz round was stopped once by the OOM killer (an unneeded detailed route of 26.9 GB
-  beside the 960 MHz sign-off) and its half was run again by hand, so it did not come from one `make
+  beside the 960 MHz sign-off) and its half was run again as separate make targets, so it did not come from one `make
   signoff` of a clean checkout. Release 1.0 does not have the change.
 - The ECO's repair sessions load both corners and read up to 1.77 ps better than sign-off (eco_timing_r1).
   Their margins cover it, and sign-off judges each round one corner at a time.
