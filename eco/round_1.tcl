@@ -356,11 +356,17 @@ dict for {name net} $changed_nets {
 }
 
 # INCREMENTAL ROUTING END
-# Threshold swaps alone change no wire, so a round without other changes keeps its routing as it is.
+# Threshold swaps alone change no wire, so a round without other changes keeps its routing as it is. That
+# holds too when a repair started the incremental route and then changed nothing: a hold repair that ends on
+# RSZ-0064 with no cell added. The route is then left unfinished instead of ending it, since its end takes the
+# wires off the nets of every swapped cell and a detailed route of the whole design follows (26.9 GB in
+# hold_route_r1's 1.0 GHz round, beside the 960 MHz sign-off). The open net check below still reads every net.
 if {[dict size $changed_nets] && !$::incremental_route} {
   error "nets changed outside the incremental global route"
 }
-if {$::incremental_route} {
+if {$::incremental_route && ![dict size $changed_nets]} {
+  puts "Round routing: the incremental route started, but no net changed; routing kept as it is"
+} elseif {$::incremental_route} {
   log_cmd global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
   # The router can stop with DRT-1231 on a pin beside a new cell that lost its access point. The wires of every
   # net on that cell are then destroyed and the routing run again, as in the base's hold ECO.
