@@ -67,6 +67,45 @@ if ! grep -q "No output asserted in" "$PROOF_WORK/bmc.log"; then
   fail "the bounded run did not finish, see $PROOF_WORK/bmc.log"
 fi
 
+# INDUCTION STEP
+# With PROOF_ENGINE=induction the lemma set must be inductive in PROOF_DEPTH steps: from any run of that many
+# states in which every bit is 0, one more edge must leave every bit 0. With the bounded run above as the base
+# case, an unsatisfiable step is a proof. A satisfiable one is a counter-example to induction, which names a
+# missing lemma and is not a trace from the start.
+if [ "${PROOF_ENGINE:-pdr}" = induction ]; then
+  depth=${PROOF_DEPTH:-1}
+  checked=$(sed -n 's/^No output asserted in *\([0-9]*\) frames.*/\1/p' "$PROOF_WORK/bmc.log" | head -1)
+  if [ -z "$checked" ] || [ "$checked" -lt "$depth" ]; then
+    fail "the bounded run checked ${checked:-no} frames, fewer than the induction depth $depth"
+  fi
+  start=$(date +%s)
+  python3 scripts/mutant_proof_step.py build "$PROOF_WORK/lemma.aig" "$PROOF_WORK/step.aig" "$depth" \
+    | sed "s/^/mutant_proof_lemma: $name: /"
+  yosys-abc -c "read_aiger $PROOF_WORK/step.aig; strash; write_cnf $PROOF_WORK/step.cnf" > /dev/null 2>&1 \
+    || fail "ABC did not write the CNF of the induction step"
+  status=0
+  timeout "$limit" yosys-abc -c "&glucose $PROOF_WORK/step.cnf" > "$PROOF_WORK/step.log" 2>&1 || status=$?
+  seconds=$(( $(date +%s) - start ))
+  rm -f "$PROOF_WORK/step.cnf"
+  echo "abc exit $status after $seconds s" >> "$PROOF_WORK/step.log"
+  grep -aE "^(UN)?SATISFIABLE" "$PROOF_WORK/step.log" | sed "s/^/mutant_proof_lemma: $name: induction step: /" || true
+  if [ "$status" -eq 124 ]; then
+    fail "undecided: the induction step ran out of its $limit s"
+  fi
+  if grep -aq "^UNSATISFIABLE" "$PROOF_WORK/step.log"; then
+    echo "mutant_proof_lemma: $name: holds, proved by $depth-step induction (base $checked frames, step in $seconds s)"
+    exit 0
+  fi
+  if grep -aq "^SATISFIABLE" "$PROOF_WORK/step.log"; then
+    timeout "$limit" yosys-abc -c "read_aiger $PROOF_WORK/step.aig; strash; sat; write_cex -n $PROOF_WORK/step.cex" \
+      > "$PROOF_WORK/step_cex.log" 2>&1 || true
+    bits=$(python3 scripts/mutant_proof_step.py name "$PROOF_WORK/lemma.aig" "$PROOF_WORK/step.cex" "$PROOF_WORK/lemma.map" \
+           "$depth" 2> /dev/null | sed 's/proof_lemma_//g' || true)
+    fail "not inductive: $depth states with every bit 0 lead to bits ${bits:-(unnamed)}, see $PROOF_WORK/step.cex"
+  fi
+  fail "the induction step stopped with exit $status, see $PROOF_WORK/step.log"
+fi
+
 # PROOF
 # PDR either proves the OR of the bits always 0 from the all-zero start or finds an input sequence that sets
 # it.
