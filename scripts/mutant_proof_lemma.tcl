@@ -14,8 +14,9 @@ if {$model eq "lookup"} {
   # The tag unit, the pending-miss table and the line locks share the lookup clock, and one step of the model
   # is one edge of it. Every other unit, the clock gates and the data SRAMs are cut out, so their outputs are
   # free inputs in every step. The stretched core reset and the tag clear request, which sit on core_clk,
-  # become free inputs too. Bank 2 keeps its tag contents in the bench's model of the macro; the other banks
-  # return free words.
+  # become free inputs too. The two tag SRAMs of bank 2 keep one word each, chosen freely in the first step
+  # (scripts/mutant_proof_tag_word.v); the checker ties both choices together and speaks only of that word.
+  # Every other tag word, in every bank, reads as a free value.
   foreach instance {u_reg_bridge u_reg_reset_sync u_core_reset_reg_sync u_core_reset_sync u_regs u_cand u_rob
                     u_axi u_fill u_asm u_lookup_gate u_reorder_gate u_fill_gate u_assembler_gate} {
     yosys select -assert-count 1 edisto_rfe/c:$instance
@@ -28,22 +29,18 @@ if {$model eq "lookup"} {
   yosys flatten
   foreach macro {4 5} {
     yosys select -assert-count 1 "edisto_rfe/c:u_tag.macro\[\[\]$macro\].sram.macro"
-    yosys chtype -set fakeram_32x46_kept "edisto_rfe/c:u_tag.macro\[\[\]$macro\].sram.macro"
+    yosys chtype -set fakeram_32x46_tracked "edisto_rfe/c:u_tag.macro\[\[\]$macro\].sram.macro"
   }
-  set source [open tb/fakeram_32x46.v]
-  set text [read $source]
-  close $source
-  if {[regsub {module fakeram_32x46 } $text {module fakeram_32x46_kept } text] != 1} {
-    error "tb/fakeram_32x46.v has no module fakeram_32x46"
-  }
-  set kept [open $work/fakeram_32x46_kept.v w]
-  puts $kept $text
-  close $kept
-  yosys read_verilog $work/fakeram_32x46_kept.v
+  yosys read_verilog scripts/mutant_proof_tag_word.v
   yosys proc
   yosys setattr -mod -unset keep_hierarchy fakeram_32x46
   yosys hierarchy -top edisto_rfe
   yosys flatten
+
+  # The reference counts decide only which way is free to be a victim, and no lemma speaks of them, so the
+  # zero flags that the pending-miss stage reads become free inputs and the counts drop out of the model.
+  yosys select -assert-count 1 w:u_lock.lookup_count_zero
+  yosys cutpoint w:u_lock.lookup_count_zero
   yosys expose -input w:core_rst w:u_tag.clear_request_q
   yosys expose -input w:*.proof_stored w:*.proof_idle
   yosys memory

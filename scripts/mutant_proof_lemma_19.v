@@ -5,10 +5,12 @@ module lemma_19_check (
   (* from = "u_tag.clear_active_q" *)  input           clear_active,
   (* from = "issue_valid" *)           input           issue_valid,
 
-  // tag SRAMs of bank 2, ways 0 and 1, then ways 2 and 3
-  (* from = "u_tag.macro[4].sram.macro.mem[*]" *) input  [1471:0] memory_low,
-  (* from = "u_tag.macro[5].sram.macro.mem[*]" *) input  [1471:0] memory_high,
-  (* from = "u_tag.sram_read_data" *)             input  [367:0]  read_data,
+  // tracked word of the tag SRAMs of bank 2, ways 0 and 1, then ways 2 and 3
+  (* from = "u_tag.macro[4].sram.macro.proof_word" *) input  [4:0]    tracked,
+  (* from = "u_tag.macro[5].sram.macro.proof_word" *) input  [4:0]    tracked_high,
+  (* from = "u_tag.macro[4].sram.macro.proof_kept" *) input  [45:0]   kept_low,
+  (* from = "u_tag.macro[5].sram.macro.proof_kept" *) input  [45:0]   kept_high,
+  (* from = "u_tag.sram_read_data" *)                 input  [367:0]  read_data,
 
   // tag unit pipeline
   (* from = "u_tag.r_valid" *)       input           r_valid,
@@ -105,32 +107,27 @@ module lemma_19_check (
   wire [4:0]    r_word      = {r_qy[2:0], r_qx[1:0]};
   wire [4:0]    c_word      = {c_qy[2:0], c_qx[1:0]};
   wire          engine_busy = engine_state != IDLE;
-  wire [45:0]   r_low       = memory_low[46 * r_word +: 46];
-  wire [45:0]   r_high      = memory_high[46 * r_word +: 46];
-  wire [45:0]   c_low       = memory_low[46 * c_word +: 46];
-  wire [45:0]   c_high      = memory_high[46 * c_word +: 46];
-  wire [45:0]   engine_low  = memory_low[46 * engine_word +: 46];
-  wire [45:0]   engine_high = memory_high[46 * engine_word +: 46];
   wire [4:0]    u_word      = word_of(u_key);
   wire [14:0]   u_tag       = tag_of(u_key);
 
-  // way fields of bank 2: key 14:0, valid 15, error 16
-  wire [16:0]   field [0:127];
-  wire [127:0]  usable_way;
+  // way fields of the tracked word: key 14:0, valid 15, error 16
+  wire [16:0]   field [0:3];
+  wire [3:0]    tracked_refill;
+  wire [3:0]    usable_way;
+
+  assign field[0] = kept_low[16:0];
+  assign field[1] = kept_low[39:23];
+  assign field[2] = kept_high[16:0];
+  assign field[3] = kept_high[39:23];
 
   genvar e;
   genvar f;
-  genvar w;
   genvar v;
   generate
-    for (w = 0; w < 32; w = w + 1) begin : word
-      for (v = 0; v < 4; v = v + 1) begin : way
-        wire [45:0] stored = (v / 2) ? memory_high[46 * w +: 46] : memory_low[46 * w +: 46];
-        localparam [4:0] WORD = w;
-        localparam [1:0] WAY = v;
-        assign field[4 * w + v]      = (v % 2) ? stored[39:23] : stored[16:0];
-        assign usable_way[4 * w + v] = field[4 * w + v][15] & ~refill[line_of(2'd2, WORD, WAY)];
-      end
+    for (v = 0; v < 4; v = v + 1) begin : way
+      localparam [1:0] WAY = v;
+      assign tracked_refill[v] = refill[line_of(2'd2, tracked, WAY)];
+      assign usable_way[v]     = field[v][15] & ~tracked_refill[v];
     end
   endgenerate
 
@@ -182,24 +179,24 @@ module lemma_19_check (
       end
 
       assign state_bad[e]  = (fetching[e] & written[e]) | (write_pending[e] & ~written[e]);
-      assign refill_bad[e] = live[e] & ~refill[line_of(BANK, word, way)];
-      assign line_bad[e]   = live[e] & |same_line;
+      assign refill_bad[e] = (BANK == 2'd2) & live[e] & (word == tracked) & ~tracked_refill[way];
+      assign line_bad[e]   = (BANK == 2'd2) & live[e] & (word == tracked) & |same_line;
       assign key_bad[e]    = live[e] & |same_key;
 
       // an allocation in the update stage
       assign slot_bad[e]     = u_alloc_slot[e] & (live[e] | ~u_go | ~u_allocate[BANK] | (u_word_onehot != (32'd1 << u_word))
                                                   | |other_slot);
-      assign victim_bad[e]   = u_alloc_slot[e] & refill[line_of(BANK, u_word, u_way[2 * BANK +: 2])];
+      assign victim_bad[e]   = (BANK == 2'd2) & u_alloc_slot[e] & (u_word == tracked) & tracked_refill[u_way[5:4]];
       assign slot_key_bad[e] = u_alloc_slot[e] & |slot_key;
       if (e / 9 == 2) begin : bank_2
         wire [3:0] holder;
         wire [3:0] way_hit;
         for (v = 0; v < 4; v = v + 1) begin : way
-          assign holder[v]  = usable_way[4 * u_word + v] & (field[4 * u_word + v][14:0] == u_tag);
-          assign way_hit[v] = usable_way[4 * word + v] & (field[4 * word + v][14:0] == tag);
+          assign holder[v]  = usable_way[v] & (field[v][14:0] == u_tag);
+          assign way_hit[v] = usable_way[v] & (field[v][14:0] == tag);
         end
-        assign slot_tag_bad[e] = u_alloc_slot[e] & |holder;
-        assign usable_bad[e]   = live[e] & |way_hit;
+        assign slot_tag_bad[e] = u_alloc_slot[e] & (u_word == tracked) & |holder;
+        assign usable_bad[e]   = live[e] & (word == tracked) & |way_hit;
       end else begin : other_bank
         assign slot_tag_bad[e] = 1'b0;
         assign usable_bad[e]   = 1'b0;
@@ -217,10 +214,11 @@ module lemma_19_check (
                                 | (offer_word != word) | (offer_key != tag) | (offer_error != entry_error[e])
                                 | (engine_busy & (engine_entry == INDEX)) | (done_valid & (done_entry == INDEX)));
       if (e / 9 == 2) begin : bank_2_done
-        wire [16:0] done_field = field[4 * word + way];
+        wire [16:0] done_field = field[way];
         assign done_bad[e] = done_valid & (done_entry == INDEX)
                              & (clear_active | ~written[e] | write_pending[e] | (done_line != line_of(BANK, word, way))
-                                | (engine_busy & (engine_entry == INDEX)) | (done_field != {entry_error[e], 1'b1, tag}));
+                                | (engine_busy & (engine_entry == INDEX))
+                                | ((word == tracked) & (done_field != {entry_error[e], 1'b1, tag})));
       end else begin : other_bank_done
         assign done_bad[e] = done_valid & (done_entry == INDEX)
                              & (clear_active | ~written[e] | write_pending[e] | (done_line != line_of(BANK, word, way))
@@ -235,45 +233,42 @@ module lemma_19_check (
 
   generate
     for (v = 0; v < 4; v = v + 1) begin : p_way
-      wire [16:0] now = field[4 * p_word + v];
-      assign p_way_bad[v] = p_valid & p_mask[2]
+      wire [16:0] now = field[v];
+      assign p_way_bad[v] = p_valid & p_mask[2] & (p_word == tracked)
                             & ((p_tag_match[8 + v] != (now[15] & (now[14:0] == tag_of(p_key)))) | (p_tag_error[8 + v] != now[16]));
     end
     for (e = 0; e < 16; e = e + 1) begin : p_line
       localparam [1:0] BANK = e / 4;
       localparam [1:0] WAY = e % 4;
-      assign p_refill_bad[e] = p_valid & (p_refill[e] != refill[line_of(BANK, p_word, WAY)]);
+      if (BANK == 2'd2) begin : bank_2
+        assign p_refill_bad[e] = p_valid & (p_word == tracked) & (p_refill[e] != tracked_refill[WAY]);
+      end else begin : other_bank
+        assign p_refill_bad[e] = 1'b0;
+      end
     end
   endgenerate
 
   wire read_bad    = r_valid & ((engine_state == CAPTURE) | clear_active
-                                | (r_mask[2] & ((read_data[46 * 4 +: 46] != r_low) | (read_data[46 * 5 +: 46] != r_high))));
+                                | (r_mask[2] & (r_word == tracked)
+                                   & ((read_data[46 * 4 +: 46] != kept_low) | (read_data[46 * 5 +: 46] != kept_high))));
   wire compare_bad = c_valid & ((engine_state == UPDATE) | clear_active | (c_word_onehot != (32'd1 << c_word))
-                                | (c_mask[2] & ((held[34 * 4 +: 34] != {c_low[39:23], c_low[16:0]})
-                                                | (held[34 * 5 +: 34] != {c_high[39:23], c_high[16:0]}))));
+                                | (c_mask[2] & (c_word == tracked)
+                                   & ((held[34 * 4 +: 34] != {kept_low[39:23], kept_low[16:0]})
+                                      | (held[34 * 5 +: 34] != {kept_high[39:23], kept_high[16:0]}))));
   wire stage_bad   = (p_valid & clear_active) | (p_word != word_of(p_key)) | (p_valid & (p_same_key != (p_key == u_key)))
                      | (p_valid & (p_same_word != (u_word_onehot == (32'd1 << p_word))))
                      | ((u_word_onehot != 32'd0) & (u_word_onehot != (32'd1 << u_word)));
-  wire old_bad     = ((engine_state == CAPTURE) & (engine_macro == 3'd4) & (read_data[46 * 4 +: 46] != engine_low))
-                     | ((engine_state == CAPTURE) & (engine_macro == 3'd5) & (read_data[46 * 5 +: 46] != engine_high))
-                     | ((engine_state == UPDATE) & (engine_macro == 3'd4) & (engine_old != engine_low))
-                     | ((engine_state == UPDATE) & (engine_macro == 3'd5) & (engine_old != engine_high));
+  wire engine_here = engine_word == tracked;
+  wire old_bad     = ((engine_state == CAPTURE) & (engine_macro == 3'd4) & engine_here & (read_data[46 * 4 +: 46] != kept_low))
+                     | ((engine_state == CAPTURE) & (engine_macro == 3'd5) & engine_here & (read_data[46 * 5 +: 46] != kept_high))
+                     | ((engine_state == UPDATE) & (engine_macro == 3'd4) & engine_here & (engine_old != kept_low))
+                     | ((engine_state == UPDATE) & (engine_macro == 3'd5) & engine_here & (engine_old != kept_high));
   wire range_bad   = (engine_busy & (engine_entry > 6'd35)) | (done_valid & (done_entry > 6'd35))
                      | (offer_valid & (offer_entry > 6'd35));
   wire clear_bad   = clear_active & (|live | |u_alloc_slot | r_valid | c_valid | p_valid | engine_busy | offer_valid | done_valid);
 
   // THE MUTANT'S CONDITION
-  wire assumed;
   wire quiet;
-
-  lemma_19_assume target (
-    .p_valid     (p_valid),
-    .p_mask      (p_mask),
-    .p_tag_match (p_tag_match),
-    .matched     (matched),
-    .usable      (usable),
-    .holds       (assumed)
-  );
 
   lemma_19_clear start (
     .rst           (rst),
@@ -292,8 +287,11 @@ module lemma_19_check (
     .holds         (quiet)
   );
 
-  assign assumption = quiet;
-  assign fail = {go & hit_error[2] & ~hit_tag[2], ~assumed, clear_bad, range_bad, old_bad, stage_bad, compare_bad, read_bad,
+  // The lemma set speaks of the tracked word alone; since that word is chosen freely, it holds for every word.
+  wire target_bad = (p_valid & p_mask[2] & (p_word == tracked) & matched & |usable) | (p_valid & ~p_mask[2] & |p_tag_match[11:8]);
+
+  assign assumption = quiet & (tracked_high == tracked);
+  assign fail = {go & hit_error[2] & ~hit_tag[2] & (p_word == tracked), target_bad, clear_bad, range_bad, old_bad, stage_bad, compare_bad, read_bad,
                  |p_way_bad | |p_refill_bad, |offer_bad, |done_bad, |engine_bad, |match_bad, |usable_bad, |slot_tag_bad, |slot_key_bad,
                  |victim_bad, |slot_bad, |key_bad, |line_bad, |refill_bad | |state_bad};
 
