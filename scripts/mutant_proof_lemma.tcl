@@ -52,8 +52,9 @@ if {$model eq "lookup"} {
 } elseif {$model eq "full"} {
   # WHOLE DESIGN
   # As in the mutant proofs: one step is one core_clk cycle, the register port side is cut out, and every
-  # SRAM returns free words.
-  foreach instance {u_reg_bridge u_reg_reset_sync u_core_reset_reg_sync} {
+  # SRAM returns free words. The line locks, the fill path and the AXI master are cut out too, so that a
+  # fill may end on any fetching entry in any cycle and the lock flags, counts and wakes are free inputs.
+  foreach instance {u_reg_bridge u_reg_reset_sync u_core_reset_reg_sync u_lock u_fill u_axi} {
     yosys select -assert-count 1 edisto_rfe/c:$instance
     yosys expose -evert edisto_rfe/c:$instance
   }
@@ -61,6 +62,8 @@ if {$model eq "lookup"} {
   yosys flatten
   yosys select -assert-count 24 w:*.proof_access_toggle
   yosys expose -input w:*.proof_stored w:*.proof_idle
+  # The inputs of the cut units, gated clocks among them, are read by nothing and stop being ports.
+  yosys delete -port o:u_lock.* o:u_fill.* o:u_axi.*
   yosys memory
   yosys opt_clean
   yosys async2sync t:\$adff t:\$adffe

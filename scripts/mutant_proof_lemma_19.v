@@ -342,31 +342,101 @@ module lemma_19_clear_check (
   (* from = "u_tag.clear_request_q" *)   input           clear_request,
   (* from = "u_tag.clear_active_q" *)    input           clear_active,
   (* from = "issue_valid" *)             input           issue_valid,
+  (* from = "u_cand.lookup_work_q" *)    input           lookup_work,
+
+  // pending-miss entries and the tag write engine
   (* from = "u_pmt.fetching" *)          input  [35:0]   fetching,
   (* from = "u_pmt.written" *)           input  [35:0]   written,
+  (* from = "u_pmt.write_pending" *)     input  [35:0]   write_pending,
   (* from = "u_pmt.u_alloc_slot" *)      input  [35:0]   u_alloc_slot,
-  (* from = "u_tag.r_valid" *)           input           r_valid,
-  (* from = "u_tag.r_entry" *)           input  [3:0]    r_entry,
-  (* from = "u_tag.c_valid" *)           input           c_valid,
-  (* from = "u_tag.c_entry" *)           input  [3:0]    c_entry,
-  (* from = "u_pmt.p_valid" *)           input           p_valid,
-  (* from = "u_pmt.p_entry" *)           input  [3:0]    p_entry,
-  (* from = "u_pmt.u_valid" *)           input           u_valid,
-  (* from = "u_pmt.u_entry" *)           input  [3:0]    u_entry,
   (* from = "u_tag.write_state_q" *)     input  [1:0]    engine_state,
+  (* from = "u_tag.write_entry_q" *)     input  [5:0]    engine_entry,
   (* from = "u_pmt.write_valid_q" *)     input           offer_valid,
+  (* from = "u_pmt.write_entry_q" *)     input  [5:0]    offer_entry,
   (* from = "u_tag.write_done_valid" *)  input           done_valid,
+  (* from = "u_tag.write_done_entry" *)  input  [5:0]    done_entry,
+
+  // quads in flight
   (* from = "u_cand.window_valid_q" *)   input           window_valid,
   (* from = "u_cand.window_entry_q" *)   input  [3:0]    window_entry,
+  (* from = "u_cand.quad_first_q" *)     input           window_first,
+  (* from = "u_cand.quad_i_q" *)         input  [1:0]    window_i,
+  (* from = "u_cand.quad_j_q" *)         input  [1:0]    window_j,
+  (* from = "u_tag.r_valid" *)           input           r_valid,
+  (* from = "u_tag.r_entry" *)           input  [3:0]    r_entry,
+  (* from = "u_tag.r_first" *)           input           r_first,
+  (* from = "u_tag.r_last" *)            input           r_last,
+  (* from = "u_tag.c_valid" *)           input           c_valid,
+  (* from = "u_tag.c_entry" *)           input  [3:0]    c_entry,
+  (* from = "u_tag.c_first" *)           input           c_first,
+  (* from = "u_tag.c_last" *)            input           c_last,
+  (* from = "u_pmt.p_valid" *)           input           p_valid,
+  (* from = "u_pmt.p_entry" *)           input  [3:0]    p_entry,
+  (* from = "u_pmt.p_first" *)           input           p_first,
+  (* from = "u_pmt.p_last" *)            input           p_last,
+  (* from = "u_pmt.p_entry_onehot" *)    input  [15:0]   p_entry_onehot,
+  (* from = "u_pmt.u_entry_onehot" *)    input  [15:0]   u_entry_onehot,
+  (* from = "u_pmt.u_valid" *)           input           u_valid,
+  (* from = "u_pmt.u_go" *)              input           u_go,
+  (* from = "u_pmt.u_park" *)            input           u_park,
+  (* from = "u_pmt.u_entry" *)           input  [3:0]    u_entry,
+  (* from = "u_pmt.u_first" *)           input           u_first,
+  (* from = "u_pmt.u_last" *)            input           u_last,
+
+  // candidate port and drain
   (* from = "u_cand.pin_valid_q" *)      input           pin_valid,
   (* from = "u_cand.cand_ready_q" *)     input           cand_ready,
   (* from = "u_cand.engine_drained" *)   input           engine_drained,
+  (* from = "u_regs.drain_q" *)          input           drain,
   (* from = "u_regs.clear_start_q" *)    input           clear_start,
+  (* from = "u_regs.clear_started_q" *)  input           clear_started,
+  (* from = "u_regs.clear_seen_q" *)     input           clear_seen,
+
+  // reorder window
   (* from = "u_rob.valid" *)             input  [15:0]   rob_valid,
   (* from = "u_rob.done" *)              input  [15:0]   rob_done,
   (* from = "u_rob.parked" *)            input  [15:0]   rob_parked,
+  (* from = "u_rob.complete" *)          input  [15:0]   rob_complete,
+  (* from = "u_rob.taken" *)             input  [15:0]   rob_taken,
+  (* from = "u_rob.issued" *)            input  [15:0]   rob_issued,
+  (* from = "u_rob.giveback_pending" *)  input  [15:0]   rob_giveback,
+  (* from = "u_rob.older_all" *)         input  [255:0]  older,
+  // release order: entries that go before each entry
+  (* from = "u_rob.entry[0].before_q" *) input  [15:0]   before_0,
+  (* from = "u_rob.entry[1].before_q" *) input  [15:0]   before_1,
+  (* from = "u_rob.entry[2].before_q" *) input  [15:0]   before_2,
+  (* from = "u_rob.entry[3].before_q" *) input  [15:0]   before_3,
+  (* from = "u_rob.entry[4].before_q" *) input  [15:0]   before_4,
+  (* from = "u_rob.entry[5].before_q" *) input  [15:0]   before_5,
+  (* from = "u_rob.entry[6].before_q" *) input  [15:0]   before_6,
+  (* from = "u_rob.entry[7].before_q" *) input  [15:0]   before_7,
+  (* from = "u_rob.entry[8].before_q" *) input  [15:0]   before_8,
+  (* from = "u_rob.entry[9].before_q" *) input  [15:0]   before_9,
+  (* from = "u_rob.entry[10].before_q" *) input  [15:0]   before_10,
+  (* from = "u_rob.entry[11].before_q" *) input  [15:0]   before_11,
+  (* from = "u_rob.entry[12].before_q" *) input  [15:0]   before_12,
+  (* from = "u_rob.entry[13].before_q" *) input  [15:0]   before_13,
+  (* from = "u_rob.entry[14].before_q" *) input  [15:0]   before_14,
+  (* from = "u_rob.entry[15].before_q" *) input  [15:0]   before_15,
+  (* from = "u_rob.retry_valid" *)       input           retry_valid,
+  (* from = "u_rob.retry_entry" *)       input  [3:0]    retry_entry,
+  (* from = "u_rob.rel_valid" *)         input           rel_valid,
+  (* from = "u_rob.rel_entry" *)         input  [3:0]    rel_entry,
   (* from = "u_rob.giveback_active_q" *) input           giveback_active,
-  output [5:0]  fail
+  (* from = "u_rob.giveback_origin_q" *) input  [15:0]   giveback_origin,
+  (* from = "u_rob.giveback_row_q" *)    input  [2:0]    giveback_row,
+  (* from = "u_rob.giveback_valid" *)    input  [4:0]    giveback_valid,
+
+  // assembler
+  (* from = "u_asm.next_valid_q" *)      input           next_valid,
+  (* from = "u_asm.next_entry_q" *)      input  [3:0]    next_entry,
+  (* from = "u_asm.current_valid_q" *)   input           current_valid,
+  (* from = "u_asm.current_entry_q" *)   input  [3:0]    current_entry,
+  (* from = "u_asm.a_valid_q" *)         input           a_valid,
+  (* from = "u_asm.a_tag_q" *)           input  [14:0]   a_tag,
+  (* from = "u_asm.done_valid_q" *)      input           asm_done_valid,
+  (* from = "u_asm.done_entry_q" *)      input  [3:0]    asm_done_entry,
+  output [10:0] fail
 );
 
   wire holds;
@@ -388,18 +458,126 @@ module lemma_19_clear_check (
     .holds         (holds)
   );
 
+  wire [35:0] live        = fetching | written;
+  wire [15:0] looked_up   = rob_valid & ~rob_done;
+  wire        engine_busy = engine_state != 2'd0;
+
   // QUADS IN FLIGHT BELONG TO A CANDIDATE STILL LOOKED UP
-  wire [15:0] looked_up = rob_valid & ~rob_done;
-  wire        flight_bad = (window_valid & ~looked_up[window_entry]) | (r_valid & ~looked_up[r_entry])
-                           | (c_valid & ~looked_up[c_entry]) | (p_valid & ~looked_up[p_entry]) | (u_valid & ~looked_up[u_entry])
-                           | |(rob_valid & rob_parked & rob_done);
+  // Stages in pipeline order, the window first: a quad behind the last quad of a pass never has its entry.
+  wire [4:0]  stage_valid = {u_valid, p_valid, c_valid, r_valid, window_valid};
+  wire [19:0] stage_entry = {u_entry, p_entry, c_entry, r_entry, window_entry};
+  wire [4:0]  stage_first = {u_first, p_first, c_first, r_first, window_first};
+  wire [4:0]  stage_last  = {u_last, p_last, c_last, r_last, 1'b0};
+  wire [4:0]  stage_bad;
+  wire [4:0]  order_bad;
+
+  genvar s;
+  genvar t;
+  generate
+    for (s = 0; s < 5; s = s + 1) begin : stage
+      wire [3:0] entry = stage_entry[4 * s +: 4];
+      wire [4:0] behind;
+      wire [4:0] ahead;
+      for (t = 0; t < 5; t = t + 1) begin : other
+        if (t < s) begin : earlier
+          assign behind[t] = stage_valid[t] & (stage_entry[4 * t +: 4] == entry);
+          assign ahead[t]  = 1'b0;
+        end else if (t > s) begin : later
+          assign behind[t] = 1'b0;
+          assign ahead[t]  = stage_valid[t] & (stage_entry[4 * t +: 4] == entry);
+        end else begin : self
+          assign behind[t] = 1'b0;
+          assign ahead[t]  = 1'b0;
+        end
+      end
+      // After a park the pass's later quads drain from the compare and pending-miss stages while the counts
+      // are given back; two rows into the give-back they are gone.
+      wire drained = (s != 2 && s != 3) | (giveback_active & giveback_origin[entry] & (giveback_row >= (s == 2 ? 3'd1 : 3'd2)));
+      assign stage_bad[s] = stage_valid[s] & (~looked_up[entry] | (stage_first[s] & stage_last[s])
+                                              | (rob_parked[entry] & ~rob_issued[entry] & (~rob_giveback[entry] | drained))
+                                              | (stage_first[s] & rob_parked[entry] & (~rob_issued[entry] | rob_giveback[entry])));
+      assign order_bad[s] = stage_valid[s] & ((stage_last[s] & |behind) | (stage_first[s] & |ahead));
+    end
+  endgenerate
+
+  wire window_bad = window_valid & ((window_first & ((window_i != 2'd0) | (window_j != 2'd0)))
+                                    | (rob_parked[window_entry] & (~rob_issued[window_entry] | rob_giveback[window_entry])));
+  wire flight_bad = |stage_bad | |order_bad | window_bad | (u_valid & (u_go == u_park))
+                    | (p_valid & (p_entry_onehot != (16'd1 << p_entry))) | (u_valid & (u_entry_onehot != (16'd1 << u_entry)))
+                    | (|u_alloc_slot & ~(u_valid & u_go));
+
+  // PENDING-MISS ENTRIES AND TAG WRITES
+  wire entry_bad = |(fetching & written) | |(write_pending & ~written) | |(u_alloc_slot & live)
+                   | (offer_valid & ((offer_entry > 6'd35) | ~written[offer_entry] | write_pending[offer_entry]))
+                   | (engine_busy & ((engine_entry > 6'd35) | ~written[engine_entry] | write_pending[engine_entry]
+                                     | (offer_valid & (offer_entry == engine_entry))))
+                   | (done_valid & ((done_entry > 6'd35) | ~written[done_entry] | (engine_busy & (engine_entry == done_entry))
+                                    | (offer_valid & (offer_entry == done_entry))));
+
+  // REORDER FLAGS
+  // Two entries waiting for release are ordered one way only, and an entry goes only after waiting ones.
+  wire [255:0] before = {before_15, before_14, before_13, before_12, before_11, before_10, before_9, before_8,
+                         before_7, before_6, before_5, before_4, before_3, before_2, before_1, before_0};
+  wire [15:0]  waiting = rob_complete & ~rob_taken;
+  wire [15:0]  older_bad;
+  wire [15:0]  before_bad;
+  genvar e;
+  genvar f;
+  generate
+    for (e = 0; e < 16; e = e + 1) begin : entry
+      wire [15:0] pair;
+      wire [15:0] order;
+      for (f = 0; f < 16; f = f + 1) begin : other
+        if (f == e) begin : self
+          assign pair[f]  = older[16 * e + f];
+          assign order[f] = before[16 * e + f];
+        end else begin : peer
+          assign pair[f]  = rob_valid[f] & (older[16 * e + f] == older[16 * f + e]);
+          assign order[f] = (before[16 * e + f] & ~waiting[f]) | (waiting[f] & (before[16 * e + f] == before[16 * f + e]));
+        end
+      end
+      assign older_bad[e]  = rob_valid[e] & |pair;
+      assign before_bad[e] = waiting[e] & |order;
+    end
+  endgenerate
+
+  wire [15:0] origin_low = giveback_origin & (~giveback_origin + 16'd1);
+  wire rob_bad = (giveback_active & ((origin_low != giveback_origin) | (giveback_row > 3'd4)
+                                     | ~|(giveback_origin & rob_valid & rob_parked & rob_giveback & ~rob_issued)))
+                 | |(rob_valid & rob_parked & rob_done) | |(rob_valid & rob_taken & ~rob_complete) | |(~rob_valid & rob_complete & ~rob_taken)
+                 | |(rob_valid & rob_complete & ~rob_done) | |(rob_giveback & ~(rob_valid & rob_parked & ~rob_issued))
+                 | (retry_valid & ~(rob_valid[retry_entry] & rob_parked[retry_entry] & ~rob_issued[retry_entry]
+                                    & ~rob_giveback[retry_entry]));
+
+  // RELEASE AND ASSEMBLER
+  // Every window between the release register and the assembler's last row is a taken entry of its own.
+  wire       a_last     = a_valid & a_tag[13];
+  wire [3:0] held_valid = {asm_done_valid, a_last | current_valid, next_valid, rel_valid};
+  wire [15:0] held_entry = {asm_done_entry, current_entry, next_entry, rel_entry};
+  wire [3:0] held_bad;
+
+  generate
+    for (s = 0; s < 4; s = s + 1) begin : held
+      wire [3:0] entry = held_entry[4 * s +: 4];
+      wire [3:0] same;
+      for (t = 0; t < 4; t = t + 1) begin : other
+        if (t < s) begin : earlier
+          assign same[t] = held_valid[t] & (held_entry[4 * t +: 4] == entry);
+        end else begin : later
+          assign same[t] = 1'b0;
+        end
+      end
+      assign held_bad[s] = held_valid[s] & (~rob_valid[entry] | ~rob_taken[entry] | |same);
+    end
+  endgenerate
 
   // NOTHING STARTS FROM A DRAINED ENGINE UNTIL ITS CLEAR IS OVER
-  wire idle = ~|fetching & ~|written & ~|u_alloc_slot & ~r_valid & ~c_valid & ~p_valid & ~u_valid & (engine_state == 2'd0)
+  wire idle = ~|fetching & ~|written & ~|u_alloc_slot & ~r_valid & ~c_valid & ~p_valid & ~u_valid & ~engine_busy
               & ~offer_valid & ~done_valid & ~window_valid & ~pin_valid & ~cand_ready & ~|looked_up & ~giveback_active;
+  wire regs_bad = (clear_seen & ~clear_started) | (clear_start & ~drain) | (~rst & clear_request & ~lookup_work);
 
-  assign fail = {~holds, ~rst & clear_active & ~idle, ~rst & clear_request & ~idle, clear_start & ~idle,
-                 engine_drained & ~idle, flight_bad};
+  assign fail = {(older_bad != 16'd0) | (before_bad != 16'd0), held_bad != 4'd0, rob_bad, entry_bad, regs_bad, ~holds, ~rst & clear_active & ~idle,
+                 ~rst & clear_request & ~idle, clear_start & ~idle, engine_drained & ~idle, flight_bad};
 
 endmodule
 
