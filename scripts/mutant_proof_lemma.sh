@@ -101,7 +101,7 @@ if [ "${PROOF_ENGINE:-pdr}" = induction ]; then
       > "$PROOF_WORK/step_cex.log" 2>&1 || true
     bits=$(python3 scripts/mutant_proof_step.py name "$PROOF_WORK/lemma.aig" "$PROOF_WORK/step.cex" "$PROOF_WORK/lemma.map" \
            "$depth" 2> /dev/null | sed 's/proof_lemma_//g' || true)
-    fail "not inductive: $depth states with every bit 0 lead to bits ${bits:-(unnamed)}, see $PROOF_WORK/step.cex"
+    fail "not inductive: one edge after a $depth-step run with every bit 0 can set bits ${bits:-(unnamed)}, see $PROOF_WORK/step.cex"
   fi
   fail "the induction step stopped with exit $status, see $PROOF_WORK/step.log"
 fi

@@ -259,10 +259,11 @@ module lemma_19_check (
                      | (p_valid & (p_same_word != (u_word_onehot == (32'd1 << p_word))))
                      | ((u_word_onehot != 32'd0) & (u_word_onehot != (32'd1 << u_word)));
   wire engine_here = engine_word == tracked;
-  wire old_bad     = ((engine_state == CAPTURE) & (engine_macro == 3'd4) & engine_here & (read_data[46 * 4 +: 46] != kept_low))
-                     | ((engine_state == CAPTURE) & (engine_macro == 3'd5) & engine_here & (read_data[46 * 5 +: 46] != kept_high))
-                     | ((engine_state == UPDATE) & (engine_macro == 3'd4) & engine_here & (engine_old != kept_low))
-                     | ((engine_state == UPDATE) & (engine_macro == 3'd5) & engine_here & (engine_old != kept_high));
+  wire old_bad     = engine_here
+                     & (((engine_state == CAPTURE) & (engine_macro == 3'd4) & (read_data[46 * 4 +: 46] != kept_low))
+                        | ((engine_state == CAPTURE) & (engine_macro == 3'd5) & (read_data[46 * 5 +: 46] != kept_high))
+                        | ((engine_state == UPDATE) & (engine_macro == 3'd4) & (engine_old != kept_low))
+                        | ((engine_state == UPDATE) & (engine_macro == 3'd5) & (engine_old != kept_high)));
   wire range_bad   = (engine_busy & (engine_entry > 6'd35)) | (done_valid & (done_entry > 6'd35))
                      | (offer_valid & (offer_entry > 6'd35));
   wire clear_bad   = clear_active & (|live | |u_alloc_slot | r_valid | c_valid | p_valid | engine_busy | offer_valid | done_valid);
@@ -288,12 +289,14 @@ module lemma_19_check (
   );
 
   // The lemma set speaks of the tracked word alone; since that word is chosen freely, it holds for every word.
-  wire target_bad = (p_valid & p_mask[2] & (p_word == tracked) & matched & |usable) | (p_valid & ~p_mask[2] & |p_tag_match[11:8]);
+  wire target_bad = (p_valid & p_mask[2] & (p_word == tracked) & matched & |usable)
+                    | (p_valid & ~p_mask[2] & |p_tag_match[11:8]);
+  wire mutant_bad = go & hit_error[2] & ~hit_tag[2] & (p_word == tracked);
 
   assign assumption = quiet & (tracked_high == tracked);
-  assign fail = {go & hit_error[2] & ~hit_tag[2] & (p_word == tracked), target_bad, clear_bad, range_bad, old_bad, stage_bad, compare_bad, read_bad,
-                 |p_way_bad | |p_refill_bad, |offer_bad, |done_bad, |engine_bad, |match_bad, |usable_bad, |slot_tag_bad, |slot_key_bad,
-                 |victim_bad, |slot_bad, |key_bad, |line_bad, |refill_bad | |state_bad};
+  assign fail = {mutant_bad, target_bad, clear_bad, range_bad, old_bad, stage_bad, compare_bad, read_bad,
+                 |p_way_bad | |p_refill_bad, |offer_bad, |done_bad, |engine_bad, |match_bad, |usable_bad, |slot_tag_bad,
+                 |slot_key_bad, |victim_bad, |slot_bad, |key_bad, |line_bad, |refill_bad | |state_bad};
 
 endmodule
 
@@ -425,7 +428,6 @@ module lemma_19_clear_check (
   (* from = "u_rob.giveback_active_q" *) input           giveback_active,
   (* from = "u_rob.giveback_origin_q" *) input  [15:0]   giveback_origin,
   (* from = "u_rob.giveback_row_q" *)    input  [2:0]    giveback_row,
-  (* from = "u_rob.giveback_valid" *)    input  [4:0]    giveback_valid,
 
   // assembler
   (* from = "u_asm.next_valid_q" *)      input           next_valid,
@@ -492,19 +494,23 @@ module lemma_19_clear_check (
       end
       // After a park the pass's later quads drain from the compare and pending-miss stages while the counts
       // are given back; two rows into the give-back they are gone.
-      wire drained = (s != 2 && s != 3) | (giveback_active & giveback_origin[entry] & (giveback_row >= (s == 2 ? 3'd1 : 3'd2)));
+      wire drained = (s != 2 && s != 3)
+                     | (giveback_active & giveback_origin[entry] & (giveback_row >= (s == 2 ? 3'd1 : 3'd2)));
+      wire parked   = rob_parked[entry];
+      wire reissued = rob_issued[entry] & ~rob_giveback[entry];
       assign stage_bad[s] = stage_valid[s] & (~looked_up[entry] | (stage_first[s] & stage_last[s])
-                                              | (rob_parked[entry] & ~rob_issued[entry] & (~rob_giveback[entry] | drained))
-                                              | (stage_first[s] & rob_parked[entry] & (~rob_issued[entry] | rob_giveback[entry])));
+                                              | (parked & ~rob_issued[entry] & (~rob_giveback[entry] | drained))
+                                              | (stage_first[s] & parked & ~reissued));
       assign order_bad[s] = stage_valid[s] & ((stage_last[s] & |behind) | (stage_first[s] & |ahead));
     end
   endgenerate
 
-  wire window_bad = window_valid & ((window_first & ((window_i != 2'd0) | (window_j != 2'd0)))
-                                    | (rob_parked[window_entry] & (~rob_issued[window_entry] | rob_giveback[window_entry])));
+  wire window_bad = window_valid
+                    & ((window_first & ((window_i != 2'd0) | (window_j != 2'd0)))
+                       | (rob_parked[window_entry] & (~rob_issued[window_entry] | rob_giveback[window_entry])));
   wire flight_bad = |stage_bad | |order_bad | window_bad | (u_valid & (u_go == u_park))
-                    | (p_valid & (p_entry_onehot != (16'd1 << p_entry))) | (u_valid & (u_entry_onehot != (16'd1 << u_entry)))
-                    | (|u_alloc_slot & ~(u_valid & u_go));
+                    | (p_valid & (p_entry_onehot != (16'd1 << p_entry)))
+                    | (u_valid & (u_entry_onehot != (16'd1 << u_entry))) | (|u_alloc_slot & ~(u_valid & u_go));
 
   // PENDING-MISS ENTRIES AND TAG WRITES
   wire entry_bad = |(fetching & written) | |(write_pending & ~written) | |(u_alloc_slot & live)
@@ -533,7 +539,8 @@ module lemma_19_clear_check (
           assign order[f] = before[16 * e + f];
         end else begin : peer
           assign pair[f]  = rob_valid[f] & (older[16 * e + f] == older[16 * f + e]);
-          assign order[f] = (before[16 * e + f] & ~waiting[f]) | (waiting[f] & (before[16 * e + f] == before[16 * f + e]));
+          assign order[f] = (before[16 * e + f] & ~waiting[f])
+                            | (waiting[f] & (before[16 * e + f] == before[16 * f + e]));
         end
       end
       assign older_bad[e]  = rob_valid[e] & |pair;
@@ -544,7 +551,8 @@ module lemma_19_clear_check (
   wire [15:0] origin_low = giveback_origin & (~giveback_origin + 16'd1);
   wire rob_bad = (giveback_active & ((origin_low != giveback_origin) | (giveback_row > 3'd4)
                                      | ~|(giveback_origin & rob_valid & rob_parked & rob_giveback & ~rob_issued)))
-                 | |(rob_valid & rob_parked & rob_done) | |(rob_valid & rob_taken & ~rob_complete) | |(~rob_valid & rob_complete & ~rob_taken)
+                 | |(rob_valid & rob_parked & rob_done) | |(rob_valid & rob_taken & ~rob_complete)
+                 | |(~rob_valid & rob_complete & ~rob_taken)
                  | |(rob_valid & rob_complete & ~rob_done) | |(rob_giveback & ~(rob_valid & rob_parked & ~rob_issued))
                  | (retry_valid & ~(rob_valid[retry_entry] & rob_parked[retry_entry] & ~rob_issued[retry_entry]
                                     & ~rob_giveback[retry_entry]));
@@ -576,8 +584,9 @@ module lemma_19_clear_check (
               & ~offer_valid & ~done_valid & ~window_valid & ~pin_valid & ~cand_ready & ~|looked_up & ~giveback_active;
   wire regs_bad = (clear_seen & ~clear_started) | (clear_start & ~drain) | (~rst & clear_request & ~lookup_work);
 
-  assign fail = {(older_bad != 16'd0) | (before_bad != 16'd0), held_bad != 4'd0, rob_bad, entry_bad, regs_bad, ~holds, ~rst & clear_active & ~idle,
-                 ~rst & clear_request & ~idle, clear_start & ~idle, engine_drained & ~idle, flight_bad};
+  assign fail = {(older_bad != 16'd0) | (before_bad != 16'd0), held_bad != 4'd0, rob_bad, entry_bad, regs_bad, ~holds,
+                 ~rst & clear_active & ~idle, ~rst & clear_request & ~idle, clear_start & ~idle, engine_drained & ~idle,
+                 flight_bad};
 
 endmodule
 
