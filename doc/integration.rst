@@ -102,8 +102,10 @@ Clocks
 pin and is buffered inside the block, so the chip's tree ends at those two pins. The chip must balance its
 registers on paths to and from the block against the insertion delay below.
 
-The figures come from the extracted clock report of each revision's final database (run signoff_r6 and
-round eco1g0_r1; release_1_0 built the same databases). The 1.0 GHz revision keeps the tree as it is, down to the threshold of every clock cell.
+The figures come from the extracted clock report of each revision's final database in release 1.1 (run
+release_1_1). The 1.0 GHz revision keeps the tree as it is, down to the threshold of every clock cell. The 24
+SRAMs are reported apart from the registers: at SS their clock pins are reached 516.1 ps after
+the pin on average (spread 85.3), 48 ps before the registers' mean; at FF 313.9 ps (spread 53.1).
 
 .. list-table:: Clock insertion delay, pin to register clock pins, late arrivals in ps
    :header-rows: 1
@@ -117,28 +119,28 @@ round eco1g0_r1; release_1_0 built the same databases). The 1.0 GHz revision kee
      - FF spread
    * - 960 MHz
      - ``core_clk``
-     - 556.8
-     - 215.6
-     - 325.6
-     - 157.9
+     - 564.0
+     - 197.6
+     - 331.4
+     - 141.5
    * - 960 MHz
      - ``reg_clk``
-     - 160.3
-     - 23.7
-     - 92.9
-     - 9.1
+     - 157.4
+     - 24.1
+     - 91.6
+     - 9.2
    * - 1.0 GHz
      - ``core_clk``
-     - 556.8
-     - 215.6
-     - 325.6
-     - 157.9
+     - 564.0
+     - 197.6
+     - 331.4
+     - 141.5
    * - 1.0 GHz
      - ``reg_clk``
-     - 160.3
-     - 23.7
-     - 92.9
-     - 9.1
+     - 157.4
+     - 24.1
+     - 91.6
+     - 9.2
 
 ``scripts/clock_report.tcl`` gives these figures, a corner at a time, and the timing models carry them in
 their arcs.
@@ -235,8 +237,8 @@ to SLVT, sizes cells next and buffers last, then repairs hold at both corners. O
 are legalized, and only the nets that changed are routed again. Over all rounds at most 3% of the base's
 standard cells may be added or moved, and SLVT cells may be at most 25% of all cells.
 
-One round (eco1g0_r1) was needed. It made 2,426 cells on the failing paths LVT, with no SLVT, and added,
-moved or resized no cell, so the block's wires, fill, clock tree and grid are those of the 960 MHz revision.
+One round was needed (release_1_1). It made 2,652 cells on the failing paths LVT, with no SLVT, and added,
+moved or resized no cell and rerouted no net, so the block's wires, fill, clock tree and grid are those of the 960 MHz revision.
 Each round's result is proved equivalent to the frozen netlist and signed off against the same targets as
 the base, at the 1.0 GHz period. For the chip this means that the abstract, the pins and the supplies of
 both revisions are the same. The timing models, the netlist and the SPEF differ, and the chip must time
@@ -245,9 +247,8 @@ with the views of the revision that it builds.
 Not signed off
 --------------
 
-Both revisions are signed off in release 1.0 (commit f779130, run release_1_0), whose ``make release``
-built both from a clean checkout and passed ``signoff run --release`` on both configurations. Its views are
-the ones to integrate. The chip should allow for their small margins. Hold at FF is 2.97 ps at 960 MHz
-and 1.22 ps at 1.0 GHz inside the block, and port register skew is 46.4 ps against a window of 52.08 and
-50.0 ps. Later commits change the tree step and are not signed off (Edisto-RFE README, Closed and open):
-views built from them are no release.
+Both revisions are signed off in release 1.1 (commit c94f425, run release_1_1), whose ``make release``
+built both from a clean checkout with an empty build folder and passed ``signoff run --release`` on both
+configurations. Its views are the ones to integrate; release 1.0 (f779130) is replaced by it. The chip should
+allow for their small margins. Hold at FF is 2.57 ps at 960 MHz and 1.40 ps at 1.0 GHz inside the
+block, and port register skew is 39.9 ps against a window of 52.08 and 50.0 ps.

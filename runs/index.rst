@@ -393,3 +393,15 @@ the clock tree and routing.
      - 0
      - 0 after route and after the first round
      - not counted
+   * - release_1_1
+     - c94f425, clean clone, empty build folder, ``make release``
+     - both revisions in one run of 4 h 28 min: base, three ECO rounds, 1.0 GHz round, views, both
+       sign-offs with ``--release``: PASS (29 and 30 checks); own checks pass
+     - 36
+     - 103,675 synthesized, 122,544 standard cells in both revisions
+     - +13.05 (960 MHz) and +6.86 (1.0 GHz), sign-off, SS
+     - 0
+     - +2.57 ps and +1.40 ps at FF (sign-off); 315, 16 and 0 cells added in the three 960 MHz rounds
+     - 0
+     - 0 in each round's router; sign-off's drc, lvs and routing pass
+     - 53.4%

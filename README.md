@@ -7,45 +7,46 @@ pending-miss table merges overlapping misses so that each tile is read once over
 candidates releases windows in the order they complete, so that a miss never stalls a later hit. The block is
 built flat in ASAP7 and is to close at 960 MHz, then at 1.0 GHz by timing ECO on the routed database.
 
-![routed layout of signoff_r6, cells coloured by unit](runs/images/signoff_r6.png)
+![routed layout of release_1_1, cells coloured by unit](runs/images/release_1_1.png)
 
 ## Status
 
-**Release 1.0 is commit f779130** (tag release-1.0, runs/release_1_0.rst). `make release` ran once, in one
+**Release 1.1 is commit c94f425** (tag release-1.1, runs/release_1_1.rst). `make release` ran once, in one
 piece, in a fresh clone of that commit with an empty build folder: the base, the three 960 MHz ECO rounds,
-the 1.0 GHz round, both sets of hand-off views, both sign-offs and both sets of own checks in 3 h 42 min at
+the 1.0 GHz round, both sets of hand-off views, both sign-offs and both sets of own checks in 4 h 28 min at
 the pinned thread counts. `signoff run --release` gave **SIGNOFF PASS** on both configurations:
 `signoff/edisto_rfe.toml` (960 MHz) with 29 checks passed, `signoff/edisto_rfe_1g0.toml` (1.0 GHz) with 30,
 frozen and equiv against the frozen netlist included, and the record check against runs/signoff.csv passed
 in both. All six own checks of each revision passed ("checks: all 6 passed", "1.0 GHz checks: all 6
-passed"). The build repeats signoff_r6 and eco1g0_r1 exactly (same netlists, same reports), so the figures
-below are those of the release run and equal theirs. One ECO round closed the 1.0 GHz revision by 2,426
-threshold swaps to LVT, with no cell added, moved or resized and no net rerouted.
+passed"). Against release 1.0 (f779130, runs/release_1_0.rst) it has the tree step that clocks each data
+SRAM from its input registers' branch (runs/hold_tree_r1.rst), so the 960 MHz ECO adds 331 cells instead of
+1,442, and a 1.0 GHz round that keeps its routing when its repairs change no net. One ECO round closed the
+1.0 GHz revision by 2,652 threshold swaps to LVT, with no cell added, moved or resized and no net rerouted.
 
-Commits after f779130 on main add records, proof scripts and a change to the tree step
-(flow/post_cts.tcl, 8f530eb, runs/hold_tree_r1.rst) that is not in the release and not yet signed off: a
-`make signoff` at main builds a different base from the released one (Open).
+It also has the proof that the last mutant survivor, all#19, is equivalent to the RTL (runs/mutants_r3.rst).
+Commits after c94f425 on main add the release record and documents; none of them changes what `make
+release` builds.
 
-| target | limit | 960 MHz (release_1_0 at f779130, as signoff_r6) | 1.0 GHz (release_1_0 at f779130, as eco1g0_r1) |
+| target | limit | 960 MHz (release_1_1 at c94f425) | 1.0 GHz (release_1_1 at c94f425) |
 | --- | --- | --- | --- |
 | window throughput, all hits (bench_window_cycles) | at most 32 cycles | 32 | 32 (same RTL) |
 | first row after acceptance (bench_first_row_cycles) | at most 20 cycles | 20 | 20 (same RTL) |
-| setup at SS, 5% OCV, 30 ps uncertainty | 1041.6 ps / 1000 ps | +5.37 ps (signoff_r5: +3.55) | +4.30 ps (base at 1.0 ns: -32.2 ps, 537 endpoints) |
-| hold at SS, TT, FF, 8 ps uncertainty | met | +2.97 ps at FF, +10.1 SS, +8.4 TT (signoff_r5: +3.88 FF) | +1.22 ps at FF, +10.7 SS, +8.4 TT |
-| port shares 40%, 55%, 45% (port register skew) | 52.08 ps / 50.0 ps | met, 46.4 ps worst | met, 46.4 ps worst against 50.0 |
+| setup at SS, 5% OCV, 30 ps uncertainty | 1041.6 ps / 1000 ps | +13.05 ps (release 1.0: +5.37) | +6.86 ps (base at 1.0 ns: -27.3 ps, 466 endpoints) |
+| hold at SS, TT, FF, 8 ps uncertainty | met | +2.57 ps at FF, +5.13 SS, +3.91 TT (release 1.0: +2.97 FF) | +1.40 ps at FF, +5.13 SS, +3.91 TT (release 1.0: +1.22 FF) |
+| port shares 40%, 55%, 45% (port register skew) | 52.08 ps / 50.0 ps | met, 39.9 ps worst | met, 39.9 ps worst against 50.0 |
 | slew, capacitance, fanout | Liberty's and the SDC's | met at every corner | met at every corner |
-| clock pin slew at TT | at most 60 ps | 48.5 ps | 48.6 ps |
-| clock insertion at SS, extracted | plan: about 500 ps | 556.8 ps mean for the registers at SS (spread 215.6), 325.6 at FF (make checks) | the same tree: 556.8 ps at SS, 325.6 at FF (make eco1g0-checks) |
+| clock pin slew at TT | at most 60 ps | 48.7 ps | 48.7 ps |
+| clock insertion at SS, extracted | plan: about 500 ps | 564.0 ps mean for the registers at SS (spread 197.6), 331.4 at FF; data SRAMs 516.1 ps at SS (make checks) | the same tree: 564.0 ps at SS, 331.4 at FF (make eco1g0-checks) |
 | signal routing | M1 to M7 | M2 to M7, no router violation, drc and lvs pass | the base's wires, no net rerouted; drc and lvs pass |
 | static IR drop | 2% a rail | 1.46% (10.2 mV) | 1.50% (10.5 mV) |
-| SLVT share of cells | at most 25% | 0% (0 of 129,087; 12,308 LVT) | 0% (14,734 LVT), scripts/check_targets.tcl |
-| idle standard-cell power | at most 15% of full load | 6.92% (2.01 of 28.98 mW, make checks) | 6.91% (2.09 of 30.23 mW, make eco1g0-checks) |
-| cells added or moved by the ECO rounds | at most 3% (3,110 cells) | not applicable | 0 added, 0 moved, 0 resized, 2,426 threshold swaps (scripts/check_eco.tcl) |
-| starting utilization, outline | 50%, about 1.3:1, die at most 55,800 um2 | core 266.8 x 205.2 um (1.30:1), die 55,774 um2, 54.3% placed | same outline |
-| standard cells (estimate) | about 50,000 in the plan, corrected to 103,268 after trial synthesis (Edisto-RFE specification, Sizes and margins) | 103,675 after synthesis, 129,087 placed after the ECO | 129,087 (threshold swaps only) |
+| SLVT share of cells | at most 25% | 0% (0 of 122,544; 12,685 LVT) | 0% (15,337 LVT), scripts/check_targets.tcl |
+| idle standard-cell power | at most 15% of full load | 6.95% (2.00 of 28.78 mW, make checks) | 6.94% (2.08 of 30.02 mW, make eco1g0-checks) |
+| cells added or moved by the ECO rounds | at most 3% (3,110 cells) | not applicable | 0 added, 0 moved, 0 resized, 2,652 threshold swaps (scripts/check_eco.tcl) |
+| starting utilization, outline | 50%, about 1.3:1, die at most 55,800 um2 | core 266.8 x 205.2 um (1.30:1), die 55,774 um2, 53.4% placed | same outline |
+| standard cells (estimate) | about 50,000 in the plan, corrected to 103,268 after trial synthesis (Edisto-RFE specification, Sizes and margins) | 103,675 after synthesis, 122,544 placed after the ECO | 122,544 (threshold swaps only) |
 
-Figures are sign-off's (the reports of release_1_0's two `--release` runs, equal to signoff_r6's and
-eco1g0_r1's) unless named; the own checks' figures come from the same run (runs/release_1_0.rst). The flat design
+Figures are sign-off's (the reports of release_1_1's two `--release` runs) unless named; the own checks'
+figures come from the same run (runs/release_1_1.rst). The flat design
 is the only level, so there is no flat timing across a hierarchy to run.
 
 ## Tools
@@ -66,7 +67,7 @@ with OpenROAD and Yosys, Verilator 5, Icarus Verilog, KLayout and, for `make mod
 | `make model` | the two Murphi models and their fault runs (outside CI, about 14 minutes) |
 | `make synth floorplan place cts route finish eco` | the flow stages, results under `build/flow` |
 | `make handoff` | GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC under `build/handoff` |
-| `make signoff` | every stage of both revisions whose digest changed: the base, the three ECO rounds, then the 960 MHz hand-off views, `signoff run` and own checks beside the 1.0 GHz round, its sign-off, own checks and views; the two sign-off runs take turns (release_1_0 from an empty build folder: 58 min to the finished base, 1 h 33 min for the ECO rounds, 1 h 11 min for the two revisions side by side at 7 and 8 threads, 3 h 42 min in all) |
+| `make signoff` | every stage of both revisions whose digest changed: the base, the three ECO rounds, then the 960 MHz hand-off views, `signoff run` and own checks beside the 1.0 GHz round, its sign-off, own checks and views; the two sign-off runs take turns (release_1_1 from an empty build folder: 1 h 13 min to the finished base, 1 h 46 min for the ECO rounds, 1 h 28 min for the two revisions side by side at 7 and 8 threads, 4 h 28 min in all) |
 | `make checks` | the own checks alone on the final database |
 | `make release` | `make signoff` with `signoff run --release` on both configurations; the two sign-off runs take turns (a lock in the build folder), since side by side they ran out of memory. Run it from a clean checkout with an empty build folder |
 | `make signoff-960`, `make signoff-1g0` | either half of `make signoff` after the ECO; `make eco1g0-timing` reads the last round's database one corner a session, and `make eco_timing_compare` sets the ECO's reading of the final 960 MHz database beside sign-off's |
@@ -87,14 +88,9 @@ before the digests, whose results are known to match the current commit, is take
 with the settings of later runs, which writes the digests through the base's sign-off and fails on a
 missing result.
 
-`build/` may be a link to a cache folder. The last CI on record (stop 12) took 1,126 s against the bound of 20
-minutes; the two before it 1,175 s and 1,392 s. The placed database's three checks now run side by side and the placement check loads the slow
-corner alone: a dry run of `.ci/run` from a fresh clone with an empty HOME at commit bc9f2de took 1,178 s
-("ci: 4 passed, 0 failed"; synthesis 4:46, floorplan and placement 11:26, the checks 3:22, the function half
-done well before), with one core of the machine busy elsewhere. The placement check alone at 398e648 took
-165 s against 202 s. A dry run the same way at 2263ac9, with the machine otherwise idle, took 957 s ("ci: 4
-passed, 0 failed"). A dry run the same way at a227651 took 1,062 s ("ci: 4 passed, 0 failed"). A dry run the same way at c705d1f, with the bench and mutant tests of this session, took 1,173 s ("ci: 4 passed, 0 failed"). That is under the bound
-here; CI's own machine has been slower.
+`build/` may be a link to a cache folder. CI must end within 20 minutes. Dry runs of `.ci/run` from a fresh clone
+with an empty HOME took 957 to 1,178 s on this machine. CI on its own machine took 731 s at its last landing (stop 17) and
+1,126 s at stop 12.
 
 The own checks cover what `signoff` does not measure: `scripts/check_targets.tcl` (outline, utilization, SLVT
 share, pin sides and order), `scripts/reset_x.sh` (four-state Icarus simulation in which no control output is
@@ -124,65 +120,54 @@ net, was seen to fail on the copy that `tests/cases/eco_connect_open_supply.tcl`
 
 ## Closed and open
 
-Closed: release 1.0 (f779130, release_1_0: `make release` from a clean checkout with an empty build folder
-in 3 h 42 min, SIGNOFF PASS with `--release` at 960 MHz and at 1.0 GHz, all own checks of both revisions),
-the RTL at full size, the bench (both figures met), coverage (100% of lines
-and branches, in CI), mutants (at the bar over all modules and in control logic), the two Murphi models with
-the pending-miss update stage, placed timing within 2.2% of the period with the reset arcs at +124 and
-+177 ps (place_r13), the minimum reset lengths (Edisto-RFE interface, Reset) with the bench and the
+Closed: release 1.1 (c94f425, release_1_1: `make release` from a clean checkout with an empty build folder
+in 4 h 28 min, SIGNOFF PASS with `--release` at 960 MHz and at 1.0 GHz, all own checks of both revisions),
+which replaces release 1.0 (f779130, release_1_0); the RTL at full size, the bench (both figures met),
+coverage (100% of lines and branches, in CI), mutants (at the bar over all modules and in control logic, and
+every survivor of the draw at 39aba2e either killed by a test or proved equivalent, below), the two Murphi
+models with the pending-miss update stage, placed timing within 2.2% of the period with the reset arcs at
++124 and +177 ps (place_r13), the minimum reset lengths (Edisto-RFE interface, Reset) with the bench and the
 four-state check held to them on the RTL and the final netlist, the scan shift through all 17 chains, the
 drain write rule (Edisto-RFE interface, Drain writes) with seeds 1 to 200 of `test=mixed` passing outside
-CI (bench_mixed_r1), and the ECO's timing read as sign-off reads it, one corner a session (eco_timing_r1).
+CI (bench_mixed_r1), the ECO's timing read as sign-off reads it, one corner a session (eco_timing_r1), the
+960 MHz ECO's hold cells (the tree step clocks each data SRAM from its input registers' branch: 331 cells
+added over the three rounds against 1,442 in release 1.0, runs/hold_tree_r1.rst and hold_route_r1), and a
+1.0 GHz round whose repairs change no net keeps its routing (6930947; in hold_route_r1 such a round ran an
+unneeded whole-design detailed route of 26.9 GB and was stopped by the OOM killer).
 Open:
 
-- The 1.0 GHz revision has 1.22 ps of hold at FF and 4.30 ps of setup at SS. Its round's first run left
-  6,042 nets without wires, which sign-off read as hold -34.8 ps at FF (runs/eco1g0_r1.rst); the round now
-  fails on any such net.
-- Main is ahead of the release: the tree step's change (8f530eb, below) is not in release 1.0. Both
-  revisions of its base sign off (hold_route_r1), but no `make release` of it has run.
-- A 1.0 GHz round that only swaps thresholds still starts the incremental route when a hold endpoint sits
-  under its 1 ps margin, even if the hold repair adds nothing, and then routes the whole design in detail
-  (26.9 GB on hold_route_r1's base). Beside the 960 MHz sign-off that ran out of memory once.
-- The 960 MHz ECO's first round still adds about 1,400 hold cells (1,379 HB4) in every build so far. The
-  routed base misses hold by 84.4 ps at FF on 760 endpoints, 616 of them SRAM inputs. Cause (hold_tree_r1):
-  the tree step took each data SRAM's clock tap from another branch than its write registers', up to 230 um
-  away, so the data SRAMs were clocked up to 180 ps after those registers at FF, and the hold repair then
-  ended on its default pass limit. flow/post_cts.tcl now takes the taps from the input registers' branches
-  within 40 um and runs the hold repair to its margin (8f530eb); replayed at the tree step it met hold
-  (+8.8 ps at FF, estimate) with 5,432 fewer hold cells, and setup TNS after the tree step's 50-move repair
-  was -1.61 ns against -0.87. Built on through route and the first ECO round (hold_route_r1, 3495d0e): the
-  routed base reads hold -23.3 ps against -84.4, and the first round added 315 cells (278 HB4) against
-  1,423 (1,379 HB4), 331 over the three rounds against 1,442, with setup +13.05 ps at SS and hold
-  +0.84 ps at FF in the last round's view (one endpoint left under the round's 5 ps margin, RSZ-0064). Its
-  sign-offs pass at both periods (SIGNOFF PASS, 28 and 29 checks, with `--record`; both revisions' own
-  checks pass): 960 MHz setup +13.05 ps at SS, hold +2.57 ps at FF, port register skew 39.9 ps; 1.0 GHz
-  setup +6.86 ps, hold +1.40 ps at FF, 2,652 threshold swaps; 122,544 cells against 129,087; the SRAMs
-  are now clocked 48 ps before the registers' mean at SS. runs/signoff.csv holds these figures. It is no
-  release yet: the 1.0 GHz round was stopped once by the OOM killer (an unneeded detailed route of 26.9 GB
-  beside the 960 MHz sign-off) and its half was run again as separate make targets, so it did not come from one `make
-  signoff` of a clean checkout. Release 1.0 does not have the change.
+- Thin margins in release 1.1: hold at FF is +2.57 ps at 960 MHz and +1.40 ps at 1.0 GHz. One endpoint,
+  `u_fill.beat_data_q[202]` D, stays at +0.84 ps hold at FF in the rounds' two-corner view, under their
+  margins; the hold repair leaves it (RSZ-0064) and no round takes it up another way.
 - The ECO's repair sessions load both corners and read up to 1.77 ps better than sign-off (eco_timing_r1).
   Their margins cover it, and sign-off judges each round one corner at a time.
-- Port register skew has about 6 ps of margin at 960 MHz (46.4 ps against 52.08) and 3.6 ps at 1.0 GHz
-  (against 50.0, release_1_0); the ECO acts only on
-  the early side by rule (ECO_PORT_EARLY), and a late port register is reported, not repaired.
-- Clock tree: the mean insertion is about 550 ps at SS against the plan's 500, and the data SRAMs are clocked
-  40 to 170 ps after their registers instead of 90 ps before, after three attempts (cts_r1, cts_r4 and
-  cts_r5, signoff_r2), in release 1.0; main's tree step clocks them 48 ps before the registers' mean
-  (hold_route_r1), still short of 90. The data SRAM clock pins read 100 to 260 ps of slew at SS; sign-off does not judge
-  macro clock pins, and the ECO leaves them as they are.
+- Port register skew is 39.9 ps against 52.08 ps at 960 MHz and 50.0 ps at 1.0 GHz (release_1_1); the ECO
+  acts only on the early side by rule (ECO_PORT_EARLY), and a late port register is reported, not repaired.
+- Clock tree: the registers' mean insertion is 564.0 ps at SS against the plan's 500, and the data SRAMs are
+  clocked 48 ps before the registers' mean against the plan's 90 ps (release_1_1). Release 1.0's tree
+  clocked them 40 to 170 ps after their registers after three attempts (cts_r1, cts_r4 and cts_r5,
+  signoff_r2); the tree step's change (hold_tree_r1) brought them ahead, still short of 90. Sign-off does not
+  judge macro clock pins, and their slew has not been read on release 1.1 (release 1.0's tree read 100 to
+  260 ps at SS on the data SRAM clock pins).
+- The changed tree step's setup TNS after its 50-move repair is worse than release 1.0's (-1.61 against
+  -0.87 ns), and so is the routed base's (-10.04 against -8.20 ns); the ECO rounds absorb it with more
+  threshold swaps.
 - The design has about 103,700 cells after synthesis against the plan's estimate of about 50,000 (Edisto-RFE
   specification, Pending-miss depth).
-- CI took 1,126 s on its own machine at its last run (stop 12), close to the bound of 20 minutes.
+- CI has come close to its bound of 20 minutes on its own machine (1,126 s at stop 12; 731 s at stop 17).
 - The bench keeps both frames open for a candidate accepted while a drain write that a reset cut is
   pending, and checks only their order and the drain's gap between them. No bench run has reached that
   case (bench_mixed_r1).
-- Of the five survivors of the mutant draw at 39aba2e, the backpressure run now catches the reorder room
-  term of ``cand_ready`` (3dea3b8; 27 of 30 over all modules in signoff_r6). The quad order hold branch,
-  the assembler gate's test enable and r_valid's reset are proved equivalent to the RTL by
-  `scripts/mutant_proof.sh` (ABC's PDR, an unbounded proof), from the all-zero start with every input free
-  and the register port side cut out (runs/mutants_r1.rst); a power-up state in which flops without a reset
-  hold other values is not covered, and sign-off still counts them as survivors. The tag error term
-  (``hit_tag[2]`` in ``u_error``) is not proved: its run timed out at 7,200 s. Its miter is proved under an
-  invariant of the RTL, but that invariant and the tag clear condition it rests on are not proved yet
-  (runs/mutants_r2.rst).
+- Mutants: of the five survivors of the draw at 39aba2e, the backpressure run catches the reorder room term
+  of ``cand_ready`` (3dea3b8). The quad order hold branch, the assembler gate's test enable and r_valid's
+  reset are proved equivalent to the RTL by `scripts/mutant_proof.sh` (ABC's PDR, runs/mutants_r1.rst). The
+  tag error term (all#19, ``hit_tag[2]`` in ``u_error``) is proved equivalent in three steps by
+  `scripts/mutant_proof_19.sh` (tag clear condition by 4-step induction, the lookup core's lemma set on one
+  freely chosen tag word by 1-step induction, the assumed miter by PDR; exit 0 after 501 s at c94f425,
+  runs/mutants_r3.rst). What these proofs leave unchecked: every model starts from the all-zero state, so a
+  power-up state in which flops without a reset hold other values is not covered; the arguments that the
+  tracked tag word and the cut models only add behaviours, and that steps A, B and C chain, are written
+  out but not machine-checked; the SAT answers come without a checkable certificate; and the error-flag
+  difference that the assumed miter first failed on was found by a bounded run outside the script.
+  Sign-off's mutant check still counts all four as survivors; it passes its bars (90% over all modules,
+  95% in control logic) with them.
