@@ -9,9 +9,9 @@ bound of six hours. No stage was kept from an earlier build and no stop cut the 
 in SIGNOFF PASS with the release bars applied.
 
 A first ``make release`` of 6930947 (the same flow, without the mutant proof commits) ran from an empty
-build folder from 04:22 the day before. Its 960 MHz half ended in SIGNOFF PASS with ``--release`` (29
+build folder from 04:22 the same day. Its 960 MHz half ended in SIGNOFF PASS with ``--release`` (29
 passed) and "checks: all 6 passed"; a session stop then ended every run during its 1.0 GHz sign-off, and
-the machine came back without the build cache, so nothing of it could be resumed. Its stage times are in
+when work resumed the build cache was gone, so nothing of it could be resumed. Its stage times are in
 the table below for comparison. This release was then run again from the start, at the newest commit,
 whose changes after 6930947 are the proof of mutant all#19 and its record (scripts/ and runs/ only; no
 file that ``make release`` reads).
@@ -38,9 +38,10 @@ How it was run
   then ``make release`` in the background with its output in a log. Every stage printed "no digest" and ran.
 - Thread counts as pinned in the Makefiles: 12 for the flow and the 960 MHz ECO, 7 for the 960 MHz sign-off,
   8 for the 1.0 GHz round and its sign-off.
-- Nothing else ran on the machine beside it but editing of documents, until 12:26; a dry run of the CI (README) followed it.
-- Every stage took longer than in the first run of 6930947 and in release_1_0 (route 2,144 s against 1,389
-  and 1,563 s) on this machine as it came back after the stop, with the same thread counts and the same
+- Nothing else ran on the machine beside it but editing of documents. The CI dry run (README) ran after it,
+  from 14:12 (1,112 s, "ci: 4 passed, 0 failed").
+- Most stages took longer than in the first run of 6930947 and in release_1_0 (route 2,144 s against 1,389
+  and 1,563 s) on this machine as it was after the stop, with the same thread counts and the same
   results: the routed base reads setup -61.7 ps, TNS -10,036.3 ps, hold -23.3 ps, TNS -602.5 ps, as in
   the first run and in hold_route_r1.
 

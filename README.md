@@ -88,8 +88,10 @@ before the digests, whose results are known to match the current commit, is take
 with the settings of later runs, which writes the digests through the base's sign-off and fails on a
 missing result.
 
-`build/` may be a link to a cache folder. CI must end within 20 minutes. Dry runs of `.ci/run` from a fresh clone
-with an empty HOME took 957 to 1,178 s on this machine. CI on its own machine took 731 s at its last landing (stop 17) and
+`build/` may be a link to a cache folder. CI must end within 20 minutes. A dry run of `.ci/run` from a fresh clone
+with an empty HOME at c94f425, the release commit, took 1,112 s ("ci: 4 passed, 0 failed") on this machine,
+with nothing else running; the commits after it change only the README, the integration notes and run
+records, which CI does not read. Earlier dry runs took 957 to 1,178 s. CI on its own machine took 731 s at its last landing (stop 17) and
 1,126 s at stop 12.
 
 The own checks cover what `signoff` does not measure: `scripts/check_targets.tcl` (outline, utilization, SLVT
