@@ -24,7 +24,9 @@ clock_report = \
   CLOCK_REPORT_STAGE=$(1) CLOCK_REPORT_CORNER=slow $(2) $(ORFS) run RUN_SCRIPT=scripts/clock_report.tcl \
     RUN_LOG_NAME_STEM=$(1)_clock_slow && \
   CLOCK_REPORT_STAGE=$(1) CLOCK_REPORT_CORNER=fast $(2) $(ORFS) run RUN_SCRIPT=scripts/clock_report.tcl \
-    RUN_LOG_NAME_STEM=$(1)_clock_fast
+    RUN_LOG_NAME_STEM=$(1)_clock_fast && \
+  CLOCK_REPORT_STAGE=$(1) CLOCK_REPORT_CORNER=typical $(2) $(ORFS) run RUN_SCRIPT=scripts/clock_report.tcl \
+    RUN_LOG_NAME_STEM=$(1)_clock_typical
 
 # STAGES
 # A stage is redone exactly when its digest changes or one of its results is missing, whatever the dates of
@@ -83,7 +85,7 @@ $(eval $(call stage,place-only,floorplan))
 
 # Each stage saves its database (4_cts, 5_route, 6_final), so a run restarts from the first stage whose digest
 # changed.
-cts.inputs = flow/config.mk flow/cts.tcl flow/post_cts.tcl constraints/edisto_rfe_func.sdc \
+cts.inputs = flow/config.mk flow/cts.tcl flow/post_cts.tcl flow/scan_relink.tcl constraints/edisto_rfe_func.sdc \
   constraints/edisto_rfe_shift.sdc scripts/clock_report.tcl
 cts.results = $(FLOW_RESULTS)/4_cts.odb
 define cts.recipe

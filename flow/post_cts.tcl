@@ -506,6 +506,41 @@ for {set pass 0} {$pass < 8} {incr pass} {
 }
 estimate_parasitics -placement
 
+# SRAM CLOCK PIN REPEATERS
+# A buffer that stands far from its SRAM drives the clock pin's 25 fF over the whole wire. On release 1.1's
+# routed base, the four SRAMs whose buffers stood 34 to 74 um away had clock pin slews of 65 to 71 ps at TT,
+# against the 60 ps that sign-off holds register clock pins to. Each buffer more than sram_repeater_reach from
+# its pin gets a second BUFx12f beside the pin, and the long wire then drives only that buffer's input.
+set sram_repeater_reach 20
+set repeaters 0
+foreach entry $sram_buffers {
+  lassign $entry buffer taps index target iterm sites reach
+  lassign [$iterm getAvgXY] found x y
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set distance [expr {(abs($buffer_x - $x) + abs($buffer_y - $y)) / double([$block getDbUnitsPerMicron])}]
+  if {$distance <= $sram_repeater_reach} {
+    continue
+  }
+  set repeater [odb::dbInst_create $block $sram_buffer_master sram_clock_repeater_$repeaters]
+  set net [odb::dbNet_create $block sram_clock_repeated_$repeaters]
+  $net setSigType CLOCK
+  set buffered [$iterm getNet]
+  $iterm disconnect
+  [$repeater findITerm A] connect $buffered
+  [$repeater findITerm Y] connect $net
+  $iterm connect $net
+  $repeater setLocation $x $y
+  $repeater setPlacementStatus PLACED
+  puts [format "SRAM clock %s: %.1f um from its pin, repeater %s beside the pin" [$buffer getName] $distance \
+    [$repeater getName]]
+  incr repeaters
+}
+detailed_placement
+estimate_parasitics -placement
+
+source $::env(DESIGN_DIR)/scan_relink.tcl
+estimate_parasitics -placement
+
 # FUNCTIONAL REPAIR
 # Port budgets count from the registers' mean clock arrival, which needs the built tree.
 set ::clock_tree_built 1

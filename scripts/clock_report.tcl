@@ -4,7 +4,13 @@ source $::env(SCRIPTS_DIR)/util.tcl
 # Each corner is read in a session of its own, so that no latency mixes two corners.
 set corner $::env(CLOCK_REPORT_CORNER)
 define_corners $corner
-foreach library $::env([string toupper $corner]_LIB_FILES) {
+# The flow loads no typical corner, so the typical report takes the platform's typical Liberty.
+if {$corner eq "typical"} {
+  set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+} else {
+  set libraries $::env([string toupper $corner]_LIB_FILES)
+}
+foreach library $libraries {
   read_liberty -corner $corner $library
 }
 read_db $::env(RESULTS_DIR)/$::env(CLOCK_REPORT_STAGE).odb
@@ -90,6 +96,9 @@ foreach clock [all_clocks] {
           [llength $values] [summary $values]]
       }
     }
+    # clock pin slew, rising or falling, whichever is slower
+    set slews [lmap pin $pins {get_property $pin slew_max}]
+    say [format "%-10s %-10s %-6s %6d %s" $name $group slew [llength $slews] [summary $slews]]
   }
 }
 
