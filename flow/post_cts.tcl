@@ -262,6 +262,151 @@ foreach pass {1 2} {
   estimate_parasitics -placement
 }
 
+# EARLY SUBTREES
+# The fill unit's subtrees stay early after the gated branches are balanced: on release 1.1's routed base its
+# leaf nets reached their registers at 472 to 582 ps at SS against a mean of 559 ps, 773 registers sat on
+# leaves earlier than 510 ps, and each leaf net's own registers were within 1 to 3 ps of each other. From the
+# root down, a tree cell whose registers are all earlier than the clock's mean by at least one buffer delay
+# gets buffers ahead of its input, one for each buffer delay by which its latest register stays under the
+# mean, and its subtree is then left alone.
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc lift_early_subtrees {pass buffer_master buffer_delay} {
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  set registers {}
+  foreach cell [all_registers -cells] {
+    dict set registers [[sta::sta_to_db_inst $cell] getName] 1
+  }
+  set inserted 0
+  foreach clock [all_clocks] {
+    # the tree below each cell: its child cells and its own register latencies
+    set children {}
+    set own {}
+    set top {}
+    set queue {}
+    foreach source [get_property $clock sources] {
+      lappend queue [list [[$block findBTerm [get_full_name $source]] getNet] ""]
+    }
+    while {[llength $queue]} {
+      set next {}
+      foreach item $queue {
+        lassign $item net parent
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+            continue
+          }
+          if {[dict exists $registers [$inst getName]]} {
+            set time [late_latency [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]]
+            if {$time ne "" && $parent ne ""} {
+              dict lappend own $parent $time
+            }
+            continue
+          }
+          if {$parent eq ""} {
+            lappend top $inst
+          } else {
+            dict lappend children $parent $inst
+          }
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [list [$output getNet] $inst]
+            }
+          }
+        }
+      }
+      set queue $next
+    }
+
+    # latest register and count below each cell, children first
+    set latest {}
+    set all {}
+    set order {}
+    set stack $top
+    while {[llength $stack]} {
+      set inst [lindex $stack end]
+      set stack [lrange $stack 0 end-1]
+      lappend order $inst
+      if {[dict exists $children $inst]} {
+        lappend stack {*}[dict get $children $inst]
+      }
+    }
+    foreach inst [lreverse $order] {
+      set times [expr {[dict exists $own $inst] ? [dict get $own $inst] : {}}]
+      if {[dict exists $children $inst]} {
+        foreach child [dict get $children $inst] {
+          if {[dict exists $all $child]} {
+            lappend times {*}[dict get $all $child]
+          }
+        }
+      }
+      if {[llength $times]} {
+        dict set all $inst $times
+      }
+    }
+    set everything {}
+    foreach inst $top {
+      if {[dict exists $all $inst]} {
+        lappend everything {*}[dict get $all $inst]
+      }
+    }
+    if {![llength $everything]} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$everything] / [llength $everything]}]
+
+    # from the root down
+    set stack $top
+    while {[llength $stack]} {
+      set inst [lindex $stack end]
+      set stack [lrange $stack 0 end-1]
+      if {![dict exists $all $inst]} {
+        continue
+      }
+      set times [dict get $all $inst]
+      set needed [expr {int(($mean - [tcl::mathfunc::max {*}$times]) / $buffer_delay)}]
+      if {$needed < 1} {
+        if {[dict exists $children $inst]} {
+          lappend stack {*}[dict get $children $inst]
+        }
+        continue
+      }
+      set input [clock_input $inst]
+      set net [$input getNet]
+      $input disconnect
+      for {set index 0} {$index < $needed} {incr index} {
+        set name [$inst getName]_lift_${pass}_$index
+        set buffer [odb::dbInst_create $block $buffer_master $name]
+        set output [odb::dbNet_create $block ${name}_clock]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+        set net $output
+        incr inserted
+      }
+      $input connect $net
+    }
+  }
+  puts "Early subtree pass $pass: $inserted buffers inserted"
+}
+
+foreach pass {1 2} {
+  lift_early_subtrees $pass [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] 20e-12
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # SRAM CLOCK PINS
 # Each SRAM clock pin gets a buffer of its own. Its input taps the register tree where the SRAM is clocked
 # about 90 ps at the slow corner ahead of the registers that drive its inputs, as far as the three lowest
@@ -455,9 +600,21 @@ foreach entry $::sram_clock_pins {
   $net setSigType CLOCK
   [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $net
-  $iterm connect $net
   $buffer setLocation {*}[[lindex $sites $best_index] getLocation]
   $buffer setPlacementStatus PLACED
+
+  # The buffer's wire to the SRAM would carry the clock pin's 25 fF over 20 to 75 um. On release 1.1's routed
+  # base the SRAMs whose buffers stood 34 to 74 um away had clock pin slews of 65 to 71 ps at TT, against the
+  # 60 ps that sign-off holds register clock pins to. A second BUFx12f beside the pin drives it, and the long
+  # wire then drives only that repeater's input. The tap passes below time the SRAM with it.
+  set repeater [odb::dbInst_create $block $sram_buffer_master sram_clock_repeater_$count]
+  set pin_net [odb::dbNet_create $block sram_clock_pin_$count]
+  $pin_net setSigType CLOCK
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $pin_net
+  $iterm connect $pin_net
+  $repeater setLocation $x $y
+  $repeater setPlacementStatus PLACED
   puts [format "SRAM %s: %s on %s, %.1f um from the SRAM, %s at %.1f ps, tap estimate %.1f ps" $inst_name \
     [$buffer getName] [$best getName] $best_distance $reference [expr {$register_latency * 1e12}] \
     [expr {$best_estimate * 1e12}]]
@@ -504,38 +661,6 @@ for {set pass 0} {$pass < 8} {incr pass} {
     break
   }
 }
-estimate_parasitics -placement
-
-# SRAM CLOCK PIN REPEATERS
-# A buffer that stands far from its SRAM drives the clock pin's 25 fF over the whole wire. On release 1.1's
-# routed base, the four SRAMs whose buffers stood 34 to 74 um away had clock pin slews of 65 to 71 ps at TT,
-# against the 60 ps that sign-off holds register clock pins to. Each buffer more than sram_repeater_reach from
-# its pin gets a second BUFx12f beside the pin, and the long wire then drives only that buffer's input.
-set sram_repeater_reach 20
-set repeaters 0
-foreach entry $sram_buffers {
-  lassign $entry buffer taps index target iterm sites reach
-  lassign [$iterm getAvgXY] found x y
-  lassign [$buffer getLocation] buffer_x buffer_y
-  set distance [expr {(abs($buffer_x - $x) + abs($buffer_y - $y)) / double([$block getDbUnitsPerMicron])}]
-  if {$distance <= $sram_repeater_reach} {
-    continue
-  }
-  set repeater [odb::dbInst_create $block $sram_buffer_master sram_clock_repeater_$repeaters]
-  set net [odb::dbNet_create $block sram_clock_repeated_$repeaters]
-  $net setSigType CLOCK
-  set buffered [$iterm getNet]
-  $iterm disconnect
-  [$repeater findITerm A] connect $buffered
-  [$repeater findITerm Y] connect $net
-  $iterm connect $net
-  $repeater setLocation $x $y
-  $repeater setPlacementStatus PLACED
-  puts [format "SRAM clock %s: %.1f um from its pin, repeater %s beside the pin" [$buffer getName] $distance \
-    [$repeater getName]]
-  incr repeaters
-}
-detailed_placement
 estimate_parasitics -placement
 
 source $::env(DESIGN_DIR)/scan_relink.tcl
