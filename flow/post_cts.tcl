@@ -401,9 +401,260 @@ proc lift_early_subtrees {pass buffer_master buffer_delay} {
   puts "Early subtree pass $pass: $inserted buffers inserted"
 }
 
+# A register that hangs on a trunk net beside tree cells is not a subtree of its own. In tree_r2 one such
+# register of the fill unit (on clknet_1_0_0_fill_clk_regs) stayed at 509.8 ps at SS while every other
+# register reached 549 ps or more. An early register of that kind gets its buffers ahead of its clock pin.
+proc lift_early_registers {buffer_master buffer_delay} {
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  set inserted 0
+  foreach clock [all_clocks] {
+    set pins {}
+    set times {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      set time [late_latency $pin]
+      if {$time ne ""} {
+        lappend pins [list $iterm $time]
+        lappend times $time
+      }
+    }
+    if {![llength $times]} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    foreach entry $pins {
+      lassign $entry iterm time
+      set needed [expr {int(($mean - $time) / $buffer_delay)}]
+      set net [$iterm getNet]
+      if {$needed < 2} {
+        continue
+      }
+      set trunk 0
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {[$load isInputSignal] && [regexp {^(BUF|ICG|INV|CKINV)} [[$inst getMaster] getName]]} {
+          set trunk 1
+        }
+      }
+      if {!$trunk} {
+        continue
+      }
+      set register [$iterm getInst]
+      $iterm disconnect
+      for {set index 0} {$index < $needed} {incr index} {
+        set name [$register getName]_lift_$index
+        set buffer [odb::dbInst_create $block $buffer_master $name]
+        set output [odb::dbNet_create $block ${name}_clock]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation {*}[$register getLocation]
+        $buffer setPlacementStatus PLACED
+        set net $output
+        incr inserted
+      }
+      $iterm connect $net
+    }
+  }
+  puts "Early registers on trunk nets: $inserted buffers inserted"
+}
+
 foreach pass {1 2} {
   lift_early_subtrees $pass [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] 20e-12
   detailed_placement
+  estimate_parasitics -placement
+}
+lift_early_registers [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] 20e-12
+detailed_placement
+estimate_parasitics -placement
+
+# LATE LEAVES
+# The late tail is a few leaves far from their subtree's centre: on release 1.1's routed base, 258 registers of
+# the assembler gate's own branch reached 600 to 635 ps at SS against a mean of 559 ps, one of them behind a
+# branch that ran 45 um west and then 160 um east with two long-wire repeaters. Each leaf later than the
+# clock's mean by more than late_window moves, with the single-load buffers above it, onto the net of the
+# same gated clock that best meets the mean within late_reach, and moves back if it came out later than before
+# or earlier than the mean by more than late_window.
+proc clock_domain_walk {clock registers} {
+  set block [ord::get_db_block]
+  set parent {}
+  set domain {}
+  set own {}
+  set nets {}
+  set queue {}
+  foreach source [get_property $clock sources] {
+    lappend queue [list [[$block findBTerm [get_full_name $source]] getNet] "" root 0]
+  }
+  while {[llength $queue]} {
+    set next {}
+    foreach item $queue {
+      lassign $item net driver gate inverted
+      dict set nets $net [list $driver $gate $inverted]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        if {[dict exists $registers [$inst getName]]} {
+          set time [late_latency [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]]
+          if {$time ne "" && $driver ne ""} {
+            dict lappend own $driver $time
+          }
+          continue
+        }
+        dict set parent $inst $driver
+        dict set domain $inst $gate
+        set master [[$inst getMaster] getName]
+        set below [expr {[string match ICG* $master] ? $inst : $gate}]
+        set flip [expr {[regexp {^(CK)?INV} $master] ? !$inverted : $inverted}]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [list [$output getNet] $inst $below $flip]
+          }
+        }
+      }
+    }
+    set queue $next
+  }
+  return [list $parent $domain $own $nets]
+}
+
+proc net_latency {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set time [late_latency [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+      if {$time ne ""} {
+        return $time
+      }
+    }
+  }
+  return ""
+}
+
+proc net_distance {net inst} {
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] ix iy
+    set distance [expr {(abs($ix - $x) + abs($iy - $y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
+proc retap_late_leaves {pass window reach} {
+  sta::worst_slack_cmd max
+  set registers {}
+  foreach cell [all_registers -cells] {
+    dict set registers [[sta::sta_to_db_inst $cell] getName] 1
+  }
+  set moves {}
+  foreach clock [all_clocks] {
+    lassign [clock_domain_walk $clock $registers] parent domain own nets
+    set everything [concat {*}[dict values $own]]
+    if {![llength $everything]} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$everything] / [llength $everything]}]
+    set drivers {}
+    dict for {net entry} $nets {
+      dict set drivers [lindex $entry 0] $net
+    }
+    dict for {leaf times} $own {
+      if {![regexp {^BUF} [[$leaf getMaster] getName]]} {
+        continue
+      }
+      set late [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      if {$late < $mean + $window || [dict exists $drivers $leaf] && [llength [[dict get $drivers $leaf] getITerms]] > [llength $times] + 1} {
+        continue
+      }
+      # the top of the single-load chain above the leaf
+      set top $leaf
+      while 1 {
+        set above [dict get $parent $top]
+        if {$above eq "" || [string match ICG* [[$above getMaster] getName]]} {
+          break
+        }
+        if {[llength [[[clock_input $top] getNet] getITerms]] != 2 || ![regexp {^BUF} [[$above getMaster] getName]]} {
+          break
+        }
+        set top $above
+      }
+      set input [clock_input $top]
+      set old_net [$input getNet]
+      set arrival [late_latency [sta::find_pin [$top getName]/[[$input getMTerm] getName]]]
+      set wanted [expr {$arrival - ($late - $mean)}]
+      set gate [dict get $domain $top]
+      set polarity [lindex [dict get $nets $old_net] 2]
+
+      # nets of the same gated clock, outside the moved chain, earlier than the present tap
+      set chain {}
+      set cell $leaf
+      while {$cell ne $top} {
+        lappend chain [[$cell findITerm Y] getNet]
+        set cell [dict get $parent $cell]
+      }
+      lappend chain [[$top findITerm Y] getNet]
+      set best ""
+      dict for {net entry} $nets {
+        if {[lindex $entry 1] ne $gate || [lindex $entry 2] != $polarity || $net eq $old_net || $net in $chain} {
+          continue
+        }
+        set distance [net_distance $net $top]
+        if {$distance > $reach} {
+          continue
+        }
+        set time [net_latency $net]
+        if {$time eq "" || $time > $arrival - 10e-12} {
+          continue
+        }
+        set cost [expr {abs($time - $wanted) + $distance * 0.5e-12}]
+        if {$best eq "" || $cost < $best} {
+          set best $cost
+          set best_net $net
+        }
+      }
+      if {$best eq ""} {
+        continue
+      }
+      $input disconnect
+      $input connect $best_net
+      lappend moves [list $leaf $top $input $old_net $late $mean]
+    }
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set kept 0
+  foreach move $moves {
+    lassign $move leaf top input old_net late mean
+    set times {}
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set time [late_latency [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+        if {$time ne ""} {
+          lappend times $time
+        }
+      }
+    }
+    set now [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$now >= $late || $now < $mean - $window} {
+      $input disconnect
+      $input connect $old_net
+    } else {
+      incr kept
+    }
+  }
+  puts "Late leaf pass $pass: [llength $moves] leaves moved, $kept kept"
+}
+
+foreach pass {1 2} {
+  retap_late_leaves $pass 30e-12 40
   estimate_parasitics -placement
 }
 
