@@ -24,23 +24,28 @@ ci-function:
 
 # CI
 # The function checks and the flow through placement run side by side: the flow's placer uses about three
-# cores of its eight, and the bench and mutant runs take the rest. The three checks of the placed database
-# read it side by side once placement ends, since the flow through placement is the longer half.
+# cores of its eight, and the bench and mutant runs take the rest. The checks of the placed database read it
+# side by side once placement ends, since the flow through placement is the longer half. The supply check of
+# each net is a session of its own, since the two grid checks in one session made it the longest.
 CI_SIGNOFF_CORES ?= 6
 CI_FLOW_CORES ?= 8
 PLACED_ODB = $(FLOW_WORK)/results/asap7/$(TOP)/$(FLOW_VARIANT)/3_place.odb
 
-.PHONY: ci ci-flow ci-early ci-check-place ci-check-floorplan
+.PHONY: ci ci-flow ci-early ci-check-place ci-check-supply-VDD ci-check-supply-VSS ci-check-floorplan
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-flow
 	@echo "ci: 4 passed, 0 failed"
 
 ci-flow:
 	$(MAKE) --no-print-directory -f flow/flow.mk place-only FLOW_CORES=$(CI_FLOW_CORES)
-	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-check-place ci-check-floorplan ci-early
+	$(MAKE) --no-print-directory -j 5 --output-sync=target ci-check-place ci-check-supply-VDD ci-check-supply-VSS \
+	  ci-check-floorplan ci-early
 
 ci-check-place:
-	$(MAKE) --no-print-directory -f flow/flow.mk check_place FLOW_CORES=$(CI_FLOW_CORES)
+	$(MAKE) --no-print-directory -f flow/flow.mk check_place_design FLOW_CORES=$(CI_FLOW_CORES)
+
+ci-check-supply-VDD ci-check-supply-VSS: ci-check-supply-%:
+	$(MAKE) --no-print-directory -f flow/flow.mk check_supply_$* FLOW_CORES=$(CI_FLOW_CORES)
 
 ci-check-floorplan:
 	$(MAKE) --no-print-directory -f flow/flow.mk check_floorplan FLOW_CORES=$(CI_FLOW_CORES)

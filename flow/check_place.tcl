@@ -96,32 +96,6 @@ if {[catch {check_placement -verbose} message]} {
   lappend failures "check_placement: $message"
 }
 
-# SUPPLIES
-# Cells that placement added join the supplies here as they will before routing. Then every supply pin of
-# every instance must be on a supply net, and each net must pass the grid's connectivity check.
-global_connect
-set unconnected 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    set type [$iterm getSigType]
-    if {$type ne "POWER" && $type ne "GROUND"} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne $type} {
-      incr unconnected
-    }
-  }
-}
-if {$unconnected} {
-  lappend failures "$unconnected supply pins are not on a supply net"
-}
-foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
-    lappend failures "check_power_grid $net: $message"
-  }
-}
-
 # PLACED TIMING
 estimate_parasitics -placement
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -format summary > $report

@@ -16,9 +16,6 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(FLOW_CORES) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-# The placed timing is reported at the slow corner alone, so the check loads that corner's views alone.
-CHECK_PLACE = $(ORFS) run RUN_SCRIPT=flow/check_place.tcl RUN_LOG_NAME_STEM=3_6_check_place CORNERS=slow
-
 # Insertion delay and skew of a stage's database, each corner in a session of its own.
 clock_report = \
   CLOCK_REPORT_STAGE=$(1) CLOCK_REPORT_CORNER=slow $(2) $(ORFS) run RUN_SCRIPT=scripts/clock_report.tcl \
@@ -111,15 +108,26 @@ $(eval $(call stage,finish,route))
 
 # CHECKS AND REPORTS
 # These run every time and judge whatever database the build folder holds.
-.PHONY: place check_place check_floorplan clock_report clock_report_final
+.PHONY: place check_place check_place_design check_supply_VDD check_supply_VSS check_floorplan clock_report \
+  clock_report_final
 
 # Placement ends with the checks that CI relies on: constraints that match nothing, unconstrained endpoints,
-# macro legality and supply connections, then the placed timing at the slow corner.
+# macro legality and the placed timing at the slow corner in one session, and the supply connections of each
+# net in a session of its own. The grid check of each net is the longest part, so the three run side by side.
+PLACE_CHECKS = check_place_design check_supply_VDD check_supply_VSS
+
 place: place-only
-	$(CHECK_PLACE)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j 3 --output-sync=target $(PLACE_CHECKS)
 
 check_place:
-	$(CHECK_PLACE)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j 3 --output-sync=target $(PLACE_CHECKS)
+
+# The placed timing is reported at the slow corner alone, so the check loads that corner's views alone.
+check_place_design:
+	$(ORFS) run RUN_SCRIPT=flow/check_place.tcl RUN_LOG_NAME_STEM=3_6_check_place CORNERS=slow
+
+check_supply_VDD check_supply_VSS: check_supply_%:
+	CHECK_SUPPLY_NET=$* $(ORFS) run RUN_SCRIPT=flow/check_supply.tcl RUN_LOG_NAME_STEM=3_6_check_supply_$*
 
 check_floorplan:
 	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_7_check_floorplan

@@ -103,6 +103,9 @@ revision, `scripts/check_eco.tcl` (cells added or moved by the ECO rounds within
 unchanged). The floorplan check in CI also bounds the scan enable tree's loads and span a driver. Each was seen
 to fail on a bad input kept in `tests/cases/`. The ECO's last step (`flow/eco_connect.tcl`), which fails if a supply pin is on no supply
 net, was seen to fail on the copy that `tests/cases/eco_connect_open_supply.tcl` damages.
+The placement's supply check (`flow/check_supply.tcl`, a session for each supply net) was seen to fail on
+both nets, on its count of open supply pins and on the grid check, with the copy of the placed database that
+`tests/cases/check_supply_open.tcl` damages.
 
 ## Layout of the repository
 
