@@ -555,6 +555,9 @@ proc retap_late_leaves {pass window reach} {
     dict set registers [[sta::sta_to_db_inst $cell] getName] 1
   }
   set moves {}
+  set considered 0
+  set shared 0
+  set unmatched 0
   foreach clock [all_clocks] {
     lassign [clock_domain_walk $clock $registers] parent domain own nets
     set everything [concat {*}[dict values $own]]
@@ -571,7 +574,12 @@ proc retap_late_leaves {pass window reach} {
         continue
       }
       set late [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-      if {$late < $mean + $window || [dict exists $drivers $leaf] && [llength [[dict get $drivers $leaf] getITerms]] > [llength $times] + 1} {
+      if {$late < $mean + $window} {
+        continue
+      }
+      incr considered
+      if {[dict exists $drivers $leaf] && [llength [[dict get $drivers $leaf] getITerms]] > [llength $times] + 1} {
+        incr shared
         continue
       }
       # the top of the single-load chain above the leaf
@@ -621,6 +629,7 @@ proc retap_late_leaves {pass window reach} {
         }
       }
       if {$best eq ""} {
+        incr unmatched
         continue
       }
       $input disconnect
@@ -650,7 +659,8 @@ proc retap_late_leaves {pass window reach} {
       incr kept
     }
   }
-  puts "Late leaf pass $pass: [llength $moves] leaves moved, $kept kept"
+  puts "Late leaf pass $pass: $considered late leaves, $shared with other loads, $unmatched without a nearer\
+    earlier net, [llength $moves] moved, $kept kept"
 }
 
 foreach pass {1 2} {

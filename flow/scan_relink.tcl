@@ -6,7 +6,11 @@
 # is captured, within a bucket of scan_bucket at SS. Nets of one bucket are taken nearest first, and the flops
 # of a net nearest first. The register port's chain (16) stays as it is.
 set scan_bucket 10e-12
+set scan_link_reach 15
 set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+set link_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set link_buffers 0
 
 proc scan_is_repeater {inst} {
   return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
@@ -213,7 +217,12 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
 
   # relink
+  # A flop's QN also drives its functional loads. Where the next flop lies more than scan_link_reach away, a
+  # BUFx2 beside the launching flop drives the link, so that the link's wire stays off the functional paths.
+  # tree_r1 linked without it: its scan wire grew from 46.4 to 64.6 mm, and its routed setup came out at
+  # -79.4 ps against -61.7 on release 1.1's base.
   set previous $chain_start
+  set launcher ""
   foreach flop $order {
     set scan_input [$flop findITerm SI]
     set old [$scan_input getNet]
@@ -221,8 +230,19 @@ for {set chain 0} {$chain < 16} {incr chain} {
     if {$old ne "NULL"} {
       incr removed [scan_remove_dead_repeaters $old]
     }
+    if {$launcher ne "" && [scan_distance [scan_point $launcher] [scan_point $flop]] > $scan_link_reach * $microns} {
+      set buffer [odb::dbInst_create $block $link_master scan_link_buffer_$link_buffers]
+      set link [odb::dbNet_create $block scan_link_$link_buffers]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $link
+      $buffer setLocation {*}[$launcher getLocation]
+      $buffer setPlacementStatus PLACED
+      set previous $link
+      incr link_buffers
+    }
     $scan_input connect $previous
     set previous [[$flop findITerm QN] getNet]
+    set launcher $flop
   }
   set output [$out_buffer findITerm A]
   set old [$output getNet]
@@ -233,4 +253,4 @@ for {set chain 0} {$chain < 16} {incr chain} {
   $output connect $previous
 }
 puts "Scan links captured later than launched by more than [sta::format_time $scan_bucket 1] ps:\
-  $links_before before, $links_after after; repeaters removed $removed"
+  $links_before before, $links_after after; repeaters removed $removed; link buffers $link_buffers"
