@@ -10,6 +10,7 @@ set scan_link_reach 15
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 set link_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set port_link_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set link_buffers 0
 
 proc scan_is_repeater {inst} {
@@ -244,11 +245,25 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set previous [[$flop findITerm QN] getNet]
     set launcher $flop
   }
+  # The chain now ends on its earliest leaf, wherever that lies, and the last flop's QN would drive the wire to
+  # the scan output's buffer at the die edge: in tree_r4's tree step such a link (u_axi.address_q[26] to
+  # scan_out[5], 60 fF) missed setup in functional mode by 374.6 ps before repair, and the repair spent its
+  # moves on these ports. A BUFx2 there still left -170.9 ps, so that link takes a BUFx12f.
   set output [$out_buffer findITerm A]
   set old [$output getNet]
   $output disconnect
   if {$old ne "NULL"} {
     incr removed [scan_remove_dead_repeaters $old]
+  }
+  if {[scan_distance [scan_point $launcher] [scan_point $out_buffer]] > $scan_link_reach * $microns} {
+    set buffer [odb::dbInst_create $block $port_link_master scan_link_buffer_$link_buffers]
+    set link [odb::dbNet_create $block scan_link_$link_buffers]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $link
+    $buffer setLocation {*}[$launcher getLocation]
+    $buffer setPlacementStatus PLACED
+    set previous $link
+    incr link_buffers
   }
   $output connect $previous
 }
