@@ -670,7 +670,7 @@ foreach pass {1 2} {
 
 # SRAM CLOCK PINS
 # Each SRAM clock pin gets a buffer of its own. Its input taps the register tree where the SRAM is clocked
-# about 90 ps at the slow corner ahead of the registers that drive its inputs, as far as the four lowest
+# about 90 ps at the slow corner ahead of the registers that drive its inputs, as far as the three lowest
 # levels of its branch reach. The SRAM holds its inputs for 50 ps after its clock at every corner, which the
 # early clock pays for, and the read path through bank select and rotate gains the same time. The buffer
 # stands where the tap's wire passes on its way down, since a long branch on the tap net slowed it by up to
@@ -684,7 +684,7 @@ foreach pass {1 2} {
 # nearest register of their own net, with no limit on the distance: held to 40 um, they were clocked 30 to
 # 50 ps later.
 set sram_lead 90e-12
-set sram_buffer_delay 60e-12
+set sram_buffer_delay 50e-12
 set sram_reach 40
 set sram_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 estimate_parasitics -placement
@@ -809,7 +809,7 @@ foreach entry $::sram_clock_pins {
   set register_latency [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
   set target [expr {$register_latency - $sram_lead}]
 
-  # candidate taps: the four lowest nets above the clock gate of each input register, else of the nearest
+  # candidate taps: the three lowest nets above the clock gate of each input register, else of the nearest
   # register of the SRAM's own net
   set paths {}
   foreach entry [lsort -integer -index 0 $input_registers] {
@@ -832,7 +832,7 @@ foreach entry $::sram_clock_pins {
   set best_cost ""
   foreach path $paths {
     lassign $path taps sites
-    for {set index 0} {$index < min(4, [llength $taps])} {incr index} {
+    for {set index 0} {$index < min(3, [llength $taps])} {incr index} {
       set time [load_latency [lindex $taps $index]]
       if {$time eq ""} {
         continue
@@ -885,11 +885,8 @@ foreach entry $::sram_clock_pins {
 
 # The estimate leaves out the wire from the buffer to the SRAM, and the buffer's legal site. Each SRAM clocked
 # later than its target by more than 15 ps moves up one tap for every 20 ps late, and the tree is legalized
-# and timed again. Taps stop three levels above the register's leaf, and at the reach. Two levels were the
-# limit while the SRAM buffer drove the SRAM's wire itself: on the trunks those buffers and their wires slowed
-# whole branches, and setup before repair fell from -160 to -365 ps (cts_r5). With the repeater beside the pin
-# the buffer's load is light, and at two levels the data SRAMs led their input registers by 71.2 ps at SS
-# (tree_r2, estimate) against the plan's 90.
+# and timed again. Taps stop two levels above the register's leaf, and at the reach: on the trunks, the SRAM
+# buffers and their wires slowed whole branches, and setup before repair fell from -160 to -365 ps.
 for {set pass 0} {$pass < 8} {incr pass} {
   detailed_placement
   estimate_parasitics -placement
@@ -899,7 +896,7 @@ for {set pass 0} {$pass < 8} {incr pass} {
   foreach entry $sram_buffers {
     lassign $entry buffer taps index target iterm sites reach
     set time [late_latency [sta_pin $iterm]]
-    set top [expr {min(3, [llength $taps] - 1)}]
+    set top [expr {min(2, [llength $taps] - 1)}]
     lassign [$iterm getAvgXY] found x y
     while {$top > $index && [site_distance [lindex $sites $top] $x $y] > $reach} {
       incr top -1
