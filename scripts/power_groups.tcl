@@ -29,7 +29,7 @@ report_power
 set block [ord::get_db_block]
 set registers {}
 foreach cell [all_registers -cells] {
-  dict set registers [get_full_name $cell] 1
+  dict set registers [[sta::sta_to_db_inst $cell] getName] 1
 }
 set clock_cells {}
 foreach clock [all_clocks] {
@@ -64,10 +64,10 @@ set groups {}
 foreach name $names {
   dict set groups $name [list 0 0.0 0.0 0.0 0.0]
 }
-set corner [sta::cmd_corner]
+set scene [sta::cmd_scene]
 foreach cell [get_cells *] {
-  set name [get_full_name $cell]
-  set inst [$block findInst $name]
+  set inst [sta::sta_to_db_inst $cell]
+  set name [$inst getName]
   if {[[$inst getMaster] isBlock]} {
     set group macros
   } elseif {[dict exists $registers $name]} {
@@ -80,7 +80,7 @@ foreach cell [get_cells *] {
     set group combinational
   }
   lassign [dict get $groups $group] count internal switching leakage total
-  lassign [sta::instance_power $cell $corner] cell_internal cell_switching cell_leakage cell_total
+  lassign [sta::instance_power $cell $scene] cell_internal cell_switching cell_leakage cell_total
   dict set groups $group [list [incr count] [expr {$internal + $cell_internal}] \
     [expr {$switching + $cell_switching}] [expr {$leakage + $cell_leakage}] [expr {$total + $cell_total}]]
 }
