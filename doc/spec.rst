@@ -681,12 +681,27 @@ steps.
   which cost 167 ps of setup between them and most of the hold buffers on scan links. After the tree, a chain
   buffer goes when the registers behind it are later than the clock's mean by more than one buffer delay,
   pass by pass. A clock gate whose registers are still early gets buffers ahead of it (about 20 ps each at SS).
+- The fill unit's leaves stay early after that (472 to 510 ps at SS against a mean of 559 ps on release
+  1.1's routed base, clock_cause_r1). From the root down, a tree cell whose registers are all earlier than the
+  mean by a buffer delay gets buffers ahead of it, and a register hanging on a trunk net beside tree cells
+  that is two buffer delays early gets buffers ahead of its clock pin (tree_r2, tree_r3). A late leaf may
+  move onto an earlier net of its own gated clock within 40 um, but the late leaves found so far all hang on
+  nets that also feed tree cells, so none has moved.
 - The SRAM clock pins are taken off the tree before it is built, because the builder would give them a tree
   of their own, clocked well before the registers. Each SRAM then gets a BUFx12 beside a tap of the branch of
   the nearest register on its own clock net. The tap is the level at which the SRAM is clocked about 90 ps
   at SS ahead of the registers that drive its inputs (for a data SRAM its write data, address and enable flops,
-  for a tag SRAM, whose inputs pass logic, its 16 nearest registers). Each SRAM is timed after its buffer goes
-  in, and moves one tap up while it is more than 15 ps later than that.
+  for a tag SRAM, whose inputs pass logic, its 16 nearest registers). A second BUFx12f stands beside each
+  SRAM's clock pin and drives its 25 fF, so that the buffer's wire of 20 to 75 um carries only the
+  repeater's input. Without it four SRAMs read 65 to 71 ps of clock slew at TT on release 1.1. Each SRAM is
+  timed after its buffer goes in, and moves one tap up while it is more than 15 ps later than that.
+- After the tree, each core scan chain keeps its flops and ports but is walked again by leaf clock net,
+  latest net first, in buckets of 10 ps at SS, so that no link is launched much earlier than it is captured.
+  A link from one flop's QN to the next SI takes about 40 ps at FF, while the 5% derates on the parts of two
+  clock paths that are not shared come to about 23 ps, so links between leaves that part high in the tree
+  needed hold cells: 10,670 of release 1.1's 15,620 (clock_cause_r1). A link longer than 15 um is driven by
+  a BUFx2 beside its launching flop, and the link to the scan output by a BUFx12f, so that the wire stays off
+  the flop's functional loads (tree_r4, tree_r5).
 
 - The ECO stage on the routed database gives a register or clock gate whose clock pin slew passes 58 ps at
   SS (sign-off's 60 ps at TT read 66 to 72 ps at SS on signoff_r2's over-limit pins) a BUFx12f of its own near
@@ -728,9 +743,10 @@ with about 800 ps of the period left, so the early clock costs them nothing. The
 select and rotate, the block's known long path, gains the same 90 ps, since the SRAM's clock to output is a
 fixed 218 ps at every corner.
 
-Scan chains are stitched region by region and, inside a region, branch by branch (flow/scan_stitch.tcl), so
-that a chain changes unit branch at most four times. In cts_r1 the shift links took 6,609 of the 12,850 hold
-cells, since neighbouring flops of different unit branches were clocked up to 290 ps apart.
+Scan chains are stitched at placement region by region and, inside a region, branch by branch
+(flow/scan_stitch.tcl), and ordered again by leaf clock net after the tree (flow/scan_relink.tcl). In cts_r1
+the shift links took 6,609 of the 12,850 hold cells, since neighbouring flops of different unit branches were
+clocked up to 290 ps apart.
 
 We expect at SS a mean register insertion of about 500 ps with a spread of about 150 ps, at FF about 0.6 of
 both, SRAMs about 90 ps ahead of their registers, and at most 6,000 hold cells after the tree. Against

@@ -405,3 +405,70 @@ the clock tree and routing.
      - 0
      - 0 in each round's router; sign-off's drc, lvs and routing pass
      - 53.4%
+   * - clock_cause_r1
+     - 24364f3 (flow of c94f425), empty build folder
+     - release 1.1's base rebuilt to the routed database and read by branch, SRAM pin and hold class, one
+       corner a session; power by group at TT
+     - 36
+     - 122,213 standard cells routed, 15,620 named hold
+     - -61.7 (routed, SS, one corner)
+     - -9.88
+     - -11.1 ps at FF, 126 endpoints (routed)
+     - 0
+     - 0
+     - not counted
+   * - tree_r1
+     - 5d8139e, from clock_cause_r1's placement
+     - tree step, route, finish; scan chains relinked by clock latency, SRAM clock repeaters
+     - 36
+     - 113,245 routed, 6,680 hold
+     - -79.4 (routed, SS); -38.1 at the tree step
+     - -20.65
+     - -27.3 ps at FF, 61 endpoints (routed)
+     - 0
+     - 0
+     - not counted
+   * - tree_r2
+     - c98c500, from clock_cause_r1's placement
+     - tree step, route, finish; early subtrees lifted, repeaters before the tap passes
+     - 36
+     - 113,072 routed, 6,398 hold
+     - -77.2 (routed, SS); -42.5 at the tree step
+     - -7.76
+     - -16.9 ps at FF, 30 endpoints (routed)
+     - 0
+     - 0
+     - not counted
+   * - tree_r3
+     - 52f8c87, from clock_cause_r1's placement
+     - tree step; early trunk registers lifted, late leaves (none moved)
+     - 36
+     - 6,796 hold
+     - -53.4 at the tree step
+     - -5.04 at the tree step
+     - +11.8 ps (tree step, margin 15)
+     - not run
+     - not run
+     - not counted
+   * - tree_r4
+     - fdd1aa8, from clock_cause_r1's placement
+     - tree step; scan links over 15 um buffered
+     - 36
+     - 6,820 hold
+     - -48.3 at the tree step
+     - -3.79 at the tree step
+     - +14.8 ps (tree step)
+     - not run
+     - not run
+     - not counted
+   * - tree_r6
+     - f2198d7, from clock_cause_r1's placement
+     - tree step; SRAM taps up to the fourth net above the leaf (reverted in 8e5c38b)
+     - 36
+     - 7,183 hold
+     - -32.5 at the tree step
+     - -1.72 at the tree step
+     - +14.8 ps (tree step)
+     - not run
+     - not run
+     - not counted
