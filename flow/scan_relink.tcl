@@ -12,6 +12,7 @@ set microns [$block getDbUnitsPerMicron]
 set link_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set port_link_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set link_buffers 0
+set new_orders {}
 
 proc scan_is_repeater {inst} {
   return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
@@ -36,11 +37,15 @@ proc scan_driver {net} {
   return ""
 }
 
+# The port buffers stay: in tree_r2 the first flop of chain 14 kept its place, its scan input left the port
+# buffer's net for a moment, and the buffer, its net and the port's input buffer went as dead repeaters.
+# The flop was then joined to a freed net, and the chain began at axi_rdata[9] (scan shift check).
 proc scan_remove_dead_repeaters {net} {
   set removed 0
   while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![scan_is_repeater [$driver getInst]]} {
+    if {$driver eq "NULL" || ![scan_is_repeater [$driver getInst]]
+        || [string match scan_in_buffer_* [[$driver getInst] getName]]} {
       break
     }
     set inst [$driver getInst]
@@ -207,6 +212,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   if {[lsort $order] ne [lsort $flops]} {
     error "scan chain $chain lost or gained flops in its new order"
   }
+  dict set new_orders $chain $order
 
   # links whose capture is clocked later than their launch by more than a bucket, before and after
   foreach list [list $flops $order] name {links_before links_after} {
@@ -227,6 +233,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
   foreach flop $order {
     set scan_input [$flop findITerm SI]
     set old [$scan_input getNet]
+    if {$old eq $previous} {
+      set previous [[$flop findITerm QN] getNet]
+      set launcher $flop
+      continue
+    }
     $scan_input disconnect
     if {$old ne "NULL"} {
       incr removed [scan_remove_dead_repeaters $old]
@@ -267,5 +278,39 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
   $output connect $previous
 }
+# CHECK
+# Each core chain is traced back from its scan output through flops and repeaters, and must reach its own
+# scan input port through exactly its flops in the new order.
+proc scan_check_chains {orders} {
+  set block [ord::get_db_block]
+  dict for {chain order} $orders {
+    set traced {}
+    set net [[[$block findInst scan_out_buffer_$chain] findITerm A] getNet]
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        error "scan chain $chain reaches the undriven net [$net getName]"
+      }
+      set inst [$driver getInst]
+      if {[string match SDF* [[$inst getMaster] getName]]} {
+        lappend traced $inst
+        set net [[$inst findITerm SI] getNet]
+      } elseif {[scan_is_repeater $inst]} {
+        set net [[$inst findITerm A] getNet]
+      } else {
+        error "scan chain $chain reaches [$inst getName], neither a scan flop nor a repeater"
+      }
+    }
+    set port [expr {$net eq "NULL" ? "an open pin" : [[lindex [$net getBTerms] 0] getName]}]
+    if {$port ne "scan_in\[$chain\]"} {
+      error "scan chain $chain starts from $port"
+    }
+    if {[lreverse $traced] ne $order} {
+      error "scan chain $chain as traced differs from its new order"
+    }
+  }
+}
+scan_check_chains $new_orders
+
 puts "Scan links captured later than launched by more than [sta::format_time $scan_bucket 1] ps:\
   $links_before before, $links_after after; repeaters removed $removed; link buffers $link_buffers"
