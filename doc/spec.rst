@@ -748,10 +748,23 @@ Scan chains are stitched at placement region by region and, inside a region, bra
 the shift links took 6,609 of the 12,850 hold cells, since neighbouring flops of different unit branches were
 clocked up to 290 ps apart.
 
-We expect at SS a mean register insertion of about 500 ps with a spread of about 150 ps, at FF about 0.6 of
-both, SRAMs about 90 ps ahead of their registers, and at most 6,000 hold cells after the tree. Against
-signoff_r1 (635 ps mean, 12,571 hold buffers) the gain is in the faster buffer, the unit branches' balance,
-the shift links and the SRAM inputs. Run records give the figures that each run reached.
+We planned for a mean register insertion of about 500 ps at SS with a spread of about 150 ps, SRAMs about
+90 ps ahead of their registers and at most 6,000 hold cells after the tree. tree_r7's routed base, extracted,
+reaches a spread of 138.2 ps at SS (492.0 to 630.1 ps) and 96.6 ps at FF, every SRAM clock pin at 19.5 ps of
+slew or less at TT, and 6,816 hold cells, against release 1.1's 163.0 ps and 15,620 (clock_cause_r1). We now
+expect:
+
+- a mean insertion of about 550 ps at SS and 325 ps at FF. The depth is the builder's: up to nine delay
+  buffers after a unit gate match its own registers to its leaf gates' subtrees, and no attempt so far has
+  shortened them.
+- the data SRAMs about 70 ps ahead of their input registers at SS (70.5 in tree_r7). Their taps may rise
+  at most three nets above the leaf and must stand within 40 um of the SRAM, and the repeater beside the pin
+  costs about 10 ps. Taps one net higher reached 81 ps but cost 370 hold cells (tree_r6).
+- about 7,000 hold cells after the tree. Of tree_r7's 6,816, 1,508 sit on scan links, 280 and 18 on SRAM
+  inputs, and 5,010 on functional register paths, whose capture clock is on average 11 ps and at most 45 ps
+  later than the launch clock at FF.
+
+Run records give the figures that each run reached.
 
 The register clock has 84 registers and one leaf gate on a tree of its own, about 170 ps deep at SS.
 

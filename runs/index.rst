@@ -472,3 +472,25 @@ the clock tree and routing.
      - not run
      - not run
      - not counted
+   * - tree_r5
+     - e94887e, from clock_cause_r1's placement
+     - tree step, route, finish; scan output links buffered (the chain fault of tree_r2 still in it)
+     - 36
+     - 6,815 hold
+     - -71.3 (routed, flow's two-corner report); -33.8 at the tree step
+     - -15.16 (routed, two corners); -1.35 at the tree step
+     - -30.7 ps (routed, two corners)
+     - 0
+     - 0
+     - not counted
+   * - tree_r7
+     - d25bd58, from clock_cause_r1's placement
+     - tree step, route, finish; the relink keeps its port buffers and checks every chain; scan shift passes
+     - 36
+     - 113,959 routed, 6,816 hold
+     - -70.7 (routed, SS, one corner); -33.6 at the tree step
+     - -13.20
+     - -15.2 ps at FF, 50 endpoints (routed)
+     - 0
+     - 0
+     - not counted

@@ -80,4 +80,14 @@ The scan output ports' long links (tree_r1) were still there, and the tree step'
 its moves on them. Routed setup TNS is lower than the base's, and WNS 15 ps worse, on the same lock counter
 and retry paths.
 
+The scan shift check (``scripts/scan_shift.py``) failed on this routed database: chain 14 starts from
+``axi_rdata[9]``::
+
+   SCAN SHIFT FAIL: chain 14 as traced in the netlist: starts from axi_rdata[9]
+
+Its first flop kept its place in the new order, and taking its scan input off the port buffer's net for a
+moment left that buffer and the port's input buffer without loads, so the relink removed them and joined the
+flop to a freed net. tree_r1, tree_r3 to tree_r5 ran the same code. tree_r7 keeps the port buffers and checks
+every chain by tracing it back at the end of the relink.
+
 Not done: ECO and sign-off on this base.
