@@ -131,3 +131,6 @@ the hold cells had cost. The worst routed setup paths are the base's lock counte
 worse, and the ECO rounds start from there.
 
 Not done yet: the 960 MHz ECO rounds, the 1.0 GHz round and sign-off on this base.
+
+.. image:: images/tree_r7.png
+   :alt: routed layout of tree_r7, cells coloured by unit

@@ -24,8 +24,17 @@ SRAM from its input registers' branch (runs/hold_tree_r1.rst), so the 960 MHz EC
 1.0 GHz revision by 2,652 threshold swaps to LVT, with no cell added, moved or resized and no net rerouted.
 
 It also has the proof that the last mutant survivor, all#19, is equivalent to the RTL (runs/mutants_r3.rst).
-Commits after c94f425 on main add the release record and documents; none of them changes what `make
-release` builds.
+
+**Release 1.2 is not made yet.** Main now carries a rebuilt clock tree step (tree_r7, d25bd58): after the tree,
+the scan chains are walked again by leaf clock net, every SRAM clock pin gets a repeater, and early subtrees
+and trunk registers get buffers ahead of them. On the routed base, before any ECO, it reads a register spread
+of 138.2 ps at SS against 163.0 ps on release 1.1's base, 6,816 hold cells against 15,620, 113,959 standard
+cells against 122,213, and SRAM clock pin slew of 19.5 ps at TT against 71.3 ps (runs/clock_cause_r1.rst,
+runs/tree_r5.rst). The 960 MHz ECO rounds, the 1.0 GHz round, sign-off of either revision on this base and
+`make release` have not run to the end on it. The table below is still release 1.1's, and so are the
+views to integrate. Commits after c94f425 change the tree step (flow/post_cts.tcl, flow/scan_relink.tcl),
+the clock report (a typical corner and clock pin slew), the placed checks (supply checks in sessions of
+their own) and the documents, so `make release` of main no longer builds release 1.1.
 
 | target | limit | 960 MHz (release_1_1 at c94f425) | 1.0 GHz (release_1_1 at c94f425) |
 | --- | --- | --- | --- |
@@ -148,18 +157,35 @@ Open:
   Their margins cover it, and sign-off judges each round one corner at a time.
 - Port register skew is 39.9 ps against 52.08 ps at 960 MHz and 50.0 ps at 1.0 GHz (release_1_1); the ECO
   acts only on the early side by rule (ECO_PORT_EARLY), and a late port register is reported, not repaired.
-- Clock tree: the registers' mean insertion is 564.0 ps at SS against the plan's 500, and the data SRAMs are
-  clocked 48 ps before the registers' mean against the plan's 90 ps (release_1_1). Release 1.0's tree
-  clocked them 40 to 170 ps after their registers after three attempts (cts_r1, cts_r4 and cts_r5,
-  signoff_r2); the tree step's change (hold_tree_r1) brought them ahead, still short of 90. Sign-off does not
-  judge macro clock pins, and their slew has not been read on release 1.1 (release 1.0's tree read 100 to
-  260 ps at SS on the data SRAM clock pins).
-- The changed tree step's setup TNS after its 50-move repair is worse than release 1.0's (-1.61 against
-  -0.87 ns), and so is the routed base's (-10.04 against -8.20 ns); the ECO rounds absorb it with more
-  threshold swaps.
+- Release 1.2 (the clock tree to its plan): the new tree step is on main and routed (tree_r7), but its ECO
+  rounds, sign-off, hand-off views and `make release` have not run to the end, and runs/signoff.csv is still
+  release 1.1's.
+- Clock tree goals missed on tree_r7's routed base (extracted, SS): mean register insertion 550.1 ps against
+  the plan's 500, limited by the builder's delay chains (up to nine buffers after a unit gate), which no
+  attempt has shortened; data SRAMs 70.5 ps ahead of their input registers against 90, limited by the taps'
+  reach and the pin repeater (tree_r6's higher taps reached 81.1 ps for 370 more hold cells); 6,816 hold
+  cells against at most 6,000, of which 5,010 are on functional register paths whose capture clock is up to
+  45 ps later at FF. The specification's expected figures are corrected to these, with the reasons
+  (Edisto-RFE specification, Clock tree). The spread (138.2 ps) and the SRAM clock pin slew (19.5 ps at TT)
+  meet the plan before the ECO; release 1.1's ECO rounds added about 35 ps of early tail to its spread
+  (clock_cause_r1), and that has not been read on the new base.
+- Power is not recovered by the new tree: full-load standard-cell power at TT on the routed base is
+  28.96 mW against 28.71 mW, because the hold cells cost 0.16 mW and the 142 clock cells added by the
+  lifts, repeaters and link buffers 0.29 mW. The clock network is 44.7% of standard-cell power
+  (scripts/power_groups.tcl).
+- The late-leaf step of the tree moves nothing: the five late leaves it finds hang on nets that also feed
+  tree cells (tree_r3).
+- The new base's routed setup is -70.7 ps and -13.20 ns at SS against -61.7 ps and -9.88 ns on release 1.1's
+  base, on the same lock counter and retry paths; the tree step's setup TNS after its 50-move repair is
+  -1.53 ns (release 1.1: -1.61).
 - The design has about 103,700 cells after synthesis against the plan's estimate of about 50,000 (Edisto-RFE
   specification, Pending-miss depth).
-- CI has come close to its bound of 20 minutes on its own machine (1,126 s at stop 12; 731 s at stop 17).
+- CI has come close to its bound of 20 minutes (dry runs from a fresh clone 1,112 to 1,178 s on this
+  machine; 792 to 1,082 s on CI's own). Its longer half is one chain, synthesis, floorplan, placement and the
+  placement check, each mostly on one thread, while the function checks end about 8 minutes earlier. The
+  placement check's two grid checks now run as sessions of their own beside it (3f240b1), which took the
+  longest placed check from 123 s to 41 s at one thread under load; the CI run as a whole has not been timed
+  since, on an idle machine.
 - The bench keeps both frames open for a candidate accepted while a drain write that a reset cut is
   pending, and checks only their order and the drain's gap between them. No bench run has reached that
   case (bench_mixed_r1).
