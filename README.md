@@ -184,8 +184,9 @@ Open:
   machine; 792 to 1,082 s on CI's own). Its longer half is one chain, synthesis, floorplan, placement and the
   placement check, each mostly on one thread, while the function checks end about 8 minutes earlier. The
   placement check's two grid checks now run as sessions of their own beside it (3f240b1), which took the
-  longest placed check from 123 s to 41 s at one thread under load; the CI run as a whole has not been timed
-  since, on an idle machine.
+  longest placed check from 123 s to 41 s at one thread under load. A dry run of `.ci/run` from a fresh
+  clone of d18cbae with an empty HOME, under nice beside a 12-thread ECO run, printed "ci: 4 passed, 0
+  failed" after 769 s; it has not been timed on an idle machine.
 - The bench keeps both frames open for a candidate accepted while a drain write that a reset cut is
   pending, and checks only their order and the drain's gap between them. No bench run has reached that
   case (bench_mixed_r1).
