@@ -237,11 +237,15 @@ set_propagated_clock [all_clocks]
 report_eco_timing repaired
 
 # LEGALIZATION
-# Cells that the repair left alone stay where they are, so only new and resized cells move.
+# Cells that the repair left alone stay where they are, so only new, resized and moved cells move. A port
+# buffer that the repair moved to its pin counts as moved: on tree_r7's base, input308 went 173 um to the
+# pin of axi_rdata[98] and landed on the repeater beside data SRAM 14's clock pin, and with both held in
+# place the placement check stopped the round (DPL-0033).
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+      && [lindex [dict get $cells_before $name] 1] eq [$inst getLocation]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
