@@ -134,3 +134,33 @@ Not done yet: the 960 MHz ECO rounds, the 1.0 GHz round and sign-off on this bas
 
 .. image:: images/tree_r7.png
    :alt: routed layout of tree_r7, cells coloured by unit
+
+The 960 MHz ECO on tree_r7
+--------------------------
+
+The first round (``make -f flow/flow.mk eco1``, flow of d25bd58) read the base as its own two-corner
+session does::
+
+   before slow: setup -59.56 tns -7907.4, hold -17.29 tns -43.9
+   before fast: setup 189.58 tns 0.0, hold -15.17 tns -189.3
+   before: 37 hold misses on data pins
+   before: 21 hold misses on scan pins
+   Port registers of core_clk at slow: 674, mean latency 518.8 ps, earliest -35.8 ps, latest 67.2 ps
+     (data_sram[13].u_sram.chip_enable)
+   repaired slow: setup 0.16 tns 0.0, hold 5.81 tns 0.0
+   repaired fast: setup 186.88 tns 0.0, hold 0.07 tns 0.0
+
+It then stopped at its placement check::
+
+   sram_clock_repeater_14 (BUFx12f_ASAP7_75t_L) overlaps input308 (BUFx2_ASAP7_75t_R)
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The round had moved the port buffer input308 173 um to the pin of ``axi_rdata[98]``, on the north edge,
+where tree_r7 puts the repeater of data SRAM 14's clock, and it held every cell of unchanged master in place
+around legalization, the moved buffer included. From 1d8fb5f a moved cell is legalized with the new and
+resized ones. The round was started again with that change; its result is not in this record.
+
+The port register latest at 67.2 ps after the port registers' mean is the far assembler leaf of
+clock_cause_r1 (630.1 ps at SS here, 634.7 ps on release 1.1's base). Sign-off's bar is 52.08 ps, and
+release 1.1 passed it at 39.9 ps with the same register at about the same latency, so the round's reading
+and sign-off's differ; this was not traced.
