@@ -33,8 +33,11 @@ cells against 122,213, and SRAM clock pin slew of 19.5 ps at TT against 71.3 ps 
 runs/tree_r5.rst). The 960 MHz ECO rounds, the 1.0 GHz round, sign-off of either revision on this base and
 `make release` have not run to the end on it. The table below is still release 1.1's, and so are the
 views to integrate. Commits after c94f425 change the tree step (flow/post_cts.tcl, flow/scan_relink.tcl),
-the clock report (a typical corner and clock pin slew), the placed checks (supply checks in sessions of
-their own) and the documents, so `make release` of main no longer builds release 1.1.
+the ECO's legalization (flow/eco.tcl: a cell that a round moved is legalized, 1d8fb5f), the clock report (a
+typical corner and clock pin slew), the placed checks (supply checks in sessions of their own) and the
+documents, so `make release` of main no longer builds release 1.1. The first 960 MHz ECO round on the new
+base repaired setup and hold in its own view and then stopped at its placement check (DPL-0033, a port
+buffer it had moved onto an SRAM clock repeater); it was started again after that fix.
 
 | target | limit | 960 MHz (release_1_1 at c94f425) | 1.0 GHz (release_1_1 at c94f425) |
 | --- | --- | --- | --- |
