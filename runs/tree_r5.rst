@@ -158,7 +158,11 @@ It then stopped at its placement check::
 The round had moved the port buffer input308 173 um to the pin of ``axi_rdata[98]``, on the north edge,
 where tree_r7 puts the repeater of data SRAM 14's clock, and it held every cell of unchanged master in place
 around legalization, the moved buffer included. From 1d8fb5f a moved cell is legalized with the new and
-resized ones. The round was started again with that change; its result is not in this record.
+resized ones. The round was started again with that change (``make -f flow/flow.mk eco1``, 1,691 s) and ended with its detailed route (680 s)::
+
+   ECO cells: 208 added, 601 resized (558 threshold swaps in place, wires kept), 1 moved, 0 removed
+
+Its extracted timing, the second and third rounds, the 1.0 GHz round and sign-off have not been read or run.
 
 The port register latest at 67.2 ps after the port registers' mean is the far assembler leaf of
 clock_cause_r1 (630.1 ps at SS here, 634.7 ps on release 1.1's base). Sign-off's bar is 52.08 ps, and

@@ -37,7 +37,7 @@ the ECO's legalization (flow/eco.tcl: a cell that a round moved is legalized, 1d
 typical corner and clock pin slew), the placed checks (supply checks in sessions of their own) and the
 documents, so `make release` of main no longer builds release 1.1. The first 960 MHz ECO round on the new
 base repaired setup and hold in its own view and then stopped at its placement check (DPL-0033, a port
-buffer it had moved onto an SRAM clock repeater); it was started again after that fix.
+buffer it had moved onto an SRAM clock repeater); started again after that fix, it ended with 208 cells added, 601 resized (558 threshold swaps) and 1 moved; its extracted timing and the later rounds have not been read or run.
 
 | target | limit | 960 MHz (release_1_1 at c94f425) | 1.0 GHz (release_1_1 at c94f425) |
 | --- | --- | --- | --- |
