@@ -151,6 +151,8 @@ set clock_buffers [eco_clock_slew_repair $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK
 puts "Clock slew buffers added: $clock_buffers"
 set port_clock_buffers [eco_port_register_balance core_clk $::env(ECO_PORT_EARLY) $::env(ECO_CLOCK_BUFFER)]
 puts "Port register clock buffers added: $port_clock_buffers"
+set port_registers_moved [eco_port_register_late core_clk $::env(ECO_PORT_LATE)]
+puts "Late port registers moved to an earlier leaf: $port_registers_moved"
 
 estimate_parasitics -placement
 read_corner_parasitics $spefs

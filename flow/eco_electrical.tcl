@@ -283,6 +283,126 @@ proc eco_port_register_balance {clock bound master} {
   return $added
 }
 
+# Late port registers are the other side of the window, and a series buffer can't make a register earlier.
+# On tree_r7's base, signoff_r7 failed both revisions' port register window on data SRAM 13's chip enable
+# register: 68.1 ps after the mean at SS against 52.08 and 50.0 ps. It and the SRAM 13 and 15 write and chip
+# enable registers sit at the south edge on the assembler gate's leaf 23, behind the builder's nine delay
+# buffers and a 270 um wire (BUFx24 and BUFx12f repeaters, 133 ps), the latest leaf of that gate. A port
+# register later than the bound (ps after the mean at some loaded corner) moves to the leaf net, of the same
+# clock gate and inversion, whose registers' mean lies nearest the clock's mean at every loaded corner, among
+# those within half the bound, the nearest first; it is placed on that leaf's nearest register and legalized
+# with the round's other moved cells, and its data nets are rerouted and repaired like any other.
+#
+# Returns the number of registers moved.
+proc eco_clock_domain {net} {
+  # The clock gate (or the clock's port) above a clock net, and the number of inverters on the way.
+  set inversions 0
+  set depth 0
+  while {$depth < 200} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list port:[$net getName] $inversions]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [list [$inst getName] $inversions]
+    }
+    if {[string match *INV* $master]} {
+      incr inversions
+    }
+    set input "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input $iterm
+        break
+      }
+    }
+    if {$input eq "NULL"} {
+      return [list cell:[$inst getName] $inversions]
+    }
+    set net [$input getNet]
+    incr depth
+  }
+  error "clock net [$net getName]: no gate or port within 200 cells"
+}
+
+proc eco_port_register_late {clock bound} {
+  set block [ord::get_db_block]
+  lassign [eco_port_register_offsets $clock] offsets means
+  lassign [::clock_arrival::measure $clock] name pins means
+  # Leaf nets of the clock: their register pins and each corner's mean offset from the clock's mean.
+  set leaves {}
+  dict for {pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    dict lappend leaves [[$iterm getNet] getName] $pin
+  }
+  set moved 0
+  dict for {pin corners} $offsets {
+    set late [tcl::mathfunc::max {*}[dict values $corners]]
+    if {$late <= $bound} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set own_net [$iterm getNet]
+    set domain [eco_clock_domain $own_net]
+    lassign [$inst getLocation] x y
+    set best {}
+    dict for {leaf leaf_pins} $leaves {
+      if {$leaf eq [$own_net getName]} {
+        continue
+      }
+      set net [$block findNet $leaf]
+      if {[eco_clock_domain $net] ne $domain} {
+        continue
+      }
+      set worst 0
+      foreach corner [dict keys $means] {
+        set sum 0
+        foreach leaf_pin $leaf_pins {
+          set sum [expr {$sum + [dict get $pins $leaf_pin $corner]}]
+        }
+        set offset [expr {($sum / [llength $leaf_pins] - [dict get $means $corner]) * 1e12}]
+        set worst [expr {max($worst, abs($offset))}]
+      }
+      if {$worst > $bound / 2.0} {
+        continue
+      }
+      set nearest ""
+      foreach leaf_pin $leaf_pins {
+        set sink [[sta::sta_to_db_pin $leaf_pin] getInst]
+        lassign [$sink getLocation] sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+          set nearest [list $distance $sink $sx $sy]
+        }
+      }
+      if {![llength $best] || [lindex $nearest 0] < [lindex $best 0]} {
+        set best [list {*}$nearest $net $worst]
+      }
+    }
+    if {![llength $best]} {
+      error [format "Port register %s: %.1f ps late, and no leaf of %s within %.1f ps of the mean" \
+        [get_full_name $pin] $late [lindex $domain 0] [expr {$bound / 2.0}]]
+    }
+    lassign $best distance sink sx sy net worst
+    lappend ::eco_clock_nets [$own_net getName] [$net getName]
+    $iterm disconnect
+    $iterm connect $net
+    $inst setLocation $sx $sy
+    $inst setPlacementStatus PLACED
+    puts [format "Port register %s: %.1f ps late on %s; moved %.1f um to %s beside %s (leaf within %.1f ps of the mean)" \
+      [get_full_name $pin] $late [$own_net getName] [expr {double($distance) / [$block getDbUnitsPerMicron]}] \
+      [$net getName] [$sink getName] $worst]
+    incr moved
+  }
+  return $moved
+}
+
 # The named nets estimated again from placement, in place of whatever extraction was read for them.
 proc eco_estimate_nets {names} {
   set block [ord::get_db_block]
