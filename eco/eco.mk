@@ -37,7 +37,14 @@ export ECO_SLVT_LIMIT_PCT = 20
 export ECO_TOUCH_LIMIT_PCT = 3
 export ECO_SIZING_ITERATIONS = 30
 export ECO_BUFFER_LIMIT_PCT = 1
-export ECO_SWAP_HOLD_MARGIN = 1
+# The hold margin of a round that only swaps thresholds covers the two-corner session's reading against
+# sign-off's one-corner sessions: 0.37 ps at FF on signoff_r6 (eco_timing_r1), but 1.72 ps on signoff_r7's
+# round, whose view read u_fill.beat_data_q[231] D at +0.80 ps where sign-off read -0.92 ps.
+export ECO_SWAP_HOLD_MARGIN = 3
+# Register pins that the hold repair leaves under the margin, with at least this much setup (ps), get one
+# delay cell of this kind (eco/round_1.tcl).
+export ECO_HOLD_INSERT_SETUP = 100
+export ECO_HOLD_INSERT_CELL = HB1xp67_ASAP7_75t_R
 
 # ROUNDS
 # Round 1 starts from the base; a later round N starts from round N-1's 6_final and its extraction. Each
@@ -45,7 +52,7 @@ export ECO_SWAP_HOLD_MARGIN = 1
 ECO_1G0_INPUTS = flow/config.mk flow/eco_config.mk eco/common.tcl flow/global_route.tcl flow/name_nets.tcl flow/final_layers.tcl \
   flow/final_timing.tcl constraints/edisto_rfe_func.sdc constraints/edisto_rfe_shift.sdc
 ECO_1G0_SETTINGS = ECO_SETUP_MARGIN ECO_VT_PASSES ECO_SLVT_LIMIT_PCT ECO_TOUCH_LIMIT_PCT ECO_SIZING_ITERATIONS \
-  ECO_BUFFER_LIMIT_PCT ECO_SWAP_HOLD_MARGIN
+  ECO_BUFFER_LIMIT_PCT ECO_SWAP_HOLD_MARGIN ECO_HOLD_INSERT_SETUP ECO_HOLD_INSERT_CELL
 ECO_1G0_R1 = $(ECO_1G0_RESULTS)/eco1g0_r1
 
 .PHONY: eco1g0
@@ -54,12 +61,15 @@ eco1g0: eco1g0-round-1
 eco1g0-round-1.inputs = $(ECO_1G0_INPUTS) eco/round_1.tcl eco/open_nets.tcl
 eco1g0-round-1.settings = $(ECO_1G0_SETTINGS)
 eco1g0-round-1.results = $(addprefix $(ECO_1G0_R1)/6_final,.odb .gds .spef)
+# The round's script takes the sign-off lock: a round that adds a cell ends in a detailed route of the whole
+# design (26.9 GB in hold_route_r1), which beside the 960 MHz sign-off met the OOM killer. The 960 MHz
+# sign-off waits for it, or it for that sign-off.
 define eco1g0-round-1.recipe
 mkdir -p $(ECO_1G0_R1)
 cp $(ECO_1G0_BASE_DIR)/6_final.odb $(ECO_1G0_R1)/eco_start.odb
 cp $(ECO_1G0_BASE_PARASITICS) $(ECO_1G0_R1)/eco_start_slow.spef
 cp $(ECO_1G0_BASE_PARASITICS) $(ECO_1G0_R1)/eco_start_fast.spef
-ECO_NETLIST=$(abspath $(ECO_1G0_BASE_NETLIST)) \
+$(SIGNOFF_LOCK) env ECO_NETLIST=$(abspath $(ECO_1G0_BASE_NETLIST)) \
   $(call eco_1g0_orfs,eco1g0_r1) run RUN_SCRIPT=eco/round_1.tcl RUN_LOG_NAME_STEM=5_4_round_1
 $(call eco_1g0_orfs,eco1g0_r1) run RUN_SCRIPT=flow/name_nets.tcl RUN_LOG_NAME_STEM=5_5_name_nets
 $(call eco_1g0_orfs,eco1g0_r1) do-finish

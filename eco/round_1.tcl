@@ -251,6 +251,49 @@ foreach sdc [list $::env(FUNCTIONAL_SDC_FILE) $::env(SHIFT_SDC_FILE)] {
 }
 read_sdc $::env(FUNCTIONAL_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# HOLD BY DELAY CELL
+# The hold repair can stop short of the margin on an endpoint whose setup has room (RSZ-0064). On
+# signoff_r7's round, u_fill.beat_data_q[231] D stayed at +0.80 ps in this session's view, with 131.7 ps of
+# setup at SS, and sign-off read -0.92 ps at FF: sign-off's session takes the input delays of the AXI ports
+# from the register nearest the mean at FF alone, and its choice had moved from the 960 MHz revision's
+# (+1.52 ps on the same path). Each register pin still under the margin whose setup keeps at least
+# ECO_HOLD_INSERT_SETUP ps gets one ECO_HOLD_INSERT_CELL on its pin (insert_buffer -load_pins); a cell that
+# leaves setup under the round's margin stops the round. In a one-corner session at FF, HB1 there gave
+# +36.0 ps. Times are in the SDC's unit, ps.
+set delay_cells 0
+set short_pins {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max $hold_margin] {
+  set pin [get_property $path_end endpoint]
+  if {![$pin is_top_level_port]} {
+    lappend short_pins $pin
+  }
+}
+foreach pin $short_pins {
+  if {[get_property $pin slack_min] >= $hold_margin || [get_property $pin slack_max] < $::env(ECO_HOLD_INSERT_SETUP)} {
+    continue
+  }
+  start_incremental_route
+  set cell [insert_buffer -buffer_cell [lindex [get_lib_cells $::env(ECO_HOLD_INSERT_CELL)] 0] -load_pins $pin \
+              -buffer_name eco_hold_delay -net_name eco_hold_delay_net]
+  set inst [sta::sta_to_db_inst $cell]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      est::estimate_parasitic_net [[sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] net]
+    }
+  }
+  set hold [get_property $pin slack_min]
+  set setup [get_property $pin slack_max]
+  if {$setup < $margin} {
+    error [format "Hold by delay cell: %s leaves %s at %.2f ps of setup, under the margin" [$inst getName] \
+      [get_full_name $pin] $setup]
+  }
+  puts [format "Hold by delay cell: %s %s on %s, hold %.2f ps, setup %.2f ps" $::env(ECO_HOLD_INSERT_CELL) \
+    [$inst getName] [get_full_name $pin] $hold $setup]
+  incr delay_cells
+}
+puts "Hold by delay cell: $delay_cells cells, hold [sta::worst_slack -min]"
 set_dont_use $hold_cells
 unset_dont_use $slvt_lib_cells
 timing_figures eco_repaired
