@@ -494,3 +494,16 @@ the clock tree and routing.
      - 0
      - 0
      - not counted
+   * - signoff_r7
+     - 390ece5 (70a486f and afafcad followed), tree_r7's base
+     - three 960 MHz ECO rounds, 1.0 GHz round, views, both sign-offs with ``--record``: SIGNOFF FAIL at
+       960 MHz (port register skew 68.1 ps, data SRAM 13's chip enable register) and at 1.0 GHz (the same,
+       and hold -0.92 ps at FF on axi_rdata[231]); own checks pass; runs/signoff.csv not renewed
+     - 36
+     - 114,173 standard cells, 6,970 named hold
+     - +12.58 (960 MHz) and +5.47 (1.0 GHz), sign-off, SS
+     - 0
+     - +1.52 ps and -0.92 ps at FF (sign-off); 208, 6 and 0 cells added in the 960 MHz rounds
+     - 0
+     - 0 in each round's router; sign-off's drc, lvs and routing pass
+     - 52.29%

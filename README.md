@@ -25,19 +25,24 @@ SRAM from its input registers' branch (runs/hold_tree_r1.rst), so the 960 MHz EC
 
 It also has the proof that the last mutant survivor, all#19, is equivalent to the RTL (runs/mutants_r3.rst).
 
-**Release 1.2 is not made yet.** Main now carries a rebuilt clock tree step (tree_r7, d25bd58): after the tree,
-the scan chains are walked again by leaf clock net, every SRAM clock pin gets a repeater, and early subtrees
-and trunk registers get buffers ahead of them. On the routed base, before any ECO, it reads a register spread
-of 138.2 ps at SS against 163.0 ps on release 1.1's base, 6,816 hold cells against 15,620, 113,959 standard
-cells against 122,213, and SRAM clock pin slew of 19.5 ps at TT against 71.3 ps (runs/clock_cause_r1.rst,
-runs/tree_r5.rst). The 960 MHz ECO rounds, the 1.0 GHz round, sign-off of either revision on this base and
-`make release` have not run to the end on it. The table below is still release 1.1's, and so are the
-views to integrate. Commits after c94f425 change the tree step (flow/post_cts.tcl, flow/scan_relink.tcl),
-the ECO's legalization (flow/eco.tcl: a cell that a round moved is legalized, 1d8fb5f), the clock report (a
-typical corner and clock pin slew), the placed checks (supply checks in sessions of their own) and the
-documents, so `make release` of main no longer builds release 1.1. The first 960 MHz ECO round on the new
-base repaired setup and hold in its own view and then stopped at its placement check (DPL-0033, a port
-buffer it had moved onto an SRAM clock repeater); started again after that fix, it ended with 208 cells added, 601 resized (558 threshold swaps) and 1 moved; its extracted timing and the later rounds have not been read or run.
+**Release 1.2 is not made yet, and its base is not signed off.** Main carries a rebuilt clock tree step
+(tree_r7, d25bd58): after the tree, the scan chains are walked again by leaf clock net, every SRAM clock pin
+gets a repeater, and early subtrees and trunk registers get buffers ahead of them (runs/clock_cause_r1.rst,
+runs/tree_r5.rst). signoff_r7 (runs/signoff_r7.rst) ran the three 960 MHz ECO rounds, the 1.0 GHz round, both
+sets of views and both sign-offs with `--record` on that base at 390ece5: **SIGNOFF FAIL** at both periods.
+Both miss the port register window on one register, data SRAM 13's chip enable register at 68.1 ps after the
+mean at SS (limits 52.08 and 50.0 ps), the latest leaf of the new tree; the 1.0 GHz revision also misses
+hold at FF by 0.92 ps on axi_rdata[231] to u_fill.beat_data_q[231], where the round's own view read +0.80 ps.
+Every other check and all own checks of both revisions pass. Against release 1.1 that base has 114,173
+standard cells (122,544), 6,970 cells named hold (release 1.1: 15,620 after its tree step, and its rounds added 331 cells), 16,650 um2 of standard cells (17,238), a register
+clock spread of 122.2 ps at SS (197.6) and 92.5 ps at FF (141.5); standard-cell power at full load is
+0.23 mW higher (29.01 against 28.78 mW at 960 MHz), setup +12.58 and +5.47 ps (release 1.1: +13.05 and
++6.86), hold at FF +1.52 ps at 960 MHz (+2.57). runs/signoff.csv stays release 1.1's, since the only
+`--record` runs on the new base failed. Two fixes followed, neither signed off yet: 70a486f moves a port
+register clocked more than 35 ps late to a leaf of its own clock gate near the mean, and afafcad gives the
+1.0 GHz round a 3 ps swaps-only hold margin, a delay cell on each pin that its hold repair leaves short, and
+the sign-off lock. The table below is still release 1.1's, and so are the views to integrate. `make release`
+of main no longer builds release 1.1.
 
 | target | limit | 960 MHz (release_1_1 at c94f425) | 1.0 GHz (release_1_1 at c94f425) |
 | --- | --- | --- | --- |
@@ -158,11 +163,20 @@ Open:
   margins; the hold repair leaves it (RSZ-0064) and no round takes it up another way.
 - The ECO's repair sessions load both corners and read up to 1.77 ps better than sign-off (eco_timing_r1).
   Their margins cover it, and sign-off judges each round one corner at a time.
-- Port register skew is 39.9 ps against 52.08 ps at 960 MHz and 50.0 ps at 1.0 GHz (release_1_1); the ECO
-  acts only on the early side by rule (ECO_PORT_EARLY), and a late port register is reported, not repaired.
-- Release 1.2 (the clock tree to its plan): the new tree step is on main and routed (tree_r7), but its ECO
-  rounds, sign-off, hand-off views and `make release` have not run to the end, and runs/signoff.csv is still
-  release 1.1's.
+- Port register skew is 39.9 ps against 52.08 ps at 960 MHz and 50.0 ps at 1.0 GHz (release_1_1). On the new
+  base it is 68.1 ps (signoff_r7, data SRAM 13's chip enable register, the tree's latest leaf) and fails
+  sign-off at both periods; until 70a486f the ECO acted only on the early side (ECO_PORT_EARLY). 70a486f's
+  move of late port registers has run in one ECO round (fix1, 5 registers moved, latest port register
+  +35.8 ps in the round's view), not yet through sign-off.
+- Release 1.2 (the clock tree to its plan): the new base fails sign-off at both periods (signoff_r7, above),
+  so runs/signoff.csv is still release 1.1's, and neither the hand-off views of the new base nor `make
+  release` stand.
+- Hold at FF at 1.0 GHz on the new base: -0.92 ps on axi_rdata[231] to u_fill.beat_data_q[231] (signoff_r7).
+  Sign-off refers each corner's input delays to the register nearest that corner's mean, and its choice moved
+  2.4 ps between the two revisions' databases; the round's two-corner view read +0.80 ps. afafcad's margin
+  and delay cell step have not run through sign-off. At 960 MHz the new base holds +1.52 ps at FF, under
+  release 1.1's +2.57 ps; setup is +12.58 ps at 960 MHz and +5.47 ps at 1.0 GHz, under release 1.1's +13.05
+  and +6.86 ps. Those are listed open: the new tree gave this margin away, and no step has taken it back.
 - Clock tree goals missed on tree_r7's routed base (extracted, SS): mean register insertion 550.1 ps against
   the plan's 500, limited by the builder's delay chains (up to nine buffers after a unit gate), which no
   attempt has shortened; data SRAMs 70.5 ps ahead of their input registers against 90, limited by the taps'
@@ -174,7 +188,8 @@ Open:
   (clock_cause_r1), and that has not been read on the new base.
 - Power is not recovered by the new tree: full-load standard-cell power at TT on the routed base is
   28.96 mW against 28.71 mW, because the hold cells cost 0.16 mW and the 142 clock cells added by the
-  lifts, repeaters and link buffers 0.29 mW. The clock network is 44.7% of standard-cell power
+  lifts, repeaters and link buffers 0.29 mW; on the final databases 29.01 mW against release 1.1's 28.78 mW
+  at 960 MHz and 30.26 against 30.02 mW at 1.0 GHz (signoff_r7). The clock network is 44.7% of standard-cell power
   (scripts/power_groups.tcl).
 - The late-leaf step of the tree moves nothing: the five late leaves it finds hang on nets that also feed
   tree cells (tree_r3).
