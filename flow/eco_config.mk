@@ -22,8 +22,9 @@ export ECO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export ECO_PORT_EARLY = -40
 # Port registers clocked later than this (ps after the mean at any loaded corner) move to an earlier leaf of
 # their own clock gate (flow/eco_electrical.tcl); sign-off's window is 50.0 ps at 1.0 GHz, which the 1.0 GHz
-# rounds may not mend, since they keep the tree.
-export ECO_PORT_LATE = 35
+# rounds may not mend, since they keep the tree. The round's reading of the mean was within 0.2 ps of
+# sign-off's on signoff_r7's database (518.8 against 519.0 ps at SS).
+export ECO_PORT_LATE = 40
 export ECO_HOLD_CELLS = HB*xp67_ASAP7_75t_R
 export ECO_DELAY_CELL = HB4xp67_ASAP7_75t_R
 # The delay cells from the most delay to the least, for stepping down hold cells on setup misses.

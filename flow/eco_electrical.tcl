@@ -291,7 +291,8 @@ proc eco_port_register_balance {clock bound master} {
 # register later than the bound (ps after the mean at some loaded corner) moves to the leaf net, of the same
 # clock gate and inversion, whose registers' mean lies nearest the clock's mean at every loaded corner, among
 # those within half the bound, the nearest first; it is placed on that leaf's nearest register and legalized
-# with the round's other moved cells, and its data nets are rerouted and repaired like any other.
+# with the round's other moved cells, and its data nets are rerouted and repaired like any other. A register
+# whose setup can't pay for the move stays, and the line says so; sign-off then judges it.
 #
 # Returns the number of registers moved.
 proc eco_clock_domain {net} {
@@ -390,14 +391,42 @@ proc eco_port_register_late {clock bound} {
         [get_full_name $pin] $late [lindex $domain 0] [expr {$bound / 2.0}]]
     }
     lassign $best distance sink sx sy net worst
+    # The move lengthens the register's data nets, and clocks it earlier, which its data input pays for. In fix1's
+    # first round the fill unit's two AXI response registers, 35.1 ps late behind a slew buffer of that round,
+    # moved 124 um from their port paths, and setup at SS fell to -114.4 ps. A register moves only where the
+    # setup slack (ps) at its D pin covers its lateness and 0.7 ps for each um of the move, about what the
+    # tree's own long wire cost (133 ps over 270 um), and the slack at its outputs covers the move alone; the
+    # scan input, timed in shift at 100 MHz, is left out.
+    set um [expr {double($distance) / [$block getDbUnitsPerMicron]}]
+    set slack 1e30
+    set needed 0
+    foreach pin_iterm [$inst getITerms] {
+      set mterm [[$pin_iterm getMTerm] getName]
+      if {$mterm eq "D"} {
+        set need [expr {$late + 0.7 * $um}]
+      } elseif {[$pin_iterm isOutputSignal]} {
+        set need [expr {0.7 * $um}]
+      } else {
+        continue
+      }
+      set value [get_property [eco_sta_pin $pin_iterm] slack_max]
+      if {[string is double -strict $value] && $value - $need < $slack - $needed} {
+        set slack $value
+        set needed $need
+      }
+    }
+    if {$slack < $needed} {
+      puts [format "Port register %s: %.1f ps late, left: %.1f ps of setup against %.1f ps for a move of %.1f um" \
+        [get_full_name $pin] $late $slack $needed $um]
+      continue
+    }
     lappend ::eco_clock_nets [$own_net getName] [$net getName]
     $iterm disconnect
     $iterm connect $net
     $inst setLocation $sx $sy
     $inst setPlacementStatus PLACED
-    puts [format "Port register %s: %.1f ps late on %s; moved %.1f um to %s beside %s (leaf within %.1f ps of the mean)" \
-      [get_full_name $pin] $late [$own_net getName] [expr {double($distance) / [$block getDbUnitsPerMicron]}] \
-      [$net getName] [$sink getName] $worst]
+    puts [format "Port register %s: %.1f ps late on %s; moved %.1f um to %s beside %s (leaf within %.1f ps of the mean, setup %.1f ps)" \
+      [get_full_name $pin] $late [$own_net getName] $um [$net getName] [$sink getName] $worst $slack]
     incr moved
   }
   return $moved
