@@ -288,11 +288,11 @@ proc eco_port_register_balance {clock bound master} {
 # register: 68.1 ps after the mean at SS against 52.08 and 50.0 ps. It and the SRAM 13 and 15 write and chip
 # enable registers sit at the south edge on the assembler gate's leaf 23, behind the builder's nine delay
 # buffers and a 270 um wire (BUFx24 and BUFx12f repeaters, 133 ps), the latest leaf of that gate. A port
-# register later than the bound (ps after the mean at some loaded corner) moves to the leaf net, of the same
-# clock gate and inversion, whose registers' mean lies nearest the clock's mean at every loaded corner, among
-# those within half the bound, the nearest first; it is placed on that leaf's nearest register and legalized
-# with the round's other moved cells, and its data nets are rerouted and repaired like any other. A register
-# whose setup can't pay for the move stays, and the line says so; sign-off then judges it.
+# register later than the bound (ps after the mean at some loaded corner) moves to a leaf net of the same
+# clock gate and inversion whose registers' mean lies within three quarters of the bound at every loaded
+# corner, the nearest whose setup pays for the move; it is placed on that leaf's nearest register and
+# legalized with the round's other moved cells, and its data nets are rerouted and repaired like any other. A
+# register that no leaf takes stays, and the line says so; sign-off then judges it.
 #
 # Returns the number of registers moved.
 proc eco_clock_domain {net} {
@@ -352,7 +352,9 @@ proc eco_port_register_late {clock bound} {
     set own_net [$iterm getNet]
     set domain [eco_clock_domain $own_net]
     lassign [$inst getLocation] x y
-    set best {}
+    # Candidate leaves: the same gate and inversion, every corner's mean offset within three quarters of the
+    # bound, nearest first.
+    set candidates {}
     dict for {leaf leaf_pins} $leaves {
       if {$leaf eq [$own_net getName]} {
         continue
@@ -362,6 +364,7 @@ proc eco_port_register_late {clock bound} {
         continue
       }
       set worst 0
+      set shift 1e30
       foreach corner [dict keys $means] {
         set sum 0
         foreach leaf_pin $leaf_pins {
@@ -369,8 +372,9 @@ proc eco_port_register_late {clock bound} {
         }
         set offset [expr {($sum / [llength $leaf_pins] - [dict get $means $corner]) * 1e12}]
         set worst [expr {max($worst, abs($offset))}]
+        set shift [expr {min($shift, [dict get $corners $corner] - $offset)}]
       }
-      if {$worst > $bound / 2.0} {
+      if {$worst > 0.75 * $bound} {
         continue
       }
       set nearest ""
@@ -382,51 +386,62 @@ proc eco_port_register_late {clock bound} {
           set nearest [list $distance $sink $sx $sy]
         }
       }
-      if {![llength $best] || [lindex $nearest 0] < [lindex $best 0]} {
-        set best [list {*}$nearest $net $worst]
+      lappend candidates [list {*}$nearest $net $worst $shift]
+    }
+    if {![llength $candidates]} {
+      puts [format "Port register %s: %.1f ps late, left: no leaf of %s within %.1f ps of the mean" \
+        [get_full_name $pin] $late [lindex $domain 0] [expr {0.75 * $bound}]]
+      continue
+    }
+    # The move lengthens the register's data nets, and clocks it earlier, which its data input pays for. In fix1's
+    # first round the fill unit's two AXI response registers, 35.1 ps late behind a slew buffer of that round,
+    # moved 124 um from their port paths, and setup at SS fell to -121.6 ps on u_fill.beat_resp_q[1]. A register
+    # moves only where the setup slack (ps) at its D pin covers the clock's shift and 0.5 ps for each um of the
+    # move, what the tree's own repeated long wire to SRAM 13's registers cost (133 ps over 270 um), and the
+    # slack at its outputs covers the move alone; the scan input, timed in shift at 100 MHz, is left out. The
+    # nearest leaf that passes takes it, and the round's setup repair follows.
+    set best {}
+    set refused ""
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      lassign $candidate distance sink sx sy net worst shift
+      set um [expr {double($distance) / [$block getDbUnitsPerMicron]}]
+      set short 1e30
+      foreach pin_iterm [$inst getITerms] {
+        set mterm [[$pin_iterm getMTerm] getName]
+        if {$mterm eq "D"} {
+          set need [expr {max(0.0, $shift) + 0.5 * $um}]
+        } elseif {[$pin_iterm isOutputSignal]} {
+          set need [expr {0.5 * $um}]
+        } else {
+          continue
+        }
+        set value [get_property [eco_sta_pin $pin_iterm] slack_max]
+        if {[string is double -strict $value]} {
+          set short [expr {min($short, $value - $need)}]
+        }
+      }
+      if {$short >= 0} {
+        set best $candidate
+        break
+      }
+      if {$refused eq ""} {
+        set refused [format "%.1f ps short of the setup for the nearest, %.1f um away" [expr {-$short}] $um]
       }
     }
     if {![llength $best]} {
-      error [format "Port register %s: %.1f ps late, and no leaf of %s within %.1f ps of the mean" \
-        [get_full_name $pin] $late [lindex $domain 0] [expr {$bound / 2.0}]]
-    }
-    lassign $best distance sink sx sy net worst
-    # The move lengthens the register's data nets, and clocks it earlier, which its data input pays for. In fix1's
-    # first round the fill unit's two AXI response registers, 35.1 ps late behind a slew buffer of that round,
-    # moved 124 um from their port paths, and setup at SS fell to -114.4 ps. A register moves only where the
-    # setup slack (ps) at its D pin covers its lateness and 0.7 ps for each um of the move, about what the
-    # tree's own long wire cost (133 ps over 270 um), and the slack at its outputs covers the move alone; the
-    # scan input, timed in shift at 100 MHz, is left out.
-    set um [expr {double($distance) / [$block getDbUnitsPerMicron]}]
-    set slack 1e30
-    set needed 0
-    foreach pin_iterm [$inst getITerms] {
-      set mterm [[$pin_iterm getMTerm] getName]
-      if {$mterm eq "D"} {
-        set need [expr {$late + 0.7 * $um}]
-      } elseif {[$pin_iterm isOutputSignal]} {
-        set need [expr {0.7 * $um}]
-      } else {
-        continue
-      }
-      set value [get_property [eco_sta_pin $pin_iterm] slack_max]
-      if {[string is double -strict $value] && $value - $need < $slack - $needed} {
-        set slack $value
-        set needed $need
-      }
-    }
-    if {$slack < $needed} {
-      puts [format "Port register %s: %.1f ps late, left: %.1f ps of setup against %.1f ps for a move of %.1f um" \
-        [get_full_name $pin] $late $slack $needed $um]
+      puts [format "Port register %s: %.1f ps late, left: %s, and no other leaf passes" [get_full_name $pin] \
+        $late $refused]
       continue
     }
+    lassign $best distance sink sx sy net worst shift
+    set um [expr {double($distance) / [$block getDbUnitsPerMicron]}]
     lappend ::eco_clock_nets [$own_net getName] [$net getName]
     $iterm disconnect
     $iterm connect $net
     $inst setLocation $sx $sy
     $inst setPlacementStatus PLACED
-    puts [format "Port register %s: %.1f ps late on %s; moved %.1f um to %s beside %s (leaf within %.1f ps of the mean, setup %.1f ps)" \
-      [get_full_name $pin] $late [$own_net getName] $um [$net getName] [$sink getName] $worst $slack]
+    puts [format "Port register %s: %.1f ps late on %s; moved %.1f um to %s beside %s (leaf within %.1f ps of the mean, clock %.1f ps earlier)" \
+      [get_full_name $pin] $late [$own_net getName] $um [$net getName] [$sink getName] $worst $shift]
     incr moved
   }
   return $moved
