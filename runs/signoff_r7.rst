@@ -282,11 +282,17 @@ round's "routing kept" rule has no twin there. Not changed.
 Fixes that followed
 -------------------
 
-- 70a486f, flow/eco.tcl and flow/eco_electrical.tcl: a port register more than 35 ps after the mean (any
-  loaded corner) moves to the leaf net of its own clock gate and inversion whose registers lie nearest the
-  mean, the nearest such leaf first, and is legalized and rerouted with the round's moved cells. A
-  one-corner session on this run's final database moved SRAM 13's, 3's and 7's chip enable registers 161,
-  108 and 88 um to leaves within 1 to 9 ps of the mean, and left the latest port register at +34 ps.
+- 70a486f, d12d3e2 and 3140220, flow/eco.tcl and flow/eco_electrical.tcl: a port register more than 40 ps
+  after the mean (ECO_PORT_LATE; any loaded corner) moves to a leaf net of its own clock gate and inversion
+  whose registers lie within 30 ps of the mean at every loaded corner, the nearest whose setup pays for it:
+  the D pin's slack must cover the clock's shift and 0.5 ps for each um of the move (the tree's own
+  repeated wire to SRAM 13's registers cost 133 ps over 270 um), and the outputs' slack the move. The
+  register is legalized and rerouted with the round's moved cells, and one that no leaf takes is left with a
+  line. The first form (70a486f: bound 35 ps, no setup rule) ran as fix1: its first round also moved the fill
+  unit's two AXI response registers, 35.1 ps late behind a slew buffer of that round, 124 um from their port
+  paths, and setup at SS fell to -121.6 ps on u_fill.beat_resp_q[1], so fix1 was stopped there. The last form
+  runs as fix2; its first round moved SRAM 13's, 3's and 7's chip enable registers 161.0, 36.0 and 87.8 um,
+  and read the latest port register at +35.8 ps.
 - afafcad, eco/round_1.tcl and eco/eco.mk: the 1.0 GHz round's swaps-only hold margin goes from 1 to 3 ps
   (this round's view read 1.72 ps better than sign-off at FF), each register pin that the hold repair leaves
   under the margin with at least 100 ps of setup gets one HB1xp67 by insert_buffer -load_pins (a delay cell
@@ -295,6 +301,6 @@ Fixes that followed
   this run's 1.0 GHz database, the step gave u_fill.beat_data_q[231] D +35.95 ps and put HB1 on eight pins
   under 3 ps.
 
-Both run as fix1 from this run's base (record to follow).
+Both run as fix2 from this run's base (record to follow).
 
 The layout picture is runs/images/signoff_r7.png (``make picture`` of the 960 MHz final database).
