@@ -301,6 +301,20 @@ Fixes that followed
   this run's 1.0 GHz database, the step gave u_fill.beat_data_q[231] D +35.95 ps and put HB1 on eight pins
   under 3 ps.
 
-Both run as fix2 from this run's base (record to follow).
+Both run as fix2 from this run's base, in a fresh clone of main at 3140220 over a copy of this run's build
+folder (the base and the stages before eco1 current by digest). What fix2 had read when this record was
+written, from the rounds' own lines and the flow's final report of each round (two corners; the flow leaves
+``scan_en`` free, so it times scan inputs at the functional period, which sign-off does not):
+
+- eco1 (2,251 s): three chip enable registers moved (above), latest port register +35.8 ps; repaired setup
+  +0.16 ps and hold +0.07 ps at FF in its view; 209 added, 603 resized (560 threshold swaps), 4 moved, 491
+  nets rerouted. Routed: setup -115.4 ps on data_sram[13].u_sram.chip_enable's SI, whose scan link from its
+  chain neighbour at the south edge is now 161 um long, and hold -0.15 ps on u_fill.beat_data_q[231] D.
+- eco2 (2,091 s): 10 added, 147 resized (138 threshold swaps), 44 nets rerouted. Routed: setup +0.99 ps on
+  u_lock.entry[1].count_q[4] D (signoff_r7's eco2: +13.0 ps), hold +0.67 ps at FF.
+- The last round, the views, both sign-offs and the own checks had not ended.
+
+fix2's setup after eco2 is 12 ps under signoff_r7's; if sign-off reads it so, the 960 MHz setup margin
+falls far under release 1.1's +13.05 ps, and that is listed open.
 
 The layout picture is runs/images/signoff_r7.png (``make picture`` of the 960 MHz final database).

@@ -168,7 +168,8 @@ Open:
   sign-off at both periods; until 70a486f the ECO acted only on the early side (ECO_PORT_EARLY). The move of
   late port registers (70a486f, with its setup rule in d12d3e2 and 3140220) moved SRAM 13's, 3's and 7's
   chip enable registers in fix2's first round (latest port register +35.8 ps in the round's view); fix2 has
-  not been through sign-off.
+  not been through sign-off, and its second round ended with setup at +0.99 ps in the flow's final report
+  (signoff_r7's: +13.0 ps), so the fix may cost the 960 MHz setup margin (runs/signoff_r7.rst).
 - Release 1.2 (the clock tree to its plan): the new base fails sign-off at both periods (signoff_r7, above),
   so runs/signoff.csv is still release 1.1's, and neither the hand-off views of the new base nor `make
   release` stand.
