@@ -312,9 +312,23 @@ written, from the rounds' own lines and the flow's final report of each round (t
   chain neighbour at the south edge is now 161 um long, and hold -0.15 ps on u_fill.beat_data_q[231] D.
 - eco2 (2,091 s): 10 added, 147 resized (138 threshold swaps), 44 nets rerouted. Routed: setup +0.99 ps on
   u_lock.entry[1].count_q[4] D (signoff_r7's eco2: +13.0 ps), hold +0.67 ps at FF.
-- The last round, the views, both sign-offs and the own checks had not ended.
+- eco (1,766 s): nothing changed; repaired setup +3.62 ps in its view.
+- 960 MHz sign-off (``signoff run signoff/edisto_rfe.toml -j 7 --record``, from 08:12)::
 
-fix2's setup after eco2 is 12 ps under signoff_r7's; if sign-off reads it so, the 960 MHz setup margin
-falls far under release 1.1's +13.05 ps, and that is listed open.
+     PASS  slack        42 of 42 items passed, 397 s
+     PASS  clocks       16 of 16 items passed, 1239 s
+     SIGNOFF PASS edisto_rfe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+  Setup +3.62 ps at SS (ret_line[22] to u_lock.entry[1].count_q[3] D), hold +1.20 ps at FF (axi_rdata[231]
+  to u_fill.beat_data_q[231] D), port register skew 35.8 ps (limit 52.08; "0 of 673 port registers over"),
+  clock pin slew 49.5 ps, IR drop 1.46%, power 150.66 mW, 114,178 placed cells, 52.29% utilization. The
+  port window is mended; setup falls 8.96 ps under signoff_r7's and 9.43 ps under release 1.1's +13.05 ps,
+  and hold 1.37 ps under release 1.1's +2.57 ps. Those stay open. Its own checks had started.
+- The 1.0 GHz round, its sign-off, checks and views had not ended. runs/signoff.csv is not renewed from the
+  960 MHz half alone.
+
+The move cost the 960 MHz setup margin: the lock counter paths, release 1.1's critical family, end at
++3.62 ps where signoff_r7 read +12.58 ps; the cause (the first round's repair taking another course after
+the three moves) is not traced.
 
 The layout picture is runs/images/signoff_r7.png (``make picture`` of the 960 MHz final database).

@@ -38,10 +38,12 @@ standard cells (122,544), 6,970 cells named hold (release 1.1: 15,620 after its 
 clock spread of 122.2 ps at SS (197.6) and 92.5 ps at FF (141.5); standard-cell power at full load is
 0.23 mW higher (29.01 against 28.78 mW at 960 MHz), setup +12.58 and +5.47 ps (release 1.1: +13.05 and
 +6.86), hold at FF +1.52 ps at 960 MHz (+2.57). runs/signoff.csv stays release 1.1's, since the only
-`--record` runs on the new base failed. Two fixes followed, neither signed off yet: 70a486f (with 3140220)
+`--record` runs on the new base failed. Two fixes followed: 70a486f (with 3140220)
 moves a port register clocked more than 40 ps late to a leaf of its own clock gate near the mean where its
 setup pays for the move, and afafcad gives the 1.0 GHz round a 3 ps swaps-only hold margin, a delay cell on
-each pin that its hold repair leaves short, and the sign-off lock. The table below is still release 1.1's, and so are the views to integrate. `make release`
+each pin that its hold repair leaves short, and the sign-off lock. With both, fix2's 960 MHz revision
+passes sign-off (setup +3.62 ps, hold +1.20 ps at FF, port skew 35.8 ps); its 1.0 GHz revision had not been
+signed off at the last commit. The table below is still release 1.1's, and so are the views to integrate. `make release`
 of main no longer builds release 1.1.
 
 | target | limit | 960 MHz (release_1_1 at c94f425) | 1.0 GHz (release_1_1 at c94f425) |
@@ -167,9 +169,10 @@ Open:
   base it is 68.1 ps (signoff_r7, data SRAM 13's chip enable register, the tree's latest leaf) and fails
   sign-off at both periods; until 70a486f the ECO acted only on the early side (ECO_PORT_EARLY). The move of
   late port registers (70a486f, with its setup rule in d12d3e2 and 3140220) moved SRAM 13's, 3's and 7's
-  chip enable registers in fix2's first round (latest port register +35.8 ps in the round's view); fix2 has
-  not been through sign-off, and its second round ended with setup at +0.99 ps in the flow's final report
-  (signoff_r7's: +13.0 ps), so the fix may cost the 960 MHz setup margin (runs/signoff_r7.rst).
+  chip enable registers in fix2's first round, and fix2's 960 MHz sign-off gave **SIGNOFF PASS** (28
+  checks) with port register skew 35.8 ps, but setup +3.62 ps at SS and hold +1.20 ps at FF, under
+  release 1.1's +13.05 and +2.57 ps: the fix cost the setup margin, cause not traced (runs/signoff_r7.rst).
+  fix2's 1.0 GHz round and sign-off had not ended, so runs/signoff.csv is not renewed.
 - Release 1.2 (the clock tree to its plan): the new base fails sign-off at both periods (signoff_r7, above),
   so runs/signoff.csv is still release 1.1's, and neither the hand-off views of the new base nor `make
   release` stand.
