@@ -187,6 +187,7 @@ module edisto_rfe #(
   wire [15:0]  wait_none;
   wire [15:0]  fill_error_mask;
   wire         pmt_wake;
+  wire         pmt_resume;
   wire         ar_req_valid;
   wire         ar_req_ready;
   wire [5:0]   ar_req_entry;
@@ -509,6 +510,7 @@ module edisto_rfe #(
     .wait_none(wait_none),
     .fill_error_mask(fill_error_mask),
     .pmt_wake(pmt_wake),
+    .pmt_resume(pmt_resume),
     .abort_valid(abort_valid),
     .abort_entry(abort_entry),
     .ar_req_valid(ar_req_valid),
@@ -592,6 +594,7 @@ module edisto_rfe #(
     .wait_none(wait_none),
     .fill_error_mask(fill_error_mask),
     .pmt_wake(pmt_wake),
+    .pmt_resume(pmt_resume),
     .lock_wake(lock_wake),
     .parked(parked),
     .retry_valid(retry_valid),

@@ -27,7 +27,7 @@ module rfe_lock (
   input      [44:0] giveback_line,
 
   output reg        lock_active,
-  output reg        lock_wake
+  output reg        lock_wake          // a count returned by the assembler
 );
 
   // COLUMN ROUTING
@@ -190,13 +190,14 @@ module rfe_lock (
   endgenerate
 
   // ACTIVITY
+  // Give-backs wake parked candidates in the reorder unit, which knows whose rows they are.
   always @(posedge clk) begin
     if (rst) begin
       lock_active <= 1'b0;
       lock_wake   <= 1'b0;
     end else begin
       lock_active <= ~&count_zero | |refill;
-      lock_wake   <= |ret_valid | |giveback_valid;
+      lock_wake   <= |ret_valid;
     end
   end
 

@@ -52,7 +52,8 @@ module rfe_pmt #(
   output     [7:0]  result_tile_way,
   output     [15:0] wait_none,          // no pending-miss entry holds the candidate's waiter bit
   output     [15:0] fill_error_mask,
-  output reg        pmt_wake,
+  output reg        pmt_wake,          // a PMT entry freed or the reservation cleared
+  output reg        pmt_resume,        // a parked candidate resumed: result_entry's, in the same cycle
   output            abort_valid,
   output     [3:0]  abort_entry,
 
@@ -691,12 +692,14 @@ module rfe_pmt #(
   always @(posedge clk) begin
     if (rst) begin
       pmt_wake  <= 1'b0;
+      pmt_resume <= 1'b0;
       ev_hits   <= 3'd0;
       ev_misses <= 3'd0;
       ev_merges <= 3'd0;
       ev_park   <= 1'b0;
     end else begin
-      pmt_wake  <= write_done_valid | reserve_clear | (go & p_first & parked_here);
+      pmt_wake  <= write_done_valid | reserve_clear;
+      pmt_resume <= go & p_first & parked_here;
       ev_hits   <= {2'd0, hit_event[0]} + {2'd0, hit_event[1]} + {2'd0, hit_event[2]} + {2'd0, hit_event[3]};
       ev_misses <= {2'd0, miss_event[0]} + {2'd0, miss_event[1]} + {2'd0, miss_event[2]} + {2'd0, miss_event[3]};
       ev_merges <= {2'd0, merge_event[0]} + {2'd0, merge_event[1]} + {2'd0, merge_event[2]} + {2'd0, merge_event[3]};
@@ -708,7 +711,7 @@ module rfe_pmt #(
   wire entries_live = |(fetching | written);
 
   assign pmt_empty  = ~entries_live;
-  assign pmt_active = p_valid | u_valid | entries_live | ar_valid_q | write_valid_q | pmt_wake
+  assign pmt_active = p_valid | u_valid | entries_live | ar_valid_q | write_valid_q | pmt_wake | pmt_resume
                       | |ev_hits | |ev_misses | |ev_merges | ev_park;
 
 endmodule

@@ -133,15 +133,31 @@ module rfe_regs (
     end
   end
 
+  // DRAIN WRITE FIELDS
+  // The access fields are read only while access_valid is high. A drain write keeps its target and value here
+  // until it applies, since the port may load the host's next fields once the access has reached the core.
+  reg        drain_geometry_q;
+  reg [3:0]  drain_base_high_q;      // REF_BASE_HI of reference k at bit k
+  reg [29:0] drain_wdata_q;
+
+  always @(posedge clk) begin
+    if (access_valid & drain_write) begin
+      drain_geometry_q <= select_geometry;
+      drain_base_high_q <= {access_addr == ADDR_BASE_FIRST + 6'd7, access_addr == ADDR_BASE_FIRST + 6'd5,
+                            access_addr == ADDR_BASE_FIRST + 6'd3, access_addr == ADDR_BASE_FIRST + 6'd1};
+      drain_wdata_q <= access_wdata[29:0];
+    end
+  end
+
   // CONFIGURATION REGISTERS
   // The reset goes through the load enable of these registers and of the counters, so that synthesis can gate
   // their clock. A reset with priority over the enable would keep their clock running in idle.
-  wire geometry_load = rst | (apply & select_geometry);
+  wire geometry_load = rst | (apply & drain_geometry_q);
 
   always @(posedge clk) begin
     if (geometry_load) begin
-      width_q <= rst ? RESET_WIDTH : new_width;
-      height_q <= rst ? RESET_HEIGHT : new_height;
+      width_q <= rst ? RESET_WIDTH : drain_wdata_q[13:0];
+      height_q <= rst ? RESET_HEIGHT : drain_wdata_q[29:16];
     end
   end
 
@@ -155,7 +171,7 @@ module rfe_regs (
       reg [31:6] staged_low_q;       // REF_BASE_LO written, not yet in effect
 
       wire staged_load = rst | (stage_write & (access_addr == ADDR_BASE_FIRST + 2 * k));
-      wire base_load = rst | (apply & (access_addr == ADDR_BASE_FIRST + 2 * k + 1));
+      wire base_load = rst | (apply & drain_base_high_q[k]);
 
       always @(posedge clk) begin
         if (staged_load)
@@ -164,7 +180,7 @@ module rfe_regs (
 
       always @(posedge clk) begin
         if (base_load)
-          base_q <= rst ? 34'd0 : {access_wdata[7:0], staged_low_q};
+          base_q <= rst ? 34'd0 : {drain_wdata_q[7:0], staged_low_q};
       end
 
       assign ref_base[40*k+39:40*k] = {base_q, 6'd0};

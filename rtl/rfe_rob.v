@@ -31,6 +31,7 @@ module rfe_rob (
   input      [15:0] wait_none,
   input      [15:0] fill_error_mask,
   input             pmt_wake,
+  input             pmt_resume,
   input             lock_wake,
   output     [15:0] parked,
 
@@ -124,16 +125,26 @@ module rfe_rob (
 
   // Results reach the entries one edge after the PMT stage, so a park keeps
   // the wake of the cycle before and starts its give-back from the result.
-  reg  wake_q;
+  // A candidate's own resume and its own give-back cannot let it through, so
+  // neither wakes it. A resume comes with the candidate's first result, and a
+  // give-back row wakes the other entries one edge after giveback_valid, as a
+  // count returned by the assembler does through the lock's wake.
+  reg  [15:0] giveback_owner_q;         // entry whose rows are in giveback_valid
+  reg  [15:0] giveback_wake_q;
+  reg  [15:0] wake_q;
 
-  wire wake      = pmt_wake | lock_wake;
-  wire park_now  = result_valid & result_park;
+  wire [15:0] wake     = {16{pmt_wake | lock_wake}} | ({16{pmt_resume}} & ~result_onehot) | giveback_wake_q;
+  wire        park_now = result_valid & result_park;
 
   always @(posedge clk) begin
-    if (rst)
-      wake_q <= 1'b0;
-    else
-      wake_q <= wake;
+    giveback_owner_q <= giveback_origin_q;
+    if (rst) begin
+      giveback_wake_q <= 16'd0;
+      wake_q          <= 16'd0;
+    end else begin
+      giveback_wake_q <= {16{|giveback_valid}} & ~giveback_owner_q;
+      wake_q          <= wake;
+    end
   end
 
   generate
@@ -206,9 +217,9 @@ module rfe_rob (
             giveback_q <= 1'b1;
             issued_q   <= 1'b0;
             error_q    <= 1'b0;
-            retry_ok_q <= wake | wake_q;
+            retry_ok_q <= wake[e] | wake_q[e];
           end else begin
-            retry_ok_q <= retry_ok_q | wake;
+            retry_ok_q <= retry_ok_q | wake[e];
             error_q    <= error_q | (go_here & result_error) | fill_error_mask[e];
             if (go_here & result_first) begin
               parked_q <= 1'b0;
