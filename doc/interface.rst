@@ -256,7 +256,8 @@ Candidate port
 --------------
 
 A candidate is transferred at a ``core_clk`` edge where ``cand_valid`` and ``cand_ready`` are both high, and
-``cand_data`` is sampled at that edge. ``cand_ready`` is low while no reorder entry is free for the
+``cand_data`` is sampled at that edge. ``cand_valid`` may fall before a transfer, and no candidate is taken
+then. ``cand_ready`` is low while no reorder entry is free for the
 candidate (two must be free when the pin register hands a candidate on at the same edge), while the
 candidate unit is busy, during a drain write, during the tag clear and in reset. Every accepted candidate
 yields exactly one window, unless a core reset comes first.
@@ -268,7 +269,7 @@ yields exactly one window, unless a core reset comes first.
    * - bits
      - field
    * - [7:0]
-     - candidate id, returned in ``win_tag``
+     - candidate id, returned in ``win_tag``; it need not be unique among candidates in flight
    * - [9:8]
      - reference index
    * - [11:10]
@@ -457,7 +458,7 @@ named read 0 and ignore writes.
      - RW
      - 0
      - [7:0] bits [39:32] of the base of reference k. A write makes these bits and the staged low bits the
-       base of reference k, in one drain.
+       base of reference k, in one drain. The staged low bits stay as they are.
    * - 0x30
      - CANDIDATES
      - RO
@@ -507,8 +508,9 @@ named read 0 and ignore writes.
 - engine_busy is high from the acceptance of a candidate until its last row has left the window port, and
   while any pending-miss entry is live or a fill write is pending. It may fall a few cycles after the last
   row leaves.
-- Counters and STATUS bits follow the ports by up to three cycles, so a checker compares them while the
-  engine is idle.
+- Counters and STATUS bits follow the ports by up to three cycles, except AXI_ERRORS and axi_error_seen,
+  which follow the completion of the tile's fill (Edisto-RFE specification, R channel and fill) and can wait
+  while ``win_ready`` holds a row. A checker compares them while the engine is idle.
 - A GEOMETRY write is refused when either side is below 32, above 8192 or not a multiple of 8. A refused
   write changes nothing but setting geometry_refused, and it is acknowledged at once.
 - The counters are 32 bits wide, wrap, and are cleared only by a core reset. TILE_HITS and TILE_MERGES count
@@ -527,8 +529,9 @@ cycles of the tag clear. Every candidate accepted before that stretch gets its w
 and the old cache contents. Every candidate accepted after it gets the new settings and no tile cached before
 the write. No window mixes the two.
 
-For a write that finds the port idle and sees no reset during its handshake, the candidates fall on the two
-sides as follows.
+A write finds the port idle when ``reg_req`` rises after the previous access's ``reg_ack`` has fallen, with
+no ``reg_rst_n`` since that access began. For a write that finds the port idle and sees no reset during its
+handshake, the candidates fall on the two sides as follows.
 
 .. list-table:: Candidates accepted while a drain write is pending
    :header-rows: 1
@@ -585,7 +588,8 @@ Where requests meet
        that line before its fill is complete, so their order has no visible effect.
    * - ``win_ready`` low
      - The row is held, with nothing lost or repeated. Lookups and reads go on until the reorder entries are
-       full, then ``cand_ready`` falls.
+       full, then ``cand_ready`` falls. Beats for the tile columns of a waiting row stay in the fill path and
+       hold back later beats, so ``axi_rready`` can stay low until rows are taken.
    * - ``axi_arready`` low
      - The AR is held, with nothing lost or repeated. Later misses wait in the pending-miss table and hits
        go on.
@@ -633,7 +637,8 @@ where the reset arrives.
 An edge counts when it rises while the reset is low. A pulse that spans no edge must still be wide enough to
 clear the reset synchronizers, which is the minimum pulse width of the asynchronous inputs of DFFASRHQNx1 in
 the kit's Liberty. The synchronizers then hold the logic in reset for the edges that follow. At power-on the
-release order of the two resets is free, and ``reg_clk`` must run while ``core_rst_n`` is held.
+release order of the two resets is free, and ``reg_clk`` must run while ``core_rst_n`` is held. Otherwise
+``reg_clk`` may stop while no access is under way.
 
 Below the minimum the following is not guaranteed.
 

@@ -1253,8 +1253,8 @@ Tables and counts
 
 - A line has at most 16 candidate holders, one for each reorder entry, since a footprint uses a set at most
   once. A 5-bit count therefore cannot overflow. The live PMT entry is a flag beside the count.
-- With 16 reorder entries, 15 later windows (480 cycles of output) can pass one candidate that waits on a
-  fetch before the output stalls.
+- A candidate that waits on a fetch holds only its own reorder entry, and any number of later windows can
+  pass it.
 - At the tag port's full rate of 11 misses a window, spread over the banks as a 5x5 footprint spreads them
   (at most 9 of 25 in one bank), the busiest group takes about 4 misses a window. Its 9 entries then cover a
   NoC round trip of about 9 x 32 / (11 x 9 / 25) = 73 cycles, less a few cycles of fill and tag write
