@@ -533,8 +533,10 @@ The crossing's address and data flops are not reset. The engine and the register
 - The port forwards a new request only when the core side reports that it is idle, by a synchronized busy
   level that covers the request seen, the access and its acknowledge. After ``reg_rst_n`` this holds back a
   new request until the old access is over. Otherwise the new request could take the acknowledge of the old
-  access and be acknowledged without being done. The port loads the access fields only while the port and
-  the core are idle.
+  access and be acknowledged without being done. The port loads the access fields only while it sees the
+  port and the core idle. The core side reads them only in the cycle in which it takes the access, and keeps
+  a drain write's target and value in its own registers until the write applies, so fields that the port
+  loads after a reset, while the busy level of an access already taken is still crossing, change nothing.
 - This relies on the core's busy level reaching the port within one ``reg_clk`` cycle of the core's last
   step, which takes about three ``core_clk`` cycles. That holds in ``func`` (about 3.1 ns against 10 ns) but
   not in ``shift``, where both clocks run at 100 MHz. Registers are not accessed in ``shift``.

@@ -71,8 +71,10 @@ module rfe_reg_bridge (
       request_q <= reg_req;
   end
 
-  // Access fields load only while the core is idle, because the core reads them for the whole
-  // access, and after a port reset the host may drive a new access before the old one is done.
+  // Access fields load only while the port sees the core idle, since after a port reset the host may
+  // drive a new access before the old one is done. The core side reads them only in the cycle in which
+  // it takes the access and keeps a drain write's own, so fields loaded while the busy level of a taken
+  // access is still crossing change nothing.
   always @(posedge reg_clk) begin
     if (port_idle) begin
       write_q <= reg_we;

@@ -59,7 +59,7 @@ reason = "outside reset pins, asserted asynchronously at the reset synchronizers
 [[crossing]]
 scheme = "qualified"
 from = ["access_addr", "access_wdata", "access_we"]
-reason = "held by the register port while the synchronized request is high; the core side loads them on that level only"
+reason = "held by the register port while the synchronized request is high; the core side reads them only in the cycle in which it takes the access, at the rise of that level, and keeps a drain write's target and value in its own registers until the write applies"
 
 [[crossing]]
 scheme = "qualified"
