@@ -1541,15 +1541,18 @@ module edisto_rfe_tb;
 
   // Two equal cold candidates complete on the same fill, and the older one leaves first. The older one takes
   // the reorder entry of a window that has just left, and the younger one is allocated at every cycle around the
-  // release of the entry of the window behind it, so it may take that entry in the cycle it is freed.
+  // release of the entry of the window behind it, so it may take that entry in the cycle it is freed. The
+  // all-hit windows in front are the same in every round, so that each step of the gap moves that allocation by
+  // one cycle.
   task automatic equal_pairs();
+    logic [63:0] hit_word = candidate_at(0, 8 * 20 + 3, 8 * 20 + 3);
     set_traffic(10, 40, 100, 100, 100);
     fill_region(0, 128, 224, 128, 224);
     for (int gap = 0; gap < 40; gap++) begin
       longint base_seq = accept_order;
       logic [63:0] cold = candidate_at(1, 8 * (10 + 6 * (gap % 16)) + 3, 8 * (100 + 6 * (gap / 16)) + 3);
-      offer(random_candidate(0, 0, 128, 224, 128, 224), GROUP_HIT, 0);
-      offer(random_candidate(0, 0, 128, 224, 128, 224), GROUP_HIT, 0);
+      offer(hit_word, GROUP_HIT, 0);
+      offer(hit_word, GROUP_HIT, 0);
       wait_record(base_seq, 1000, "the first all-hit window of a pair");
       hold_window(cold);
       offer(cold, GROUP_COLD, gap);
