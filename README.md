@@ -148,8 +148,8 @@ Closed: release 1.1 (c94f425, release_1_1: `make release` from a clean checkout 
 in 4 h 28 min, SIGNOFF PASS with `--release` at 960 MHz and at 1.0 GHz, all own checks of both revisions),
 which replaces release 1.0 (f779130, release_1_0); the RTL at full size, the bench (both figures met),
 coverage (100% of lines and branches, in CI), mutants (at the bar over all modules and in control logic, and
-every survivor of the draw at 39aba2e either killed by a test or proved equivalent, below), the two Murphi
-models with the pending-miss update stage, placed timing within 2.2% of the period with the reset arcs at
+every survivor of the draw on the RTL of 5a0e20f either killed by a test or proved equivalent, below), the
+two Murphi models with the pending-miss update stage, placed timing within 2.2% of the period with the reset arcs at
 +124 and +177 ps (place_r13), the minimum reset lengths (Edisto-RFE interface, Reset) with the bench and the
 four-state check held to them on the RTL and the final netlist, the scan shift through all 17 chains, the
 drain write rule (Edisto-RFE interface, Drain writes) with seeds 1 to 200 of `test=mixed` passing outside
@@ -213,16 +213,17 @@ Open:
 - The bench keeps both frames open for a candidate accepted while a drain write that a reset cut is
   pending, and checks only their order and the drain's gap between them. No bench run has reached that
   case (bench_mixed_r1).
-- Mutants: of the five survivors of the draw at 39aba2e, the backpressure run catches the reorder room term
-  of ``cand_ready`` (3dea3b8). The quad order hold branch, the assembler gate's test enable and r_valid's
-  reset are proved equivalent to the RTL by `scripts/mutant_proof.sh` (ABC's PDR, runs/mutants_r1.rst). The
-  tag error term (all#19, ``hit_tag[2]`` in ``u_error``) is proved equivalent in three steps by
+- Mutants: the draw on the mended RTL (5a0e20f) has five survivors. The equal cold pairs of
+  `test=cold_then_hits` catch control#90, entry 0's order bit of a reorder entry allocated as it is freed
+  (d1feef0). The quad order hold branch (all#3), the assembler gate's test enable (all#14) and r_valid's reset
+  (control#99) are proved equivalent to the RTL by `scripts/mutant_proof.sh` (ABC's PDR, runs/mutants_r1.rst),
+  and the tag error term (all#19, ``hit_tag[2]`` in ``u_error``) in three steps by
   `scripts/mutant_proof_19.sh` (tag clear condition by 4-step induction, the lookup core's lemma set on one
-  freely chosen tag word by 1-step induction, the assumed miter by PDR; exit 0 after 501 s at c94f425,
-  runs/mutants_r3.rst). What these proofs leave unchecked: every model starts from the all-zero state, so a
-  power-up state in which flops without a reset hold other values is not covered; the arguments that the
-  tracked tag word and the cut models only add behaviours, and that steps A, B and C chain, are written
-  out but not machine-checked; the SAT answers come without a checkable certificate; and the error-flag
-  difference that the assumed miter first failed on was found by a bounded run outside the script.
-  Sign-off's mutant check still counts all four as survivors; it passes its bars (90% over all modules,
-  95% in control logic) with them.
+  freely chosen tag word by 1-step induction, the assumed miter by PDR, runs/mutants_r3.rst). All four proofs
+  exit 0 at 53a523c, in 574, 379, 103 and 562 s (runs/mutants_r4.rst). What these proofs leave unchecked:
+  every model starts from the all-zero state, so a power-up state in which flops without a reset hold other
+  values is not covered; the arguments that the tracked tag word and the cut models only add behaviours, and
+  that steps A, B and C chain, are written out but not machine-checked; the SAT answers come without a
+  checkable certificate; and the error-flag difference that the assumed miter first failed on was found by a
+  bounded run outside the script. Sign-off's mutant check still counts those four as survivors; it passes its
+  bars (90% over all modules, 95% in control logic) with them.
