@@ -1537,6 +1537,7 @@ module edisto_rfe_tb;
     check_counters("after cold and hit candidates");
     parked_order();
     equal_pairs();
+    park_once();
   endtask
 
   // Two equal cold candidates complete on the same fill, and the older one leaves first. The older one takes
@@ -1595,6 +1596,132 @@ module edisto_rfe_tb;
       win_ready_low = 0;
       wait_idle(5000, "parked candidates in order");
     end
+  endtask
+
+  // Tiles that a cold window allocates before one of its quads finds its bank's pending-miss group full, or -1
+  // when none does. used holds the live entries of each group and takes the window's allocations.
+  function automatic int tiles_before_park(logic [63:0] word, inout int used [4]);
+    window_t w = window_of(frame_sure, word);
+    int taken = 0;
+    for (int qy = int'(w.ty0) / 2; qy <= int'(w.ty1) / 2; qy++) begin
+      for (int qx = int'(w.tx0) / 2; qx <= int'(w.tx1) / 2; qx++) begin
+        int count [4];
+        for (int b = 0; b < 4; b++) begin
+          int tx = 2 * qx + b % 2;
+          int ty = 2 * qy + b / 2;
+          if (tx >= int'(w.tx0) && tx <= int'(w.tx1) && ty >= int'(w.ty0) && ty <= int'(w.ty1))
+            count[b] = 1;
+          else
+            count[b] = 0;
+        end
+        for (int b = 0; b < 4; b++)
+          if (used[b] + count[b] > PMT_BANK_ENTRIES)
+            return taken;
+        for (int b = 0; b < 4; b++) begin
+          used[b] += count[b];
+          taken += count[b];
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  // A candidate parked on a full pending-miss group while no R beat is sent has nothing that can let it
+  // through, so it parks once and is not retried. Its own give-back is no returned count. The cold window in
+  // front fills group 0 with its 9 tiles in bank 0. With fewer than 9 entries a group it would park itself, so
+  // it is left out, and the second window parks alone on group 3, where it has 9 tiles.
+  task automatic park_once();
+    longint parks [3];
+    int used [4] = '{0, 0, 0, 0};
+    int outstanding = 0;
+    int taken;
+    longint seq;
+    logic [63:0] filler;
+    logic [63:0] parked;
+    pulse_core_reset();
+    set_traffic(10, 40, 100, 100, 100);
+    win_ready_percent = 100;
+    slave.hold = 1;
+    filler = candidate_at(0, 323, 163);
+    parked = candidate_at(1, 811, 491);
+    if (tiles_before_park(filler, used) < 0) begin
+      seq = accept_order;
+      offer(filler, GROUP_COLD, 0);
+      wait_accepted(seq + 1, 2000, "the cold window that fills group 0");
+      core_cycles(200);
+      outstanding = 25;
+    end else begin
+      used = '{0, 0, 0, 0};
+    end
+    taken = tiles_before_park(parked, used);
+    if (taken < 0)
+      report("bench: the second cold window finds room in every group");
+    read_counter(REG_PARKS, parks[0]);
+    seq = accept_order;
+    offer(parked, GROUP_COLD, 0);
+    wait_accepted(seq + 1, 2000, "the cold window behind a full group");
+    core_cycles(300);
+    read_counter(REG_PARKS, parks[1]);
+    check_outstanding(outstanding + taken, outstanding + taken, "a cold window parked on a full group");
+    core_cycles(2000);
+    read_counter(REG_PARKS, parks[2]);
+    $display("cold window parked with no R beat: PARKS +%0d in 300 cycles, +%0d in the next 2000", parks[1] - parks[0],
+             parks[2] - parks[1]);
+    if (parks[1] - parks[0] != 1 || parks[2] != parks[1])
+      report($sformatf("a window parked on a full group with no R beat: PARKS +%0d in 300 cycles and +%0d in the next 2000, expected +1 and +0",
+                       parks[1] - parks[0], parks[2] - parks[1]));
+    slave.hold = 0;
+    wait_idle(5000, "the window parked with no R beat");
+    park_again_after_resume();
+    check_counters("after lone parks");
+  endtask
+
+  // A retried window whose first quad passes and whose second parks again on the full group has only its own
+  // resume since that park, so it is not retried again. Its first quad's tiles are in banks 1 and 3, its second
+  // has a bank 0 tile, and the read of one first-quad tile is let through to free one entry for one retry. The
+  // window in front fills group 0 with 9 tiles in bank 0, or 6 with one tile row fewer.
+  task automatic park_again_after_resume();
+    longint parks [3];
+    int used [4] = '{0, 0, 0, 0};
+    int outstanding;
+    longint seq;
+    logic [39:0] tile;
+    logic [63:0] filler = candidate_at(2, 8 * 60 + 3, 8 * 30 + (PMT_BANK_ENTRIES == 6 ? 0 : 3));
+    logic [63:0] parked = candidate_at(3, 8 * 121, 8 * 40 + 3);
+    if (tiles_before_park(filler, used) >= 0 || used[0] != PMT_BANK_ENTRIES || tiles_before_park(parked, used) != 2) begin
+      $display("park after resume not run: its windows do not fill group 0 at %0d entries a group", PMT_BANK_ENTRIES);
+      return;
+    end
+    slave.hold = 1;
+    seq = accept_order;
+    offer(filler, GROUP_COLD, 0);
+    wait_accepted(seq + 1, 2000, "the cold window that fills group 0");
+    core_cycles(200);
+    read_counter(REG_PARKS, parks[0]);
+    offer(parked, GROUP_COLD, 0);
+    wait_accepted(seq + 2, 2000, "the cold window that parks on its second quad");
+    core_cycles(300);
+    read_counter(REG_PARKS, parks[1]);
+    outstanding = footprint_tiles(window_of(frame_sure, filler)) + 2;
+    check_outstanding(outstanding, outstanding, "a cold window parked on its second quad");
+
+    tile = tile_address(frame_sure, 2'd3, 10'd121, 10'd40);
+    slave.hold_lows.push_back(40'd0);
+    slave.hold_highs.push_back(tile);
+    slave.hold_lows.push_back(tile + 40'd64);
+    slave.hold_highs.push_back(40'hFF_FFFF_FFFF);
+    slave.hold = 0;
+    core_cycles(2000);
+    read_counter(REG_PARKS, parks[2]);
+    check_outstanding(outstanding - 1, outstanding - 1, "one read of the parked window let through");
+    $display("window parked on its second quad: PARKS +%0d, then +%0d once one entry was freed", parks[1] - parks[0],
+             parks[2] - parks[1]);
+    if (parks[1] - parks[0] != 1 || parks[2] - parks[1] != 1)
+      report($sformatf("a window parked on its second quad: PARKS +%0d, then +%0d once one entry was freed, expected +1 and +1",
+                       parks[1] - parks[0], parks[2] - parks[1]));
+    slave.hold_lows.delete();
+    slave.hold_highs.delete();
+    wait_idle(5000, "the window parked after its resume");
   endtask
 
   // 4. FULL PENDING-MISS TABLE AND A FULLY LOCKED SET
@@ -2447,6 +2574,7 @@ module edisto_rfe_tb;
       "workload": test_workload();
       "merges": test_merges();
       "cold_then_hits": test_cold_then_hits();
+      "park_once": park_once();
       "pmt_full": test_pmt_full();
       "clamp": test_clamp();
       "axi_errors": test_axi_errors();
