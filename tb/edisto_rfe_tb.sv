@@ -2264,7 +2264,93 @@ module edisto_rfe_tb;
     wait_idle(5000, "the cold window behind the cut write");
     reg_cycles(20);
     check_frame_registers();
+    drains_cut_after_forward();
     check_counters("after port resets");
+  endtask
+
+  // A drain write that the port forwarded at reg_clk edge R2 is cut by a port reset that falls and rises
+  // before edge R3. The core has the access, so it applies the write as sent, whatever the host drives on its
+  // fields from the reset on. Held reads of a cold window keep the drain from applying before the reset. With
+  // next_request the host raises a request for its new fields at R3, which the port holds until the core side
+  // is idle. Without it the host leaves its fields at 0 and raises nothing until the drain is over.
+  task automatic drain_cut_after_forward(logic [7:0] address, logic [31:0] value, bit next_request,
+                                         logic [7:0] next_address, logic [31:0] next_value, int position);
+    bit completed;
+    int waited = 0;
+    real released = 0.0;
+    slave.hold = 1;
+    offer(candidate_at(position % 4, 8 * (20 + 20 * position) + 3, 8 * 50 + 3), GROUP_PLAIN, 0);
+    core_cycles(100);
+    fork
+      reg_write_status(address, value, completed);
+      begin
+        wait (reg_req);
+        reg_cycles(2);
+        #6.0;
+        if (cand_ready)
+          report("bench: cand_ready still high 6 ns after the forwarding edge of a drain write");
+        reg_rst_n = 0;
+        if (next_request)
+          host.hold_fields(1, next_address, next_value);
+        else
+          host.hold_fields(0, 8'd0, 32'd0);
+        #2.0;
+        reg_rst_n = 1;
+        released = $realtime;
+      end
+    join
+    if (completed)
+      report("bench: a drain write cut by a port reset finished its handshake");
+    resolve_pending(1);
+
+    if (next_request) begin
+      fork
+        reg_write(next_address, next_value);
+        begin
+          reg_cycles(20);
+          slave.hold = 0;
+        end
+      join
+      if (reg_req_rise_ns - released > reg_period_ns)
+        report($sformatf("bench: the next request rose %0.1f ns after the port reset, later than the next reg_clk edge",
+                         reg_req_rise_ns - released));
+    end else begin
+      reg_cycles(20);
+      slave.hold = 0;
+      while (!cand_ready && waited < 5000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (!cand_ready)
+        report("time-out: the drain of a write cut by a port reset not done after 5000 cycles");
+      reg_cycles(4);
+      host.fields_held = 0;
+    end
+    check_frame_registers();
+    check_status(-1);
+    wait_idle(5000, "the cold window behind a cut drain write");
+  endtask
+
+  // GEOMETRY from 1280x720 to 1920x1080, once with the host's next write (16x16, refused) in its fields and
+  // once with idle fields, then REF_BASE_HI with its staged low half while the next write stages another
+  task automatic drains_cut_after_forward();
+    set_traffic(10, 40, 100, 100, 100);
+    win_ready_percent = 100;
+    program_frame(1280, 720, frame_sure.base);
+    drain_cut_after_forward(REG_GEOMETRY, 32'h0438_0780, 1, REG_GEOMETRY, 32'h0010_0010, 0);
+    reg_write(REG_STATUS, 32'h0000_0001);
+    program_frame(1280, 720, frame_sure.base);
+    drain_cut_after_forward(REG_GEOMETRY, 32'h0438_0780, 0, 8'd0, 32'd0, 1);
+
+    // the geometry is written again, so that a failure above does not carry into the base case
+    reg_write(REG_GEOMETRY, 32'h0438_0780);
+    reg_write(base_lo_address(2), 32'h2468_ACC0);
+    drain_cut_after_forward(base_hi_address(2), 32'h0000_005B, 1, base_lo_address(2), 32'h1357_9BC0, 2);
+    reg_write(base_hi_address(2), 32'h0000_0036);
+    check_frame_registers();
+    for (int i = 0; i < 3; i++)
+      offer(random_candidate(2, 2, 0, 600, 0, 400), GROUP_PLAIN, 0);
+    wait_idle(5000, "windows after the cut base write");
   endtask
 
   // 9. DRAIN WRITES DURING TRAFFIC
@@ -2580,6 +2666,7 @@ module edisto_rfe_tb;
       "axi_errors": test_axi_errors();
       "core_reset": test_core_reset();
       "reg_reset": test_reg_reset();
+      "drain_cut": drains_cut_after_forward();
       "drain_writes": test_drain_writes();
       "backpressure": test_backpressure();
       "mixed": test_mixed();

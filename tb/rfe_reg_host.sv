@@ -18,6 +18,7 @@ module rfe_reg_host (
 
   int     errors = 0;
   bit     busy = 0;
+  bit     fields_held = 0;    // fields set by the test stay until the next access
   longint accesses = 0;
   longint cycle = 0;
 
@@ -45,15 +46,23 @@ module rfe_reg_host (
 
   // Address and data toggle between accesses, so the port must sample them only under a request
   always @(posedge reg_clk) begin
-    if (!busy) begin
+    if (!busy && !fields_held) begin
       #(skew_ns);
-      if (!busy) begin
+      if (!busy && !fields_held) begin
         reg_we = next_random(seed) % 2 == 1;
         reg_addr = 8'(next_random(seed));
         reg_wdata = next_random(seed);
       end
     end
   end
+
+  // Fields driven with no request, as a host does when it sets up its next access
+  task automatic hold_fields(bit write, logic [7:0] address, logic [31:0] value);
+    fields_held = 1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = value;
+  endtask
 
   // 4-PHASE HANDSHAKE
   // acknowledged: reg_ack was seen high; completed: the whole handshake ended without a port reset. A port
@@ -73,6 +82,7 @@ module rfe_reg_host (
       busy = 0;
       return;
     end
+    fields_held = 0;
     reg_we = write;
     reg_addr = address;
     reg_wdata = value;
