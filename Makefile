@@ -163,9 +163,12 @@ check-clock-report:
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, Liberty at the slow and fast corners (each written in a session of its own), netlist,
-# SPEF and the SDC of both modes, under build/handoff.
+# SPEF and the SDC of both modes, under build/handoff. Each SDC is written with plain values from a session
+# that has read the constraints at the slow corner, then read again in a session without the helper that
+# the constraints source, and its port delays and port slacks compared with the first.
 HANDOFF = $(BUILD)/handoff
-HANDOFF_INPUTS = flow/config.mk flow/eco_config.mk flow/handoff.tcl constraints/edisto_rfe_func.sdc constraints/edisto_rfe_shift.sdc
+HANDOFF_INPUTS = flow/config.mk flow/eco_config.mk flow/handoff.tcl flow/handoff_sdc.tcl scripts/check_handoff_sdc.tcl \
+  constraints/edisto_rfe_func.sdc constraints/edisto_rfe_shift.sdc
 HANDOFF_VIEWS = .gds .lef .v .spef _slow.lib _fast.lib _func.sdc _shift.sdc
 handoff.inputs = $(HANDOFF_INPUTS)
 handoff.results = $(addprefix $(HANDOFF)/$(TOP),$(HANDOFF_VIEWS))
@@ -174,7 +177,15 @@ $(ECO_ORFS) run RUN_SCRIPT=flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_slow COR
   HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_SDC=$(abspath constraints/edisto_rfe_func.sdc)
 $(ECO_ORFS) run RUN_SCRIPT=flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_fast CORNERS=fast \
   HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_SDC=$(abspath constraints/edisto_rfe_func.sdc)
-cp constraints/edisto_rfe_func.sdc constraints/edisto_rfe_shift.sdc $(HANDOFF)/
+for mode in func shift; do \
+  $(ECO_ORFS) run RUN_SCRIPT=flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=7_handoff_sdc_$$mode CORNERS=slow \
+    HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_MODE=$$mode HANDOFF_SDC=constraints/$(TOP)_$$mode.sdc && \
+  $(ECO_ORFS) run RUN_SCRIPT=scripts/check_handoff_sdc.tcl RUN_LOG_NAME_STEM=7_handoff_sdc_$${mode}_reference \
+    CORNERS=slow CHECK_SDC_STEP=reference CHECK_SDC_SOURCE=constraints/$(TOP)_$$mode.sdc && \
+  $(ECO_ORFS) run RUN_SCRIPT=scripts/check_handoff_sdc.tcl RUN_LOG_NAME_STEM=7_handoff_sdc_$${mode}_check \
+    CORNERS=slow CHECK_SDC_STEP=compare CHECK_SDC_SOURCE=constraints/$(TOP)_$$mode.sdc \
+    CHECK_SDC_DELIVERED=$(abspath $(HANDOFF))/$(TOP)_$$mode.sdc || exit 1; \
+done
 endef
 $(eval $(call stage,handoff,eco))
 

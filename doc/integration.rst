@@ -33,8 +33,8 @@ Each revision is handed over as one set of views. ``make handoff`` writes the ba
      - the final extraction. ASAP7 has one set of extraction rules, so the 1.0 GHz revision's
        ``edisto_rfe_slow.spef`` and ``edisto_rfe_fast.spef`` hold the same extraction
    * - ``edisto_rfe_func.sdc``, ``edisto_rfe_shift.sdc``
-     - constraints of the two modes. The 1.0 GHz revision's functional SDC sets ``CORE_PERIOD`` to 1000 ps
-       in its first line
+     - constraints of the two modes in plain values, for timing the final netlist with its SPEF. The 1.0 GHz
+       revision's functional SDC has the 1.0 ns period
 
 The timing models are written from a copy of the functional SDC without its ``set_driving_cell`` line, and
 with zero input slew, because the model would otherwise add the driving cell's delay on the clock port to
@@ -42,6 +42,22 @@ every arc. A zero input slew set over the driving cell did not remove it: on sig
 model so written gave ``axi_arvalid`` a clock-to-output of 439.0 ps against 426.4 ps without the driving
 cell, and ``axi_arready`` a hold constraint of 226.6 ps against 219.2 ps, so a top would have read hold at
 the block's outputs about 12 ps better than it is. Models handed over before signoff_r5 carry that error.
+
+The project's constraints take each port delay's reference pin from the built tree through a helper of the
+sign-off installation, which a chip's timing session does not have. The handed-over SDC files are therefore
+written by ``write_sdc`` from a session that has read those constraints at SS on the final database, with
+its extraction and clocks propagated, and they need no helper, script variable or environment variable.
+Every port delay counts from the clock arrival at its ``-reference_pin``. That is the clock pin of the
+register whose arrival at SS is nearest the mean arrival of its clock at the block's registers, chosen for
+each mode, and the header of each file names it. Sign-off chooses the pin again in each corner's session,
+and at FF it chose other registers. On the routed base database of commit 53a523c, before its ECO rounds,
+the functional file's ``core_clk`` pin arrived 7.8 ps before the mean at FF, so port hold slacks at FF read
+up to 6.5 ps apart from sign-off's (worse at inputs, better at outputs). The typical corner was not compared.
+
+``write_sdc`` keeps no comments, so the header also carries the written reason of every exception and case
+analysis. ``make handoff`` and ``make eco1g0-handoff`` read each file again in a session without the
+helper (``scripts/check_handoff_sdc.tcl``) and stop unless every port delay, its reference pin and the
+worst setup and hold slack through every port equal those of the session that read the constraints.
 
 Pins
 ----
@@ -150,8 +166,8 @@ Port budgets
 
 Each budget is the share of its clock's period that the chip may take outside the block, for input and
 output delay alike. Minimum input and output delays are zero, counted from the mean arrival of the clock at
-the block's registers. Every input is timed with a BUFx4_ASAP7_75t_R driver. Outputs are timed with 4 fF,
-and the AXI outputs with 8 fF.
+the block's registers, which the handed-over SDC gives as the arrival at a reference pin (see Views). Every
+input is timed with a BUFx4_ASAP7_75t_R driver. Outputs are timed with 4 fF, and the AXI outputs with 8 fF.
 
 .. list-table::
    :header-rows: 1

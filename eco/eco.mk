@@ -157,9 +157,9 @@ eco1g0-check-idle-power:
 	  scripts/idle_power.sh $(ECO_1G0_FINAL)/6_final.odb $(ECO_1G0_FINAL)/6_final.spef
 
 # HAND-OFF VIEWS
-# As the base's, from the last round, under build/handoff_1g0. The functional SDC is handed over with the
-# 1.0 GHz period set ahead of it. ASAP7 has one set of extraction rules, so the slow and fast SPEF are the
-# same extraction.
+# As the base's, from the last round, under build/handoff_1g0, with the SDC of both modes written and
+# compared on that round's database at the 1.0 GHz period. ASAP7 has one set of extraction rules, so the
+# slow and fast SPEF are the same extraction.
 ECO_1G0_HANDOFF = $(BUILD)/handoff_1g0
 
 eco1g0-handoff.inputs = $(HANDOFF_INPUTS)
@@ -171,8 +171,16 @@ $(call eco_1g0_orfs,$(ECO_1G0_LAST)) run RUN_SCRIPT=flow/handoff.tcl RUN_LOG_NAM
   CORNERS=fast HANDOFF_DIR=$(abspath $(ECO_1G0_HANDOFF)) HANDOFF_SDC=$(abspath constraints/edisto_rfe_func.sdc)
 mv $(ECO_1G0_HANDOFF)/edisto_rfe.spef $(ECO_1G0_HANDOFF)/edisto_rfe_slow.spef
 cp $(ECO_1G0_HANDOFF)/edisto_rfe_slow.spef $(ECO_1G0_HANDOFF)/edisto_rfe_fast.spef
-{ echo "set ::env(CORE_PERIOD) $(ECO_1G0_PERIOD)"; cat constraints/edisto_rfe_func.sdc; } \
-  > $(ECO_1G0_HANDOFF)/edisto_rfe_func.sdc
-cp constraints/edisto_rfe_shift.sdc $(ECO_1G0_HANDOFF)/
+for mode in func shift; do \
+  $(call eco_1g0_orfs,$(ECO_1G0_LAST)) run RUN_SCRIPT=flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=7_handoff_sdc_$$mode \
+    CORNERS=slow HANDOFF_DIR=$(abspath $(ECO_1G0_HANDOFF)) HANDOFF_MODE=$$mode HANDOFF_SDC=constraints/$(TOP)_$$mode.sdc && \
+  $(call eco_1g0_orfs,$(ECO_1G0_LAST)) run RUN_SCRIPT=scripts/check_handoff_sdc.tcl \
+    RUN_LOG_NAME_STEM=7_handoff_sdc_$${mode}_reference CORNERS=slow CHECK_SDC_STEP=reference \
+    CHECK_SDC_SOURCE=constraints/$(TOP)_$$mode.sdc && \
+  $(call eco_1g0_orfs,$(ECO_1G0_LAST)) run RUN_SCRIPT=scripts/check_handoff_sdc.tcl \
+    RUN_LOG_NAME_STEM=7_handoff_sdc_$${mode}_check CORNERS=slow CHECK_SDC_STEP=compare \
+    CHECK_SDC_SOURCE=constraints/$(TOP)_$$mode.sdc CHECK_SDC_DELIVERED=$(abspath $(ECO_1G0_HANDOFF))/$(TOP)_$$mode.sdc \
+    || exit 1; \
+done
 endef
 $(eval $(call stage,eco1g0-handoff,$(ECO_1G0_LAST_STAGE)))
