@@ -44,6 +44,22 @@ proc eco_free_name {prefix} {
 #
 # The tree's own buffer cell is used, so that the new stage scales across corners as the rest of the tree
 # does. Returns the number of buffers added.
+# A clock gate that an earlier round kept from its repairs is still dont_touch in the round's database, and
+# odb refuses to disconnect its pins (eco2 of signoff_r8 stopped on ODB-0370 when a slow clock net fed one).
+# The flag is lifted for the move and set again.
+proc eco_move_clock_pin {iterm net} {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  if {$kept} {
+    $inst setDoNotTouch 0
+  }
+  $iterm disconnect
+  $iterm connect $net
+  if {$kept} {
+    $inst setDoNotTouch 1
+  }
+}
+
 proc eco_clock_slew_repair {limit group_um master} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -149,8 +165,7 @@ proc eco_clock_slew_repair {limit group_um master} {
       }
       [$buffer findITerm Y] connect $out_net
       foreach iterm $group {
-        $iterm disconnect
-        $iterm connect $out_net
+        eco_move_clock_pin $iterm $out_net
       }
       set width [[$buffer getMaster] getWidth]
       $buffer setLocation [expr {$cx - $width / 2}] $cy
@@ -265,8 +280,7 @@ proc eco_port_register_balance {clock bound master} {
     [$buffer findITerm Y] connect $out_net
     lappend ::eco_clock_nets $net_name ${name}_net
     foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $out_net
+      eco_move_clock_pin $iterm $out_net
     }
     set width [[$buffer getMaster] getWidth]
     $buffer setLocation [expr {$sum_x / [llength $group] - $width / 2}] [expr {$sum_y / [llength $group]}]
@@ -436,8 +450,7 @@ proc eco_port_register_late {clock bound} {
     lassign $best distance sink sx sy net worst shift
     set um [expr {double($distance) / [$block getDbUnitsPerMicron]}]
     lappend ::eco_clock_nets [$own_net getName] [$net getName]
-    $iterm disconnect
-    $iterm connect $net
+    eco_move_clock_pin $iterm $net
     $inst setLocation $sx $sy
     $inst setPlacementStatus PLACED
     puts [format "Port register %s: %.1f ps late on %s; moved %.1f um to %s beside %s (leaf within %.1f ps of the mean, clock %.1f ps earlier)" \
