@@ -49,10 +49,12 @@ written by ``write_sdc`` from a session that has read those constraints at SS on
 its extraction and clocks propagated, and they need no helper, script variable or environment variable.
 Every port delay counts from the clock arrival at its ``-reference_pin``. That is the clock pin of the
 register whose arrival at SS is nearest the mean arrival of its clock at the block's registers, chosen for
-each mode, and the header of each file names it. Sign-off chooses the pin again in each corner's session,
+each mode, and the header of each file names it (on signoff_r8's final 960 MHz database, the functional
+file counts ``core_clk`` from ``u_lock.entry[171].count_q[0]`` and ``reg_clk`` from ``reg_rst_sync_n``). Sign-off chooses the pin again in each corner's session,
 and at FF it chose other registers. On the routed base database of commit 53a523c, before its ECO rounds,
 the functional file's ``core_clk`` pin arrived 7.8 ps before the mean at FF, so port hold slacks at FF read
-up to 6.5 ps apart from sign-off's (worse at inputs, better at outputs). The typical corner was not compared.
+up to 6.5 ps apart from sign-off's (worse at inputs, better at outputs); this offset was not measured on a
+final database. The typical corner was not compared.
 
 ``write_sdc`` keeps no comments, so the header also carries the written reason of every exception and case
 analysis. ``make handoff`` and ``make eco1g0-handoff`` read each file again in a session without the
@@ -265,6 +267,9 @@ Not signed off
 
 Both revisions are signed off in release 1.1 (commit c94f425, run release_1_1), whose ``make release``
 built both from a clean checkout with an empty build folder and passed ``signoff run --release`` on both
-configurations. Its views are the ones to integrate; release 1.0 (f779130) is replaced by it. The chip should
+configurations. Its views are the ones to integrate; release 1.0 (f779130) is replaced by it. Its RTL
+retries a parked candidate on its own give-back, can lose a drain write to a port reset just after the
+port forwarded it, and its SDC files need the sign-off helper; the mended design (signoff_r8) is not
+signed off yet. The chip should
 allow for their small margins. Hold at FF is 2.57 ps at 960 MHz and 1.40 ps at 1.0 GHz inside the
 block, and port register skew is 39.9 ps against a window of 52.08 and 50.0 ps.

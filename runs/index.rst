@@ -507,3 +507,16 @@ the clock tree and routing.
      - 0
      - 0 in each round's router; sign-off's drc, lvs and routing pass
      - 52.29%
+   * - signoff_r8
+     - c6b408a (mended RTL 5a0e20f, stand-alone SDC a18ff84), new build folder from synthesis
+     - base, three 960 MHz ECO rounds, views, 960 MHz sign-off with ``--record``: SIGNOFF FAIL on electrical
+       alone (six clock buffer inputs on clock gate net _097350_, 326.2 ps against 320 at SS); 1.0 GHz half
+       not ended at the last commit; runs/signoff.csv not renewed
+     - 36
+     - 103,402 after synthesis, 114,492 placed
+     - +7.89 (960 MHz), sign-off, SS
+     - 0
+     - +4.00 ps at FF (sign-off); 93, 25 and 3 cells added in the 960 MHz rounds
+     - 0
+     - 0 in each round's router; sign-off's drc, lvs and routing pass
+     - 52.16%

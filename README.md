@@ -25,26 +25,31 @@ SRAM from its input registers' branch (runs/hold_tree_r1.rst), so the 960 MHz EC
 
 It also has the proof that the last mutant survivor, all#19, is equivalent to the RTL (runs/mutants_r3.rst).
 
-**Release 1.2 is not made yet, and its base is not signed off.** Main carries a rebuilt clock tree step
-(tree_r7, d25bd58): after the tree, the scan chains are walked again by leaf clock net, every SRAM clock pin
-gets a repeater, and early subtrees and trunk registers get buffers ahead of them (runs/clock_cause_r1.rst,
-runs/tree_r5.rst). signoff_r7 (runs/signoff_r7.rst) ran the three 960 MHz ECO rounds, the 1.0 GHz round, both
-sets of views and both sign-offs with `--record` on that base at 390ece5: **SIGNOFF FAIL** at both periods.
-Both miss the port register window on one register, data SRAM 13's chip enable register at 68.1 ps after the
-mean at SS (limits 52.08 and 50.0 ps), the latest leaf of the new tree; the 1.0 GHz revision also misses
-hold at FF by 0.92 ps on axi_rdata[231] to u_fill.beat_data_q[231], where the round's own view read +0.80 ps.
-Every other check and all own checks of both revisions pass. Against release 1.1 that base has 114,173
-standard cells (122,544), 6,970 cells named hold (release 1.1: 15,620 after its tree step, and its rounds added 331 cells), 16,650 um2 of standard cells (17,238), a register
-clock spread of 122.2 ps at SS (197.6) and 92.5 ps at FF (141.5); standard-cell power at full load is
-0.23 mW higher (29.01 against 28.78 mW at 960 MHz), setup +12.58 and +5.47 ps (release 1.1: +13.05 and
-+6.86), hold at FF +1.52 ps at 960 MHz (+2.57). runs/signoff.csv stays release 1.1's, since the only
-`--record` runs on the new base failed. Two fixes followed: 70a486f (with 3140220)
-moves a port register clocked more than 40 ps late to a leaf of its own clock gate near the mean where its
-setup pays for the move, and afafcad gives the 1.0 GHz round a 3 ps swaps-only hold margin, a delay cell on
-each pin that its hold repair leaves short, and the sign-off lock. With both, fix2's 960 MHz revision
-passes sign-off (setup +3.62 ps, hold +1.20 ps at FF, port skew 35.8 ps); its 1.0 GHz revision had not been
-signed off at the last commit. The table below is still release 1.1's, and so are the views to integrate. `make release`
-of main no longer builds release 1.1.
+**Main carries three repairs that release 1.1 lacks, and their new layout is not signed off yet.**
+A parked candidate is no longer woken by its own give-back or its own resume (5a0e20f; in release 1.1 such a
+candidate with no R beat in sight was retried about every 15 cycles), a drain write keeps its target and
+value on the core side until it applies, so a port reset just after the port forwarded it can no longer
+replace or drop it (5a0e20f, 53a523c), and the hand-off SDC files stand alone, with every port delay and
+its reference pin as plain values (a18ff84). The bench has a test for each RTL fault that fails on release
+1.1's RTL (`park_once` in `test=cold_then_hits`, `drains_cut_after_forward` in `test=reg_reset`; 23d3647,
+6d99351). signoff_r8 (runs/signoff_r8.rst) laid the mended design out from synthesis at c6b408a, on the
+flow of fix2 (the move of late port registers, 3140220) with the 1.0 GHz round's hold step (afafcad), and
+ran both sign-offs with `--record`. **960 MHz: SIGNOFF FAIL** on one check, electrical: six clock buffer
+inputs on the clock gate net `_097350_` reach 326.2 ps of slew at SS (331.2 at FF) against 320 ps. The
+ECO's design repair leaves clock nets alone and its clock slew step reads only clock pins, so no round
+touched them; the next layout needs a step for them. Every other check passes (27): setup +7.89 ps at SS,
+hold +4.00 ps at FF (+11.28 SS, +9.32 TT), port register skew 36.1 ps against 52.08, clock pin slew
+50.5 ps, IR drop 1.46% (10.2 mV), 150.62 mW (clock network 12.98, leakage 3.14), 114,492 placed standard
+cells, 16,578.8 um2, 52.16% utilization; both bench figures are met (32 and 20 cycles). The 1.0 GHz half
+had not ended at the last commit (runs/signoff_r8.rst says what it reached). runs/signoff.csv is not
+renewed from a failing run, so it stays release 1.1's.
+
+Release 1.2 (the clock tree to its plan) was not made. Its base failed sign-off at both periods in
+signoff_r7 (port register skew 68.1 ps on data SRAM 13's chip enable register, and hold -0.92 ps at FF at
+1.0 GHz); the late port register move (70a486f, d12d3e2, 3140220) gave a 960 MHz SIGNOFF PASS on that
+base (fix2, setup +3.62 ps, hold +1.20 ps at FF, port skew 35.8 ps), whose 1.0 GHz half was lost with its
+machine. signoff_r8 carries the same tree step and fixes. The table below is still release 1.1's, and so
+are the views to integrate. `make release` of main no longer builds release 1.1.
 
 | target | limit | 960 MHz (release_1_1 at c94f425) | 1.0 GHz (release_1_1 at c94f425) |
 | --- | --- | --- | --- |
@@ -107,10 +112,10 @@ before the digests, whose results are known to match the current commit, is take
 with the settings of later runs, which writes the digests through the base's sign-off and fails on a
 missing result.
 
-`build/` may be a link to a cache folder. CI must end within 20 minutes. A dry run of `.ci/run` from a fresh clone
-with an empty HOME at c94f425, the release commit, took 1,112 s ("ci: 4 passed, 0 failed") on this machine,
-with nothing else running; the commits after it change only the README, the integration notes and run
-records, which CI does not read. Earlier dry runs took 957 to 1,178 s. CI on its own machine took 731 s at its last landing (stop 17) and
+`build/` may be a link to a cache folder. CI must end within 20 minutes. A dry run of `.ci/run` from a fresh
+clone of 6d99351 with an empty HOME, under nice beside a 12-thread ECO round, printed "ci: 4 passed, 0
+failed" after 1,020 s; the commits after it change the ECO scripts, the hand-off recipes, documents and run
+records, none of which CI runs. The last dry run on an idle machine, at c94f425, took 1,112 s. Earlier dry runs took 957 to 1,178 s. CI on its own machine took 731 s at its last landing (stop 17) and
 1,126 s at stop 12.
 
 The own checks cover what `signoff` does not measure: `scripts/check_targets.tcl` (outline, utilization, SLVT
@@ -160,6 +165,15 @@ added over the three rounds against 1,442 in release 1.0, runs/hold_tree_r1.rst 
 unneeded whole-design detailed route of 26.9 GB and was stopped by the OOM killer).
 Open:
 
+- The mended design's layout (signoff_r8) fails the 960 MHz sign-off on slew alone: six clock buffer inputs
+  on the clock gate net `_097350_`, 326.2 ps at SS against 320 ps, present from the tree on and left by
+  every ECO round (its design repair skips clock nets, its clock slew step reads clock pins only). Its
+  1.0 GHz half had not ended at the last commit. Release 1.1's RTL, views and runs/signoff.csv stand until
+  a layout of the mended design passes both.
+- The hand-off SDC names one reference pin a clock, chosen at the slow corner; sign-off chooses one at each
+  corner, so at FF port slacks read with the delivered file differ from sign-off's by a few ps (Edisto-RFE
+  integration notes, Views). Its check's bad inputs (the old copied file, a dropped port delay, a stripped
+  reference pin) were made by hand and are not kept in tests/cases/.
 - Thin margins in release 1.1: hold at FF is +2.57 ps at 960 MHz and +1.40 ps at 1.0 GHz. One endpoint,
   `u_fill.beat_data_q[202]` D, stays at +0.84 ps hold at FF in the rounds' two-corner view, under their
   margins; the hold repair leaves it (RSZ-0064) and no round takes it up another way.
@@ -172,7 +186,8 @@ Open:
   chip enable registers in fix2's first round, and fix2's 960 MHz sign-off gave **SIGNOFF PASS** (28
   checks) with port register skew 35.8 ps, but setup +3.62 ps at SS and hold +1.20 ps at FF, under
   release 1.1's +13.05 and +2.57 ps: the fix cost the setup margin, cause not traced (runs/signoff_r7.rst).
-  fix2's 1.0 GHz round and sign-off had not ended, so runs/signoff.csv is not renewed.
+  fix2's 1.0 GHz round and sign-off were lost with their machine. signoff_r8, with the same fix on the
+  mended design, reads 36.1 ps at 960 MHz.
 - Release 1.2 (the clock tree to its plan): the new base fails sign-off at both periods (signoff_r7, above),
   so runs/signoff.csv is still release 1.1's, and neither the hand-off views of the new base nor `make
   release` stand.
