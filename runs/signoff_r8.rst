@@ -71,8 +71,11 @@ Wall time by stage, from the lines that flow/stage.sh prints:
      - 02:22
      - about 29 min
 
-The 1.0 GHz round started when the 960 MHz sign-off gave up the lock (02:22); its round, sign-off, own
-checks and views had not ended at the last commit, and the 960 MHz own checks were still running.
+The 1.0 GHz round started when the 960 MHz sign-off gave up the lock (02:22) and ended about 02:40; its
+sign-off, own checks and views had not ended at the last commit. The 960 MHz own checks (``make checks``)
+passed targets (outline, utilization, SLVT, pins), the four-state reset check on the RTL and on the final
+netlist, the scan shift (17 chains, 19,625 flops) and idle power (6.91%); the clock report was still
+running at the last commit.
 
 960 MHz sign-off
 ----------------
@@ -154,9 +157,12 @@ ECO rounds (the rounds' two-corner views)
   setup -1.07 ps, then +4.59 ps after its swaps; hold +0.93 ps at FF.
 - eco: 1 port register buffer; offset 36.1 ps; 3 added, 6 nets rerouted; routed setup +4.59 ps at SS,
   hold +3.67 ps at FF.
-- 1.0 GHz round 1 (its log at the last commit): WNS -26.4 ps, TNS -4.16 ns, 433 failing endpoints at SS;
-  hold +11.3 ps SS, +3.7 ps FF; 114,492 cells at the start, at most 3,102 added or moved (3% of the frozen
-  netlist's 103,402).
+- 1.0 GHz round 1 (ended about 02:40): WNS -26.4 ps, TNS -4.16 ns, 433 failing endpoints at SS -> +5.1 ps,
+  TNS 0; hold +11.3 ps at SS, +3.7 -> +3.2 ps at FF; 1,871 threshold swaps, 0 added, moved or resized (limit
+  3,102, 3% of the frozen netlist's 103,402); the hold step by delay cell added none (no pin under its
+  3 ps margin). Its sign-off, own checks and views had not ended at the last commit. The slew misses of
+  the 960 MHz revision are on clock nets, which the round keeps, so that sign-off is expected to fail
+  electrical in the same way; not seen.
 
 The layout picture of the final 960 MHz database is runs/images/signoff_r8.png (``make picture
 PICTURE_ODB=build/flow/results/asap7/edisto_rfe/eco/6_final.odb PICTURE=runs/images/signoff_r8.png``).

@@ -40,8 +40,10 @@ ECO's design repair leaves clock nets alone and its clock slew step reads only c
 touched them; the next layout needs a step for them. Every other check passes (27): setup +7.89 ps at SS,
 hold +4.00 ps at FF (+11.28 SS, +9.32 TT), port register skew 36.1 ps against 52.08, clock pin slew
 50.5 ps, IR drop 1.46% (10.2 mV), 150.62 mW (clock network 12.98, leakage 3.14), 114,492 placed standard
-cells, 16,578.8 um2, 52.16% utilization; both bench figures are met (32 and 20 cycles). The 1.0 GHz half
-had not ended at the last commit (runs/signoff_r8.rst says what it reached). runs/signoff.csv is not
+cells, 16,578.8 um2, 52.16% utilization; both bench figures are met (32 and 20 cycles). The 1.0 GHz round
+closed setup from -26.4 ps (433 endpoints) to +5.1 ps by 1,871 threshold swaps, with no cell added, moved
+or resized; its sign-off had not ended at the last commit. The 960 MHz own checks that ended pass (targets,
+reset on RTL and netlist, scan shift, idle power 6.91%). runs/signoff.csv is not
 renewed from a failing run, so it stays release 1.1's.
 
 Release 1.2 (the clock tree to its plan) was not made. Its base failed sign-off at both periods in
