@@ -158,6 +158,27 @@ estimate_parasitics -placement
 read_corner_parasitics $spefs
 eco_estimate_nets $::eco_clock_nets
 puts "Port register offset after: [format %.1f [eco_port_register_offset core_clk]] ps"
+
+# CLOCK BUFFER INPUTS
+# In the last round alone (ECO_CLOCK_INPUT_REPAIR), after every round that can hang buffers on the tree's
+# upper nets. The repeaters' nets are estimated as they are made, after the extraction above has been read
+# again: read after them, the extraction left those nets timed as if they had no wire (a trial on
+# signoff_r8's database read 31 ps at a leaf input that the estimate put at 131 ps). The repeaters clock
+# their groups earlier, and the buffers that stay on the driver's net earlier still (43 ps at SS on that
+# trial, which put a port register of the fill unit 55 ps before the mean), so the port registers clocked
+# too early get their series buffer again.
+if {$::env(ECO_CLOCK_INPUT_REPAIR)} {
+  set clock_repeaters [eco_clock_input_slew_repair $::env(ECO_CLOCK_INPUT_SLEW) $::env(ECO_CLOCK_GROUP) \
+    $::env(ECO_CLOCK_BUFFER)]
+  puts "Clock buffer input repeaters added: $clock_repeaters"
+  if {$clock_repeaters} {
+    set port_clock_buffers [eco_port_register_balance core_clk $::env(ECO_PORT_EARLY) $::env(ECO_CLOCK_BUFFER)]
+    puts "Port register clock buffers added after the repeaters: $port_clock_buffers"
+    puts "Port register offset after the repeaters: [format %.1f [eco_port_register_offset core_clk]] ps"
+  }
+} else {
+  puts "Clock buffer inputs: left to the last round"
+}
 set port_buffers [eco_port_buffer_repair [expr {$::env(ECO_SLEW_LIMIT) * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]]
 puts "Port buffers moved to their pins: $port_buffers"
 log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose

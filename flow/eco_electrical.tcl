@@ -186,6 +186,139 @@ proc eco_clock_slew_repair {limit group_um master} {
   return $added
 }
 
+# CLOCK BUFFER INPUT SLEW
+# The clock pin repair above reads register and clock gate pins alone, and the design repair leaves clock nets
+# to the tree, so a clock buffer's input over the slew limit is left by both. signoff_r8 missed the limit
+# (320 ps at SS, 331 ps at FF) on six leaf buffer inputs under the gate of net _097350_: one buffer of the
+# tree drove ten leaf buffers 112 to 146 um away and one at 141 um elsewhere, and the far end of that wire
+# read 298 to 326 ps at SS on the sign-off extraction.
+#
+# For each clock net with a buffer or inverter input over the limit, the loads within the group distance of
+# an over-limit input, and nearer to it than to the driver, move to a repeater in series, of the tree's own
+# cell, halfway between the driver and the group's centre, so that each half of the wire carries about a
+# quarter of the old wire's delay. Where that point lies on a macro, the point moves along the line toward the
+# group until it is clear. The group is clocked one repeater later, and the sharper edge at the leaf inputs
+# takes back part of that; the round's timing repair that follows times the result. On signoff_r8's database
+# and extraction (a trial at SS, not a round), the two gates' far groups went from 298 to 326 ps at the leaf
+# inputs to 105 to 131 ps by estimate, and their leaves were clocked about 20 ps earlier. Returns the number
+# of repeaters added.
+proc eco_clock_input_slew_repair {limit group_um master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$group_um * $dbu}]
+  set buffer_master [[ord::get_db] findMaster $master]
+  if {$buffer_master eq "NULL"} {
+    error "no cell $master for the clock buffer input repair"
+  }
+  set halo [expr {2 * $dbu}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set over {}
+  set pins 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "A"} {
+        continue
+      }
+      set output [[$iterm getInst] getFirstOutput]
+      if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+        continue
+      }
+      if {[eco_slew $iterm] > $limit} {
+        dict lappend over [$net getName] $iterm
+        incr pins
+      }
+    }
+  }
+  puts "Clock buffer inputs over [format %.0f $limit] ps: $pins on [dict size $over] nets"
+
+  set added 0
+  dict for {net_name seeds} $over {
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "clock net $net_name has buffer inputs over the slew limit and no driver"
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set group {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      foreach seed $seeds {
+        lassign [$seed getAvgXY] found sx sy
+        set to_seed [eco_distance $x $y $sx $sy]
+        if {$iterm eq $seed || ($to_seed <= $reach && $to_seed < [eco_distance $x $y $dx $dy])} {
+          lappend group [list $iterm $x $y]
+          break
+        }
+      }
+    }
+    set cx [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+    set cy [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+    set worst [tcl::mathfunc::max {*}[lmap seed $seeds {eco_slew $seed}]]
+    # Halfway, or the first point clear of every macro from there toward the group's centre.
+    set placed 0
+    foreach share {0.5 0.55 0.6 0.65 0.7 0.75 0.8 0.85 0.9 0.95 1.0} {
+      set x [expr {round($dx + $share * ($cx - $dx))}]
+      set y [expr {round($dy + $share * ($cy - $dy))}]
+      set clear 1
+      foreach box $macros {
+        if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo
+            && $y < [$box yMax] + $halo} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      error "clock net $net_name: no point clear of the macros between its driver and its far group"
+    }
+    set name [eco_free_name eco_clock_repeater]
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set out_net [odb::dbNet_create $block ${name}_net]
+    if {$buffer eq "NULL" || $out_net eq "NULL"} {
+      error "clock net $net_name: $name could not be made"
+    }
+    lappend ::eco_clock_nets $net_name ${name}_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out_net
+    $out_net setSigType CLOCK
+    foreach load $group {
+      eco_move_clock_pin [lindex $load 0] $out_net
+    }
+    set row [eco_nearest_row $x $y]
+    set site_width [[$row getSite] getWidth]
+    lassign [$row getOrigin] row_x row_y
+    set x [expr {$row_x + (($x - [[$buffer getMaster] getWidth] / 2 - $row_x) / $site_width) * $site_width}]
+    $buffer setOrient [$row getOrient]
+    $buffer setLocation $x $row_y
+    $buffer setPlacementStatus PLACED
+    foreach pin_iterm [$buffer getITerms] {
+      if {[$pin_iterm getNet] ne "NULL" && ![[$pin_iterm getNet] isSpecial]} {
+        est::estimate_parasitic_net [[eco_sta_pin $pin_iterm] net]
+      }
+    }
+    puts [format "Clock net %s: %s in series at %.1f %.1f for %d loads, %d over the limit, centre %.1f um from the driver, worst slew %.1f ps" \
+      $net_name $name [expr {double($x) / $dbu}] [expr {double($row_y) / $dbu}] [llength $group] [llength $seeds] \
+      [expr {double([eco_distance $cx $cy $dx $dy]) / $dbu}] $worst]
+    incr added
+  }
+  return $added
+}
+
 # PORT REGISTER LATENCY
 # Sign-off holds the clock latency of each register on a port path within 5% of the period (52.08 ps) of the
 # mean latency of all registers, at every corner. The port registers are those that a data port reaches or
