@@ -154,31 +154,32 @@ puts "Port register clock buffers added: $port_clock_buffers"
 set port_registers_moved [eco_port_register_late core_clk $::env(ECO_PORT_LATE)]
 puts "Late port registers moved to an earlier leaf: $port_registers_moved"
 
+# CLOCK BUFFER INPUTS
+# A pass of its own (ECO_CLOCK_INPUT_REPAIR=1) ahead of the last round, on the database that the rounds before
+# it left: clock buffer inputs over ECO_CLOCK_INPUT_SLEW get a repeater (flow/eco_electrical.tcl), the port
+# registers that this clocks too early get a series buffer, and the pass ends routed, with no timing repair.
+# The last round then starts from that database and its own extraction. A trial on signoff_r8's database
+# showed why: once the extraction is read again after the repeaters are made, as below, the estimator left
+# their nets timed as if they had no wire (31 ps of slew at a leaf input that the estimate before the read
+# put at 131 ps), and the repair refuses to run without that read (EST-0104). The port registers are read
+# before it, while the repeaters' estimates hold: the buffers that stay on the driver's net are clocked
+# earlier too (43 ps at SS on that trial, which put a port register of the fill unit 55 ps before the mean).
+set timing_repair 1
+if {$::env(ECO_CLOCK_INPUT_REPAIR)} {
+  set timing_repair 0
+  set clock_repeaters [eco_clock_input_slew_repair $::env(ECO_CLOCK_INPUT_SLEW) $::env(ECO_CLOCK_GROUP) \
+    $::env(ECO_CLOCK_BUFFER)]
+  puts "Clock buffer input repeaters added: $clock_repeaters"
+  set port_clock_buffers [eco_port_register_balance core_clk $::env(ECO_PORT_EARLY) $::env(ECO_CLOCK_BUFFER)]
+  puts "Port register clock buffers added after the repeaters: $port_clock_buffers"
+  puts "Port register offset after the repeaters: [format %.1f [eco_port_register_offset core_clk]] ps"
+}
+
 estimate_parasitics -placement
 read_corner_parasitics $spefs
 eco_estimate_nets $::eco_clock_nets
 puts "Port register offset after: [format %.1f [eco_port_register_offset core_clk]] ps"
 
-# CLOCK BUFFER INPUTS
-# In the last round alone (ECO_CLOCK_INPUT_REPAIR), after every round that can hang buffers on the tree's
-# upper nets. The repeaters' nets are estimated as they are made, after the extraction above has been read
-# again: read after them, the extraction left those nets timed as if they had no wire (a trial on
-# signoff_r8's database read 31 ps at a leaf input that the estimate put at 131 ps). The repeaters clock
-# their groups earlier, and the buffers that stay on the driver's net earlier still (43 ps at SS on that
-# trial, which put a port register of the fill unit 55 ps before the mean), so the port registers clocked
-# too early get their series buffer again.
-if {$::env(ECO_CLOCK_INPUT_REPAIR)} {
-  set clock_repeaters [eco_clock_input_slew_repair $::env(ECO_CLOCK_INPUT_SLEW) $::env(ECO_CLOCK_GROUP) \
-    $::env(ECO_CLOCK_BUFFER)]
-  puts "Clock buffer input repeaters added: $clock_repeaters"
-  if {$clock_repeaters} {
-    set port_clock_buffers [eco_port_register_balance core_clk $::env(ECO_PORT_EARLY) $::env(ECO_CLOCK_BUFFER)]
-    puts "Port register clock buffers added after the repeaters: $port_clock_buffers"
-    puts "Port register offset after the repeaters: [format %.1f [eco_port_register_offset core_clk]] ps"
-  }
-} else {
-  puts "Clock buffer inputs: left to the last round"
-}
 set port_buffers [eco_port_buffer_repair [expr {$::env(ECO_SLEW_LIMIT) * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]]
 puts "Port buffers moved to their pins: $port_buffers"
 log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
@@ -203,61 +204,67 @@ foreach inst [$block getInsts] {
 set_dont_touch [get_cells $clock_cells]
 puts "Clock gates and clock buffers kept from the repairs: [llength $clock_cells]"
 
-# SETUP REPAIR
-# Ahead of the hold repair, which then keeps what it gains. signoff_r2's repair, with sizing and threshold swaps
-# alone over 30 moves, stopped at -16.8 ps on the lock counts, whose path runs through a buffer of 38 loads and
-# a dozen RVT cells: buffering, cloning and pin swaps are open here, with a few ps of margin for the estimated
-# nets. Buffers are not removed, since the routed tree and port buffers stay as they are.
-log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_SETUP_TNS) \
-  -max_iterations $::env(ECO_SETUP_ITERATIONS) -skip_buffer_removal -verbose
+# TIMING REPAIR
+# Not in the clock buffer input pass, whose result the last round times on its own extraction.
+if {$timing_repair} {
+  # SETUP REPAIR
+  # Ahead of the hold repair, which then keeps what it gains. signoff_r2's repair, with sizing and threshold swaps
+  # alone over 30 moves, stopped at -16.8 ps on the lock counts, whose path runs through a buffer of 38 loads and
+  # a dozen RVT cells: buffering, cloning and pin swaps are open here, with a few ps of margin for the estimated
+  # nets. Buffers are not removed, since the routed tree and port buffers stay as they are.
+  log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_SETUP_TNS) \
+    -max_iterations $::env(ECO_SETUP_ITERATIONS) -skip_buffer_removal -verbose
 
-# HOLD REPAIR
-# The repair counts each endpoint that it visits as a pass. With thousands of late SRAM and scan inputs, the
-# default of 10,000 ended the repair after the tree (RSZ-0064) with 2,000 endpoints still short.
-log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_passes 200000 -verbose
-read_sdc $::env(SHIFT_SDC_FILE)
-set_propagated_clock [all_clocks]
-log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_passes 200000 -verbose
-read_sdc $::env(FUNCTIONAL_SDC_FILE)
-set_propagated_clock [all_clocks]
+  # HOLD REPAIR
+  # The repair counts each endpoint that it visits as a pass. With thousands of late SRAM and scan inputs, the
+  # default of 10,000 ended the repair after the tree (RSZ-0064) with 2,000 endpoints still short.
+  log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_passes 200000 -verbose
+  read_sdc $::env(SHIFT_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_passes 200000 -verbose
+  read_sdc $::env(FUNCTIONAL_SDC_FILE)
+  set_propagated_clock [all_clocks]
 
-# LEFTOVER HOLD MISSES
-# repair_timing can stop with a few endpoints still short (RSZ-0064). Each of those gets a delay cell on its
-# own pin, where setup leaves room for it.
-set delay_cell [lindex [get_lib_cells $::env(ECO_DELAY_CELL)] 0]
-set added 0
-foreach pass {1 2} {
-  if {[sta::worst_slack -min] >= 0} {
-    break
-  }
-  set added_before $added
-  foreach pin [sta::endpoints] {
-    set hold [get_property $pin slack_min]
-    set setup [get_property $pin slack_max]
-    if {![string is double -strict $hold] || $hold >= 0 || ![string is double -strict $setup] || $setup < 60} {
-      continue
-    }
-    if {$added >= $::env(ECO_MAX_DELAY_CELLS)} {
+  # LEFTOVER HOLD MISSES
+  # repair_timing can stop with a few endpoints still short (RSZ-0064). Each of those gets a delay cell on its
+  # own pin, where setup leaves room for it.
+  set delay_cell [lindex [get_lib_cells $::env(ECO_DELAY_CELL)] 0]
+  set added 0
+  foreach pass {1 2} {
+    if {[sta::worst_slack -min] >= 0} {
       break
     }
-    insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
-      -buffer_name eco_hold_delay_$added -net_name eco_hold_delay_net_$added
-    incr added
+    set added_before $added
+    foreach pin [sta::endpoints] {
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $hold] || $hold >= 0 || ![string is double -strict $setup] || $setup < 60} {
+        continue
+      }
+      if {$added >= $::env(ECO_MAX_DELAY_CELLS)} {
+        break
+      }
+      insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
+        -buffer_name eco_hold_delay_$added -net_name eco_hold_delay_net_$added
+      incr added
+    }
+    if {$added == $added_before} {
+      break
+    }
   }
-  if {$added == $added_before} {
-    break
-  }
+  puts "Delay cells on leftover hold misses: $added"
+  set_dont_use $hold_cells
+  set trimmed [eco_trim_hold_cells $::env(ECO_HOLD_SIZES) $::env(ECO_HOLD_MARGIN)]
+  puts "Delay cells stepped down on setup misses: [dict size $trimmed]"
+  read_sdc $::env(SHIFT_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  puts "Delay cells stepped back for hold in shift: [eco_check_trimmed $trimmed $::env(ECO_HOLD_SIZES) $::env(ECO_HOLD_MARGIN)]"
+  read_sdc $::env(FUNCTIONAL_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  report_eco_timing repaired
+} else {
+  puts "Timing repair: left to the round after this pass"
 }
-puts "Delay cells on leftover hold misses: $added"
-set_dont_use $hold_cells
-set trimmed [eco_trim_hold_cells $::env(ECO_HOLD_SIZES) $::env(ECO_HOLD_MARGIN)]
-puts "Delay cells stepped down on setup misses: [dict size $trimmed]"
-read_sdc $::env(SHIFT_SDC_FILE)
-set_propagated_clock [all_clocks]
-puts "Delay cells stepped back for hold in shift: [eco_check_trimmed $trimmed $::env(ECO_HOLD_SIZES) $::env(ECO_HOLD_MARGIN)]"
-read_sdc $::env(FUNCTIONAL_SDC_FILE)
-set_propagated_clock [all_clocks]
-report_eco_timing repaired
 
 # LEGALIZATION
 # Cells that the repair left alone stay where they are, so only new, resized and moved cells move. A port

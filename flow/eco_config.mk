@@ -17,10 +17,10 @@ export ECO_SLEW_MARGIN = 10
 export ECO_CLOCK_SLEW = 58
 export ECO_CLOCK_GROUP = 20
 export ECO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
-# Clock buffer inputs over this slew (ps, at any loaded corner) get a repeater in the last round alone
-# (flow/eco_electrical.tcl), where the stage sets ECO_CLOCK_INPUT_REPAIR to 1. Sign-off read the fast corner
-# about 5 ps over the slow one on signoff_r8's over-limit inputs, and this leaves the fill unit's lifted leaf
-# (292 ps at SS, early on purpose for its port registers) as it is.
+# Clock buffer inputs over this slew (ps, at any loaded corner) get a repeater in a pass of their own ahead
+# of the last round (flow/eco_electrical.tcl, flow/flow.mk), which sets ECO_CLOCK_INPUT_REPAIR to 1.
+# Sign-off read the fast corner about 5 ps over the slow one on signoff_r8's over-limit inputs, and this
+# leaves the fill unit's lifted leaf (292 ps at SS, early on purpose for its port registers) as it is.
 export ECO_CLOCK_INPUT_SLEW = 300
 export ECO_CLOCK_INPUT_REPAIR = 0
 # Port registers clocked earlier than this (ps from the mean, this session's reading at any loaded corner) get a

@@ -150,8 +150,10 @@ clock_report_final:
 #   reached +3.0 ps with hold at FF still -1.4 ps on two data SRAM write registers.
 # - eco from eco2's swapped database, for hold, with no setup margin so that setup repair touches nothing
 #   that already meets, then the swaps again and GDS. The swaps leave the clock network as the rounds do:
-#   no leaf clock buffer is swapped for hold (below). This round alone also gives clock buffer inputs over
-#   ECO_CLOCK_INPUT_SLEW a repeater (ECO_CLOCK_INPUT_REPAIR=1): no later round hangs a buffer on the tree.
+#   no leaf clock buffer is swapped for hold (below). Ahead of it, a pass of the same script on eco2's swapped
+#   database (eco_tree, ECO_CLOCK_INPUT_REPAIR=1) gives clock buffer inputs over ECO_CLOCK_INPUT_SLEW a
+#   repeater and routes them, with no timing repair; eco then starts from that database, which it extracts
+#   itself. No round after it hangs a buffer on the tree's upper nets.
 # The swaps and the supply connection rewrite the round's 6_final.odb in place, so each round is one stage
 # with them: redone alone, they would act on their own result.
 ECO_SOURCE_VARIANT ?= base
@@ -204,7 +206,10 @@ define eco.recipe
 mkdir -p $(ECO_2_SWAPPED)
 cp $(ECO_RESULTS_DIR)/eco2/6_final.odb $(ECO_2_SWAPPED)/5_route.odb
 cp $(ECO_RESULTS_DIR)/eco2/6_final.spef $(ECO_2_SWAPPED)/6_final.spef
-$(call eco_round,eco,$(ECO_2_SWAPPED),ECO_SETUP_MARGIN=0 ECO_CLOCK_INPUT_REPAIR=1)
+ECO_SOURCE_DIR=$(abspath $(ECO_2_SWAPPED)) $(call eco_orfs,eco_tree) run RUN_SCRIPT=flow/eco.tcl \
+  RUN_LOG_NAME_STEM=5_4_eco_tree ECO_CLOCK_INPUT_REPAIR=1
+rm -f $(ECO_RESULTS_DIR)/eco_tree/6_final.spef
+$(call eco_round,eco,$(ECO_RESULTS_DIR)/eco_tree,ECO_SETUP_MARGIN=0)
 $(call eco_swaps,eco,0)
 $(ECO_ORFS) run RUN_SCRIPT=flow/eco_connect.tcl RUN_LOG_NAME_STEM=6_3_eco_connect
 $(ECO_ORFS) do-gds
