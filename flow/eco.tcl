@@ -27,15 +27,14 @@ puts "Clock gates restored to RVT: $clock_gates_restored"
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
-# ASAP7 has one set of extraction rules, so one extraction serves every corner.
-if {[file exists $source_dir/6_final.spef]} {
-  set spef $source_dir/6_final.spef
-} else {
-  # No finished run yet, so the routed database is extracted here with the platform's rules.
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/eco_source.spef
-  write_spef $spef
+# ASAP7 has one set of extraction rules, so one extraction serves every corner: the one that the source's own
+# finishing steps made. Where this session extracted an unfinished source itself (the first start of
+# signoff_r9's last round), the detailed route below began with 3,784,564 markers, reported thousands of
+# broken nets and crashed; the cause inside the tools was not traced, and no round from a finished source
+# has shown it.
+set spef $source_dir/6_final.spef
+if {![file exists $spef]} {
+  error "no extraction of the source database: $spef"
 }
 set spefs {}
 foreach corner $::env(CORNERS) {

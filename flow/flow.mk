@@ -152,8 +152,8 @@ clock_report_final:
 #   that already meets, then the swaps again and GDS. The swaps leave the clock network as the rounds do:
 #   no leaf clock buffer is swapped for hold (below). Ahead of it, a pass of the same script on eco2's swapped
 #   database (eco_tree, ECO_CLOCK_INPUT_REPAIR=1) gives clock buffer inputs over ECO_CLOCK_INPUT_SLEW a
-#   repeater and routes them, with no timing repair; eco then starts from that database, which it extracts
-#   itself. No round after it hangs a buffer on the tree's upper nets.
+#   repeater, with no timing repair, and ends, as a round does, in the stock finishing steps; eco then starts
+#   from that database and its extraction. No round after it hangs a buffer on the tree's upper nets.
 # The swaps and the supply connection rewrite the round's 6_final.odb in place, so each round is one stage
 # with them: redone alone, they would act on their own result.
 ECO_SOURCE_VARIANT ?= base
@@ -206,9 +206,7 @@ define eco.recipe
 mkdir -p $(ECO_2_SWAPPED)
 cp $(ECO_RESULTS_DIR)/eco2/6_final.odb $(ECO_2_SWAPPED)/5_route.odb
 cp $(ECO_RESULTS_DIR)/eco2/6_final.spef $(ECO_2_SWAPPED)/6_final.spef
-ECO_SOURCE_DIR=$(abspath $(ECO_2_SWAPPED)) $(call eco_orfs,eco_tree) run RUN_SCRIPT=flow/eco.tcl \
-  RUN_LOG_NAME_STEM=5_4_eco_tree ECO_CLOCK_INPUT_REPAIR=1
-rm -f $(ECO_RESULTS_DIR)/eco_tree/6_final.spef
+$(call eco_round,eco_tree,$(ECO_2_SWAPPED),ECO_CLOCK_INPUT_REPAIR=1)
 $(call eco_round,eco,$(ECO_RESULTS_DIR)/eco_tree,ECO_SETUP_MARGIN=0)
 $(call eco_swaps,eco,0)
 $(ECO_ORFS) run RUN_SCRIPT=flow/eco_connect.tcl RUN_LOG_NAME_STEM=6_3_eco_connect
