@@ -49,8 +49,9 @@ written by ``write_sdc`` from a session that has read those constraints at SS on
 its extraction and clocks propagated, and they need no helper, script variable or environment variable.
 Every port delay counts from the clock arrival at its ``-reference_pin``. That is the clock pin of the
 register whose arrival at SS is nearest the mean arrival of its clock at the block's registers, chosen for
-each mode, and the header of each file names it (on signoff_r8's final 960 MHz database, the functional
-file counts ``core_clk`` from ``u_lock.entry[171].count_q[0]`` and ``reg_clk`` from ``reg_rst_sync_n``). Sign-off chooses the pin again in each corner's session,
+each mode, and the header of each file names it (on signoff_r9's final 960 MHz database, the functional
+file counts ``core_clk`` from ``u_pmt.u_key[3]`` and ``reg_clk`` from ``reg_rst_sync_n``). Sign-off chooses
+the pin again in each corner's session,
 and at FF it chose other registers. On the routed base database of commit 53a523c, before its ECO rounds,
 the functional file's ``core_clk`` pin arrived 7.8 ps before the mean at FF, so port hold slacks at FF read
 up to 6.5 ps apart from sign-off's (worse at inputs, better at outputs); this offset was not measured on a
@@ -120,48 +121,40 @@ Clocks
 pin and is buffered inside the block, so the chip's tree ends at those two pins. The chip must balance its
 registers on paths to and from the block against the insertion delay below.
 
-The figures come from the extracted clock report of each revision's final database in release 1.1 (run
-release_1_1). The 1.0 GHz revision keeps the tree as it is, down to the threshold of every clock cell. The 24
-SRAMs are reported apart from the registers: at SS their clock pins are reached 516.1 ps after
-the pin on average (spread 85.3), 48 ps before the registers' mean; at FF 313.9 ps (spread 53.1).
+The figures are sign-off's mean clock arrival at the block's registers on each revision's final database
+(signoff_r9, on main at d08252b). The 1.0 GHz revision keeps the tree as it is, down to the threshold of
+every clock cell. Sign-off's clock skew, the spread it reads across the registers, is 136.4 ps at 960 MHz.
+The 24 SRAMs' clock pins are reached earlier than the registers: by 43.0 ps at SS and 19.8 ps at FF on the
+late side of the own clock report, which reads the same database a corner at a time.
 
-.. list-table:: Clock insertion delay, pin to register clock pins, late arrivals in ps
+.. list-table:: Clock insertion delay, pin to register clock pins, mean arrival in ps
    :header-rows: 1
-   :widths: 20 20 15 15 15 15
+   :widths: 25 25 25 25
 
    * - revision
      - clock
-     - SS mean
-     - SS spread
-     - FF mean
-     - FF spread
+     - SS
+     - FF
    * - 960 MHz
      - ``core_clk``
-     - 564.0
-     - 197.6
-     - 331.4
-     - 141.5
+     - 555.4
+     - 329.6
    * - 960 MHz
      - ``reg_clk``
-     - 157.4
-     - 24.1
-     - 91.6
-     - 9.2
+     - 139.1
+     - 80.4
    * - 1.0 GHz
      - ``core_clk``
-     - 564.0
-     - 197.6
-     - 331.4
-     - 141.5
+     - 555.4
+     - 329.6
    * - 1.0 GHz
      - ``reg_clk``
-     - 157.4
-     - 24.1
-     - 91.6
-     - 9.2
+     - 139.1
+     - 80.4
 
-``scripts/clock_report.tcl`` gives these figures, a corner at a time, and the timing models carry them in
-their arcs.
+``scripts/clock_report.tcl`` gives each side's minimum, mean, maximum and spread a corner at a time (on
+signoff_r9's 960 MHz database at SS: registers 510.8 ps early and 600.1 ps late on average, spread 130.3
+and 142.5 ps), and the timing models carry the arrivals in their arcs.
 
 Port budgets
 ------------
@@ -255,21 +248,22 @@ to SLVT, sizes cells next and buffers last, then repairs hold at both corners. O
 are legalized, and only the nets that changed are routed again. Over all rounds at most 3% of the base's
 standard cells may be added or moved, and SLVT cells may be at most 25% of all cells.
 
-One round was needed (release_1_1). It made 2,652 cells on the failing paths LVT, with no SLVT, and added,
-moved or resized no cell and rerouted no net, so the block's wires, fill, clock tree and grid are those of the 960 MHz revision.
+One round was needed (signoff_r9). It made 1,860 cells on the failing paths LVT and 16 SLVT, took 6 back
+to their threshold for hold, and added, moved or resized no cell and rerouted no net, so the block's wires,
+fill, clock tree and grid are those of the 960 MHz revision.
 Each round's result is proved equivalent to the frozen netlist and signed off against the same targets as
 the base, at the 1.0 GHz period. For the chip this means that the abstract, the pins and the supplies of
 both revisions are the same. The timing models, the netlist and the SPEF differ, and the chip must time
 with the views of the revision that it builds.
 
-Not signed off
---------------
+Sign-off and release
+--------------------
 
-Both revisions are signed off in release 1.1 (commit c94f425, run release_1_1), whose ``make release``
-built both from a clean checkout with an empty build folder and passed ``signoff run --release`` on both
-configurations. Its views are the ones to integrate; release 1.0 (f779130) is replaced by it. Its RTL
-retries a parked candidate on its own give-back, can lose a drain write to a port reset just after the
-port forwarded it, and its SDC files need the sign-off helper; the mended design (signoff_r8) is not
-signed off yet. The chip should
-allow for their small margins. Hold at FF is 2.57 ps at 960 MHz and 1.40 ps at 1.0 GHz inside the
-block, and port register skew is 39.9 ps against a window of 52.08 and 50.0 ps.
+Both revisions of main at commit d08252b are signed off (run signoff_r9, ``signoff run --record`` on
+both configurations), and their views are the ones to integrate. They are not a release: no ``make
+release`` from a clean checkout has run on main. Release 1.1 (commit c94f425), whose ``make release``
+passed ``signoff run --release`` on both configurations, retries a parked candidate on its own give-back,
+can lose a drain write to a port reset just after the port forwarded it, and its SDC files need the
+sign-off helper; the pins, outline, supplies and macros are the same in both. The chip should allow for
+main's small margins: hold at FF is 3.67 ps at 960 MHz and 3.25 ps at 1.0 GHz inside the block, and
+port register skew is 39.5 ps against a window of 52.08 ps and 39.5 ps against 50.0 ps.

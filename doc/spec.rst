@@ -716,6 +716,15 @@ steps.
   later round put one of them behind another: six port registers of the fill unit came two buffers late
   (64.6 ps from the mean at SS against sign-off's 52.08).
 
+- A clock buffer whose input slew passes 300 ps at SS or FF (Liberty's limit is 320 ps, and the fast corner
+  reads about 5 ps over the slow one on such pins) gets a BUFx12f in series, halfway between its net's
+  driver and the group of that net's loads within 20 um of the over-limit inputs, in a pass of its own ahead
+  of the last 960 MHz round. Under the gates of nets ``_097350_`` and ``_097348_`` the H-tree stops so that
+  one buffer drives ten leaf buffers 112 to 146 um away, up to 331 ps at FF (signoff_r8). The pass routes
+  its changes and does no timing repair; the last round times them on that database's own extraction. The
+  leaf that stays on the driver's net is clocked earlier (43 ps at SS on signoff_r8's database), so the pass
+  runs the early port register step below again.
+
 - Registers on port paths stay within 52.08 ps (5% of the period) of the registers' mean clock latency at
   every corner. signoff_r2's tree left them from 49.8 ps early (``axi_arvalid``, on a short branch of the fill
   unit's tree) to 44.9 ps late. The ECO stage gives each port register clocked more than 40 ps early (its own

@@ -520,3 +520,16 @@ the clock tree and routing.
      - 0
      - 0 in each round's router; sign-off's drc, lvs and routing pass
      - 52.16%
+   * - signoff_r9
+     - d08252b (signoff_r8's base and first two rounds, c6b408a; clock buffer input pass d6f360f, 0f5c4f7,
+       d08252b)
+     - clock buffer input pass, last 960 MHz round, 1.0 GHz round, views, both sign-offs with ``--record``:
+       SIGNOFF PASS at 960 MHz (28 checks) and at 1.0 GHz (29 checks passed); runs/signoff.csv renewed
+     - 36
+     - 103,402 after synthesis, 114,511 placed
+     - +8.18 (960 MHz), +3.59 (1.0 GHz), sign-off, SS
+     - 0
+     - +3.67 ps at FF at 960 MHz, +3.25 ps at 1.0 GHz (sign-off); 4 cells in the pass, 18 in the last round
+     - 0
+     - 0 in each router; sign-off's drc, lvs and routing pass
+     - 52.17%

@@ -72,7 +72,8 @@ Wall time by stage, from the lines that flow/stage.sh prints:
      - about 29 min
 
 The 1.0 GHz round started when the 960 MHz sign-off gave up the lock (02:22) and ended about 02:40; its
-sign-off, own checks and views had not ended at the last commit. The 960 MHz own checks (``make checks``)
+sign-off, own checks and views had not ended at the last commit. They never ended: the session stopped during the
+1.0 GHz sign-off, and signoff_r9 replaced this run. The 960 MHz own checks (``make checks``)
 passed targets (outline, utilization, SLVT, pins), the four-state reset check on the RTL and on the final
 netlist, the scan shift (17 chains, 19,625 flops) and idle power (6.91%); the clock report was still
 running at the last commit.

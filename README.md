@@ -7,7 +7,7 @@ pending-miss table merges overlapping misses so that each tile is read once over
 candidates releases windows in the order they complete, so that a miss never stalls a later hit. The block is
 built flat in ASAP7 and is to close at 960 MHz, then at 1.0 GHz by timing ECO on the routed database.
 
-![routed layout of release_1_1, cells coloured by unit](runs/images/release_1_1.png)
+![routed layout of signoff_r9 at 960 MHz, cells coloured by unit](runs/images/signoff_r9.png)
 
 ## Status
 
@@ -25,55 +25,52 @@ SRAM from its input registers' branch (runs/hold_tree_r1.rst), so the 960 MHz EC
 
 It also has the proof that the last mutant survivor, all#19, is equivalent to the RTL (runs/mutants_r3.rst).
 
-**Main carries three repairs that release 1.1 lacks, and their new layout is not signed off yet.**
-A parked candidate is no longer woken by its own give-back or its own resume (5a0e20f; in release 1.1 such a
-candidate with no R beat in sight was retried about every 15 cycles), a drain write keeps its target and
-value on the core side until it applies, so a port reset just after the port forwarded it can no longer
-replace or drop it (5a0e20f, 53a523c), and the hand-off SDC files stand alone, with every port delay and
-its reference pin as plain values (a18ff84). The bench has a test for each RTL fault that fails on release
-1.1's RTL (`park_once` in `test=cold_then_hits`, `drains_cut_after_forward` in `test=reg_reset`; 23d3647,
-6d99351). signoff_r8 (runs/signoff_r8.rst) laid the mended design out from synthesis at c6b408a, on the
-flow of fix2 (the move of late port registers, 3140220) with the 1.0 GHz round's hold step (afafcad), and
-ran both sign-offs with `--record`. **960 MHz: SIGNOFF FAIL** on one check, electrical: six clock buffer
-inputs on the clock gate net `_097350_` reach 326.2 ps of slew at SS (331.2 at FF) against 320 ps. The
-ECO's design repair leaves clock nets alone and its clock slew step reads only clock pins, so no round
-touched them; the next layout needs a step for them. Every other check passes (27): setup +7.89 ps at SS,
-hold +4.00 ps at FF (+11.28 SS, +9.32 TT), port register skew 36.1 ps against 52.08, clock pin slew
-50.5 ps, IR drop 1.46% (10.2 mV), 150.62 mW (clock network 12.98, leakage 3.14), 114,492 placed standard
-cells, 16,578.8 um2, 52.16% utilization; both bench figures are met (32 and 20 cycles). The 1.0 GHz round
-closed setup from -26.4 ps (433 endpoints) to +5.1 ps by 1,871 threshold swaps, with no cell added, moved
-or resized; its sign-off had not ended at the last commit. The 960 MHz own checks that ended pass (targets,
-reset on RTL and netlist, scan shift, idle power 6.91%). runs/signoff.csv is not
-renewed from a failing run, so it stays release 1.1's.
+**Main at commit d08252b is signed off at both periods (signoff_r9, runs/signoff_r9.rst), with three
+repairs that release 1.1 lacks;** later commits change documents and run records only. A parked candidate is no longer woken by its own give-back or its own
+resume (5a0e20f; in release 1.1 such a candidate with no R beat in sight was retried about every 15 cycles),
+a drain write keeps its target and value on the core side until it applies, so a port reset just after the
+port forwarded it can no longer replace or drop it (5a0e20f, 53a523c), and the hand-off SDC files stand
+alone, with every port delay and its reference pin as plain values (a18ff84). The bench has a test for each
+RTL fault that fails on release 1.1's RTL (`park_once` in `test=cold_then_hits`, `drains_cut_after_forward`
+in `test=reg_reset`; 23d3647, 6d99351). signoff_r8 laid the mended design out from synthesis at c6b408a and
+failed the 960 MHz sign-off on slew alone (ten leaf clock buffer inputs on each of two clock gate nets, up to
+331.2 ps against 320, which no ECO step read). signoff_r9 keeps that base and its first two ECO rounds and
+adds a pass ahead of the last round that gives such inputs a repeater (d6f360f, 0f5c4f7, d08252b).
+`signoff run --record` gave **SIGNOFF PASS** on both configurations: `signoff/edisto_rfe.toml` (960 MHz)
+with 28 checks passed, `signoff/edisto_rfe_1g0.toml` (1.0 GHz) with 29 checks passed, and runs/signoff.csv is
+renewed from those two runs. The own checks of both revisions pass ("checks: all 6 passed", "1.0 GHz checks: all 6 passed"). It is not a release: the
+base and first two rounds were built at c6b408a and taken over by their digests (the new step runs only in
+the new pass), the pass's routed database came from a stopped start and the rest of its stage was run as
+`make -n eco` printed it, and `make release` (a clean checkout and an empty build folder, about 4.5 hours)
+has not been run on main. The views to integrate are main's (`make handoff`, `make eco1g0-handoff`): release
+1.1's RTL carries the two faults.
 
-Release 1.2 (the clock tree to its plan) was not made. Its base failed sign-off at both periods in
-signoff_r7 (port register skew 68.1 ps on data SRAM 13's chip enable register, and hold -0.92 ps at FF at
-1.0 GHz); the late port register move (70a486f, d12d3e2, 3140220) gave a 960 MHz SIGNOFF PASS on that
-base (fix2, setup +3.62 ps, hold +1.20 ps at FF, port skew 35.8 ps), whose 1.0 GHz half was lost with its
-machine. signoff_r8 carries the same tree step and fixes. The table below is still release 1.1's, and so
-are the views to integrate. `make release` of main no longer builds release 1.1.
+Release 1.1 stays the tagged release. Release 1.2 (the clock tree to its plan) was not made; its base failed
+sign-off at both periods in signoff_r7 (port register skew 68.1 ps, and hold -0.92 ps at FF at 1.0 GHz), and
+main carries its tree step and the ECO's move of late port registers (70a486f, d12d3e2, 3140220). The table
+gives signoff_r9's figures; release 1.1's are in runs/release_1_1.rst.
 
-| target | limit | 960 MHz (release_1_1 at c94f425) | 1.0 GHz (release_1_1 at c94f425) |
+| target | limit | 960 MHz (signoff_r9 at d08252b) | 1.0 GHz (signoff_r9 at d08252b) |
 | --- | --- | --- | --- |
 | window throughput, all hits (bench_window_cycles) | at most 32 cycles | 32 | 32 (same RTL) |
 | first row after acceptance (bench_first_row_cycles) | at most 20 cycles | 20 | 20 (same RTL) |
-| setup at SS, 5% OCV, 30 ps uncertainty | 1041.6 ps / 1000 ps | +13.05 ps (release 1.0: +5.37) | +6.86 ps (base at 1.0 ns: -27.3 ps, 466 endpoints) |
-| hold at SS, TT, FF, 8 ps uncertainty | met | +2.57 ps at FF, +5.13 SS, +3.91 TT (release 1.0: +2.97 FF) | +1.40 ps at FF, +5.13 SS, +3.91 TT (release 1.0: +1.22 FF) |
-| port shares 40%, 55%, 45% (port register skew) | 52.08 ps / 50.0 ps | met, 39.9 ps worst | met, 39.9 ps worst against 50.0 |
-| slew, capacitance, fanout | Liberty's and the SDC's | met at every corner | met at every corner |
-| clock pin slew at TT | at most 60 ps | 48.7 ps | 48.7 ps |
-| clock insertion at SS, extracted | plan: about 500 ps | 564.0 ps mean for the registers at SS (spread 197.6), 331.4 at FF; data SRAMs 516.1 ps at SS (make checks) | the same tree: 564.0 ps at SS, 331.4 at FF (make eco1g0-checks) |
-| signal routing | M1 to M7 | M2 to M7, no router violation, drc and lvs pass | the base's wires, no net rerouted; drc and lvs pass |
-| static IR drop | 2% a rail | 1.46% (10.2 mV) | 1.50% (10.5 mV) |
-| SLVT share of cells | at most 25% | 0% (0 of 122,544; 12,685 LVT) | 0% (15,337 LVT), scripts/check_targets.tcl |
-| idle standard-cell power | at most 15% of full load | 6.95% (2.00 of 28.78 mW, make checks) | 6.94% (2.08 of 30.02 mW, make eco1g0-checks) |
-| cells added or moved by the ECO rounds | at most 3% (3,110 cells) | not applicable | 0 added, 0 moved, 0 resized, 2,652 threshold swaps (scripts/check_eco.tcl) |
-| starting utilization, outline | 50%, about 1.3:1, die at most 55,800 um2 | core 266.8 x 205.2 um (1.30:1), die 55,774 um2, 53.4% placed | same outline |
-| standard cells (estimate) | about 50,000 in the plan, corrected to 103,268 after trial synthesis (Edisto-RFE specification, Sizes and margins) | 103,675 after synthesis, 122,544 placed after the ECO | 122,544 (threshold swaps only) |
+| setup at SS, 5% OCV, 30 ps uncertainty | 1041.6 ps / 1000 ps | +8.18 ps (release 1.1: +13.05) | +3.59 ps (960 MHz database at 1.0 ns: -26.4 ps, 432 endpoints, in the round's view) |
+| hold at SS, TT, FF, 8 ps uncertainty | met | +3.67 ps at FF, +11.28 SS, +9.32 TT (release 1.1: +2.57 FF) | +3.25 ps at FF, +8.92 SS, +9.32 TT (release 1.1: +1.40 FF) |
+| port shares 40%, 55%, 45% (port register skew) | 52.08 ps / 50.0 ps | met, 39.5 ps worst (u_fill.slot_entry_q[1][4] at SS) | met, 39.5 ps worst against 50.0 |
+| slew, capacitance, fanout | Liberty's and the SDC's | met at every corner, worst slew 297.1 ps at FF against 320 | met at every corner, worst slew 297.1 ps at FF |
+| clock pin slew at TT | at most 60 ps | 50.5 ps | 50.5 ps |
+| clock insertion at SS, extracted | plan: about 500 ps | 555.4 ps mean for the registers at SS, 329.6 at FF (sign-off's clock arrival; its clock skew 136.4 ps) | the same tree: 555.4 ps at SS, 329.6 at FF |
+| signal routing | M1 to M7 | M2 to M7, no router violation, drc and lvs pass | the 960 MHz wires, no net rerouted; drc and lvs pass |
+| static IR drop | 2% a rail | 1.46% (10.19 mV) | 1.50% (10.51 mV) |
+| SLVT share of cells | at most 25% | 0% (0 of 114,511; 10,899 LVT) | 0.01% (16 of 114,511; 12,737 LVT), scripts/check_targets.tcl |
+| idle standard-cell power | at most 15% of full load | 6.91% (2.00 of 28.94 mW, make checks) | 6.90% (2.08 of 30.17 mW, make eco1g0-checks) |
+| cells added or moved by the ECO rounds | at most 3% (3,102 cells) | not applicable | 0 added, 0 moved, 0 resized, 1,870 threshold swaps (scripts/check_eco.tcl) |
+| starting utilization, outline | 50%, about 1.3:1, die at most 55,800 um2 | core 266.8 x 205.2 um (1.30:1), die 55,774 um2, 52.17% placed | same outline |
+| standard cells (estimate) | about 50,000 in the plan, corrected to 103,268 after trial synthesis (Edisto-RFE specification, Sizes and margins) | 103,402 after synthesis, 114,511 placed after the ECO | 114,511 (threshold swaps only) |
 
-Figures are sign-off's (the reports of release_1_1's two `--release` runs) unless named; the own checks'
-figures come from the same run (runs/release_1_1.rst). The flat design
-is the only level, so there is no flat timing across a hierarchy to run.
+Figures are sign-off's (the reports of signoff_r9's two `--record` runs) unless named; the own checks'
+figures come from the same run (runs/signoff_r9.rst). The flat design is the only level, so there is no flat
+timing across a hierarchy to run.
 
 ## Tools
 
@@ -93,7 +90,7 @@ with OpenROAD and Yosys, Verilator 5, Icarus Verilog, KLayout and, for `make mod
 | `make model` | the two Murphi models and their fault runs (outside CI, about 14 minutes) |
 | `make synth floorplan place cts route finish eco` | the flow stages, results under `build/flow` |
 | `make handoff` | GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC under `build/handoff` |
-| `make signoff` | every stage of both revisions whose digest changed: the base, the three ECO rounds, then the 960 MHz hand-off views, `signoff run` and own checks beside the 1.0 GHz round, its sign-off, own checks and views; the two sign-off runs take turns (release_1_1 from an empty build folder: 1 h 13 min to the finished base, 1 h 46 min for the ECO rounds, 1 h 28 min for the two revisions side by side at 7 and 8 threads, 4 h 28 min in all) |
+| `make signoff` | every stage of both revisions whose digest changed: the base, the three ECO rounds (the last with the clock buffer input pass ahead of it), then the 960 MHz hand-off views, `signoff run` and own checks beside the 1.0 GHz round, its sign-off, own checks and views; the two sign-off runs take turns (release_1_1 from an empty build folder: 1 h 13 min to the finished base, 1 h 46 min for the ECO rounds, 1 h 28 min for the two revisions side by side at 7 and 8 threads, 4 h 28 min in all) |
 | `make checks` | the own checks alone on the final database |
 | `make release` | `make signoff` with `signoff run --release` on both configurations; the two sign-off runs take turns (a lock in the build folder), since side by side they ran out of memory. Run it from a clean checkout with an empty build folder |
 | `make signoff-960`, `make signoff-1g0` | either half of `make signoff` after the ECO; `make eco1g0-timing` reads the last round's database one corner a session, and `make eco_timing_compare` sets the ECO's reading of the final 960 MHz database beside sign-off's |
@@ -115,9 +112,8 @@ with the settings of later runs, which writes the digests through the base's sig
 missing result.
 
 `build/` may be a link to a cache folder. CI must end within 20 minutes. A dry run of `.ci/run` from a fresh
-clone of 6d99351 with an empty HOME, under nice beside a 12-thread ECO round, printed "ci: 4 passed, 0
-failed" after 1,020 s; the commits after it change the ECO scripts, the hand-off recipes, documents and run
-records, none of which CI runs. The last dry run on an idle machine, at c94f425, took 1,112 s. Earlier dry runs took 957 to 1,178 s. CI on its own machine took 731 s at its last landing (stop 17) and
+clone of d08252b with an empty HOME, under nice beside the finishing steps of a 12-thread ECO round, printed
+"ci: 4 passed, 0 failed" after 996 s; the commits after it change documents and run records only. The last dry run on an idle machine, at c94f425, took 1,112 s. Earlier dry runs took 957 to 1,178 s. CI on its own machine took 731 s at its last landing (stop 17) and
 1,126 s at stop 12.
 
 The own checks cover what `signoff` does not measure: `scripts/check_targets.tcl` (outline, utilization, SLVT
@@ -164,19 +160,34 @@ CI (bench_mixed_r1), the ECO's timing read as sign-off reads it, one corner a se
 960 MHz ECO's hold cells (the tree step clocks each data SRAM from its input registers' branch: 331 cells
 added over the three rounds against 1,442 in release 1.0, runs/hold_tree_r1.rst and hold_route_r1), and a
 1.0 GHz round whose repairs change no net keeps its routing (6930947; in hold_route_r1 such a round ran an
-unneeded whole-design detailed route of 26.9 GB and was stopped by the OOM killer).
+unneeded whole-design detailed route of 26.9 GB and was stopped by the OOM killer). Main at d08252b: the
+mended design with SIGNOFF PASS at 960 MHz and at 1.0 GHz by `signoff run --record` (signoff_r9), with the
+clock buffer inputs that signoff_r8 left over the slew limit repaired by the new pass.
 Open:
 
-- The mended design's layout (signoff_r8) fails the 960 MHz sign-off on slew alone: six clock buffer inputs
-  on the clock gate net `_097350_`, 326.2 ps at SS against 320 ps, present from the tree on and left by
-  every ECO round (its design repair skips clock nets, its clock slew step reads clock pins only). Its
-  1.0 GHz half had not ended at the last commit. Release 1.1's RTL, views and runs/signoff.csv stand until
-  a layout of the mended design passes both.
+- Main (signoff_r9) is signed off but is not a release: its base and first two ECO rounds come from
+  signoff_r8's build (c6b408a) by digest, the clock buffer input pass's routed database from a stopped
+  start, and no `make release` from a clean checkout and an empty build folder has run on it (about 4.5
+  hours). `make eco` from an empty build folder has not run the new pass and the last round in one recipe.
+- In a trial on signoff_r8's database, clock repeaters made before a round reads its extraction again were
+  timed after that read as if their nets had no wire (31 ps of slew at a leaf input that the estimate put at
+  131 ps; runs/signoff_r9.rst). The rounds' other clock buffers (the clock slew repair's and the port
+  register balance's) are made the same way, so their groups are likely timed alike for the rest of their
+  round; not measured. Each round's result is extracted and signed off anew, so this would cost repair
+  quality, not sign-off; the clock buffer input pass avoids it by ending routed, before the last round.
+- A round that extracted its unfinished source in its own session began its detailed route with 3,784,564
+  markers and crashed (signoff_r9's second start); rounds now stop without their source's finished
+  extraction. The cause inside the tools was not traced.
+- The own clock report (`scripts/clock_report.tcl`) reads the registers' late mean at SS as 600.1 ps on
+  signoff_r9's final database, where sign-off gives 555.4 ps (its early mean, 510.8 ps, and the late one
+  average to sign-off's figure); on release 1.1 the report's late mean equalled sign-off's. Not traced; the
+  table gives sign-off's figure.
 - The hand-off SDC names one reference pin a clock, chosen at the slow corner; sign-off chooses one at each
   corner, so at FF port slacks read with the delivered file differ from sign-off's by a few ps (Edisto-RFE
   integration notes, Views). Its check's bad inputs (the old copied file, a dropped port delay, a stripped
   reference pin) were made by hand and are not kept in tests/cases/.
-- Thin margins in release 1.1: hold at FF is +2.57 ps at 960 MHz and +1.40 ps at 1.0 GHz. One endpoint,
+- Thin margins: hold at FF is +3.67 ps at 960 MHz and +3.25 ps at 1.0 GHz on main (signoff_r9), +2.57 and +1.40
+  ps in release 1.1. One endpoint,
   `u_fill.beat_data_q[202]` D, stays at +0.84 ps hold at FF in the rounds' two-corner view, under their
   margins; the hold repair leaves it (RSZ-0064) and no round takes it up another way.
 - The ECO's repair sessions load both corners and read up to 1.77 ps better than sign-off (eco_timing_r1).
@@ -189,16 +200,18 @@ Open:
   checks) with port register skew 35.8 ps, but setup +3.62 ps at SS and hold +1.20 ps at FF, under
   release 1.1's +13.05 and +2.57 ps: the fix cost the setup margin, cause not traced (runs/signoff_r7.rst).
   fix2's 1.0 GHz round and sign-off were lost with their machine. signoff_r8, with the same fix on the
-  mended design, reads 36.1 ps at 960 MHz.
-- Release 1.2 (the clock tree to its plan): the new base fails sign-off at both periods (signoff_r7, above),
-  so runs/signoff.csv is still release 1.1's, and neither the hand-off views of the new base nor `make
-  release` stand.
-- Hold at FF at 1.0 GHz on the new base: -0.92 ps on axi_rdata[231] to u_fill.beat_data_q[231] (signoff_r7).
-  Sign-off refers each corner's input delays to the register nearest that corner's mean, and its choice moved
-  2.4 ps between the two revisions' databases; the round's two-corner view read +0.80 ps. afafcad's margin
-  and delay cell step have not run through sign-off. At 960 MHz the new base holds +1.52 ps at FF, under
-  release 1.1's +2.57 ps; setup is +12.58 ps at 960 MHz and +5.47 ps at 1.0 GHz, under release 1.1's +13.05
-  and +6.86 ps. Those are listed open: the new tree gave this margin away, and no step has taken it back.
+  mended design, reads 36.1 ps at 960 MHz, and signoff_r9 39.5 ps: the clock buffer input pass clocked the
+  leaf that stays on each repaired net earlier, and one port register of the fill unit went to 55.0 ps early
+  before the pass gave it a series buffer.
+- Release 1.2 (the clock tree to its plan) was not made: its base failed sign-off at both periods
+  (signoff_r7, above). Main carries the same tree step on the mended design and passes (signoff_r9), but no
+  `make release` has run on it.
+- Setup margins on main are under release 1.1's: +8.18 ps at 960 MHz and +3.59 ps at 1.0 GHz (signoff_r9)
+  against +13.05 and +6.86 ps. Hold at FF is above them (+3.67 and +3.25 ps against +2.57 and +1.40). The
+  new tree gave the setup margin away (signoff_r7: +12.58 ps at 960 MHz on its base), and no step has taken
+  it back. signoff_r7's hold miss at FF at 1.0 GHz (-0.92 ps on axi_rdata[231] to u_fill.beat_data_q[231],
+  where sign-off's reference register for the input delays moved 2.4 ps between the two revisions) does
+  not recur in signoff_r9, whose round ran afafcad's margin and delay cell step (no delay cell was needed).
 - Clock tree goals missed on tree_r7's routed base (extracted, SS): mean register insertion 550.1 ps against
   the plan's 500, limited by the builder's delay chains (up to nine buffers after a unit gate), which no
   attempt has shortened; data SRAMs 70.5 ps ahead of their input registers against 90, limited by the taps'
