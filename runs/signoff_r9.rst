@@ -229,4 +229,8 @@ and grid unchanged, targets (SLVT 0.01%, 16 cells), reset on RTL and netlist, sc
 ``make eco1g0-handoff``: "check_handoff_sdc: PASS" for func and shift; the functional file counts
 ``core_clk`` from ``u_fill.slot_rows_q[2][92]`` and ``reg_clk`` from ``reg_rst_sync_n`` (615 s).
 
-runs/signoff.csv is renewed from the two ``--record`` runs and committed with this record.
+runs/signoff.csv is renewed from the two ``--record`` runs and committed with this record. The specification's clock tree
+notes, an input of the 960 MHz sign-off, changed after that run (the 1.0 GHz sign-off started after the
+change), so ``make signoff-run SIGNOFF_RECORD=--record`` ran again at 6adc3d4 (07:34 to 08:06): SIGNOFF
+PASS, 28 passed, the same figures, and runs/signoff.csv unchanged. ``make -n signoff
+SIGNOFF_RECORD=--record`` then found every stage current.
